@@ -1,0 +1,633 @@
+.. ----------------------------------------------------------------------
+.. specification.rst    Duitama-AGC block specification
+.. ----------------------------------------------------------------------
+
+=================================
+Duitama-AGC block specification
+=================================
+
+1 Design
+========
+
+Duitama-AGC measures the received power of every 20 MHz subchannel of a
+320 MHz Wi-Fi 7 channel on four receive chains, decides which subchannels
+are occupied, and sets the four RF gains. Samples enter on the west edge,
+pass through four wideband power trackers, an odd-stacked polyphase filter
+bank and four 16-point FFTs, and their bin powers are summed per subchannel
+over a measurement window. When a window closes, the decision unit converts
+the smoothed powers to dB, builds the occupancy map, updates the gains and
+queues one status beat per subchannel for the east edge. A register ring
+node on its own clock loads coefficients and settings from the north edge.
+
+The block is one flat level, ``duitama_agc``, in ASAP7. It has two
+parameters.
+
+.. table:: Parameters
+
+   ========= ======= ===================================================
+   Name      Default Meaning
+   ========= ======= ===================================================
+   TAPS      6       taps per polyphase branch (4 to 6)
+   NODE_ID   1       ring node number (1 to 15)
+   ========= ======= ===================================================
+
+The frame engine spends C = ceil(TAPS / 2) cycles on each branch, so a
+frame takes 16 C cycles (48 at TAPS = 6). Each chain delivers one frame of
+16 samples, so the block sustains 16 / (16 C) samples per cycle and chain,
+which is 375 Msps at TAPS = 6 against 320 Msps in service.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+.. table:: Clocks
+
+   ========== ========= ================================================
+   Clock      Period    Logic
+   ========== ========= ================================================
+   clk_core   0.889 ns  every unit except the ring node, all macros
+   clk_ring   4.0 ns    ring node and the ring half of the handshake
+   ========== ========= ================================================
+
+2.2 Modes
+---------
+
+.. table:: Modes
+
+   ======= ========== =========== =========================================
+   Mode    scan_en    scan_mode   Clocks
+   ======= ========== =========== =========================================
+   func    0          0           both at their periods
+   shift   1          1           both at 10 ns (100 MHz)
+   ======= ========== =========== =========================================
+
+Every flip-flop except the reset synchronizers is a scan flip-flop on one
+of nine chains (eight on ``clk_core``, one on ``clk_ring``). The chains are
+inserted after synthesis; the RTL declares ``scan_in`` and ``scan_out`` and
+drives ``scan_out`` low.
+
+2.3 Resets
+----------
+
+``rst_core_n`` and ``rst_ring_n`` are asserted low and may be asserted at
+any time. Each is synchronized into its own clock by two flip-flops with
+asynchronous assertion and synchronous release. Clocks run during reset,
+and a reset is held for at least 8 cycles of its own clock. With
+``scan_mode`` high the synchronizer is bypassed and the pin drives the
+domain's reset directly.
+
+All other flip-flops have a synchronous reset taken from the domain's
+synchronized reset (the ASAP7 scan flip-flops have no reset pin). Every
+clock gate is forced open while its domain's synchronized reset is
+asserted, so gated registers take their reset values.
+
+A reset of one domain leaves the other running.
+
+.. table:: Behaviour while one domain is in reset
+
+   =================== ========================================================
+   Domain in reset     Behaviour at the ports
+   =================== ========================================================
+   clk_core            samples are ignored; ``sts_valid`` and ``gain_strobe``
+                       are low; ``gain_code`` holds 64 on every chain; the ring
+                       node answers every request with the error response
+                       CORE_RESET without waiting for the core
+   clk_ring            ``ring_out`` carries idle bytes (0x80); ``ring_in`` is
+                       ignored; the core side keeps running
+   =================== ========================================================
+
+After each ``clk_core`` reset the block clears both power accumulator macros
+(section 5.7) before the first bin can arrive, and every delay-line slot
+reads as zero until it is written again (section 5.3). The RSSI log needs
+no clearing, because a log word is read only after it is written.
+
+The handshake against either reset is given in section 5.13.
+
+3 Ports
+=======
+
+Chain c occupies bits ``[12c+11:12c]`` of ``smp_i`` and ``smp_q``, bit c of
+``smp_ovl``, bits ``[7c+6:7c]`` of ``gain_code`` and bits ``[8c+7:8c]`` of
+``sts_rssi``.
+
+.. table:: Ports
+
+   =============== ===== ===== ========== ======= ====================================
+   Port            Dir   Bits  Clock      Edge    Function
+   =============== ===== ===== ========== ======= ====================================
+   clk_core        in    1                south   core clock
+   rst_core_n      in    1     async      south   core reset, low
+   clk_ring        in    1                north   ring clock
+   rst_ring_n      in    1     async      north   ring reset, low
+   smp_valid       in    1     clk_core   west    sample valid, all four chains
+   smp_i           in    48    clk_core   west    in-phase samples, two's complement
+   smp_q           in    48    clk_core   west    quadrature samples, two's complement
+   smp_ovl         in    4     clk_core   west    ADC overload flag per chain
+   gain_code       out   28    clk_core   east    gain code per chain, 0.5 dB a step
+   gain_strobe     out   1     clk_core   east    high for one cycle when a code changes
+   sts_valid       out   1     clk_core   east    status beat valid
+   sts_ready       in    1     clk_core   east    status beat ready
+   sts_occupancy   out   16    clk_core   east    occupancy map, bit k for subchannel k
+   sts_rssi        out   32    clk_core   east    RSSI of subchannel sts_subch per chain
+   sts_subch       out   4     clk_core   east    subchannel index of the beat
+   ring_in         in    8     clk_ring   north   ring bytes in
+   ring_out        out   8     clk_ring   north   ring bytes out
+   scan_en         in    1     both       south   scan shift enable
+   scan_mode       in    1     both       south   test mode, bypasses reset synchronizers
+   scan_in         in    9     both       south   scan chain inputs
+   scan_out        out   9     both       south   scan chain outputs
+   =============== ===== ===== ========== ======= ====================================
+
+Every output comes from a flip-flop, and every input goes straight into a
+flip-flop, except ``sts_ready``, which drives the load enable of the status
+output registers directly (section 5.10).
+
+4 Arithmetic
+============
+
+Samples are 12-bit two's complement. Coefficients are Q1.15. Two operations
+are used wherever a value is narrowed.
+
+* rhe(a, s): a divided by 2^s, rounded to the nearest integer, with ties
+  going to the even integer (round half to even). rhe(a, 0) = a.
+* satN(a): a limited to the range of an N-bit two's complement number,
+  -2^(N-1) to 2^(N-1) - 1.
+
+Complex products round the real and imaginary parts separately. Shifts
+written ``>>`` on unsigned values floor. ``>>>`` on signed values is an
+arithmetic shift that floors toward minus infinity.
+
+5 Units
+=======
+
+The units are described in data-flow order. Cycle numbers count rising
+edges of ``clk_core``. A sample driven on the pins before edge n is captured
+by the input band at edge n, and is called "captured at n".
+
+5.1 Input band
+--------------
+
+All 101 sample bits are registered at the pins every cycle. While the core
+is in reset the captured ``smp_valid`` is forced low.
+
+5.2 Power tracker and clip guard
+--------------------------------
+
+Each chain has a leaky integrator of the instantaneous power e = I^2 + Q^2
+(24 bits, unsigned). Its state p is 24 bits, reset to 0. For every valid
+sample
+
+    p' = p - (p >> k) + (e >> k)
+
+with k the TRACK.shift setting (0 to 15). Both shifts floor. The term
+e >> k is registered one stage ahead, so the loop holds one shift select,
+one three-input add, the enable and the clip override.
+
+A sample clips its chain when ``smp_valid`` is high and the chain's
+``smp_ovl`` bit is set, or |I| >= T, or |Q| >= T, with T the TRACK.threshold
+setting (12 bits, unsigned; |-2048| = 2048). A clip forces p to full scale
+(0xFFFFFF) in place of the update and raises the chain's clip flag for one
+cycle.
+
+.. table:: Tracker timing for a sample captured at n
+
+   ========= ===================================================
+   Edge      Registered
+   ========= ===================================================
+   n         sample in the input band
+   n + 1     e, valid and clip flag in the tracker
+   n + 2     e >> k, valid and clip in the loop stage; clip flag in the
+             mid-die relay register
+   n + 3     p updated (or forced to full scale); gain code backed off
+             (section 5.9)
+   ========= ===================================================
+
+The clip flag therefore reaches ``gain_code`` four cycles after the sample
+reached the pins (limit 7). The PWR registers read p.
+
+5.3 Delay lines and frame schedule
+----------------------------------
+
+Valid samples are grouped into frames of 16, counted from reset. Each chain
+pair shares two ``fakeregfile_64x64`` buffers: chains 0 and 1 use
+``u_buf_e0`` (even frames) and ``u_buf_o0`` (odd frames), chains 2 and 3
+use ``u_buf_e1`` and ``u_buf_o1``. A word holds one sample of both chains
+of the pair.
+
+.. table:: Delay-line word
+
+   ========= ================================
+   Bits      Field
+   ========= ================================
+   [11:0]    Q of the pair's first chain
+   [23:12]   I of the pair's first chain
+   [35:24]   Q of the pair's second chain
+   [47:36]   I of the pair's second chain
+   [63:48]   0
+   ========= ================================
+
+Accepted frames are numbered g = 0, 1, 2 ... from reset (a dropped frame
+takes no number). Frame g goes to the buffer of parity g mod 2, at word
+address 16 ((g >> 1) mod 4) + n for its sample n (0 to 15). Each buffer
+thus holds four frames of its parity, so eight frames fit: the six that a
+frame at TAPS = 6 reads, the frame being written and one spare. A written
+flag for each of the eight slots is cleared by reset and set by the first
+write into the slot. A tap read from a slot whose flag is clear reads zero.
+
+Sample n of an accepted frame captured at edge m is written at edge m + 1.
+The frame is complete at the edge that writes its sample 15. The write
+frame count G (16 bits, wrapping) is the number of complete accepted
+frames.
+
+**Engine slots.** The engine works in slots of 16 C cycles, one for each
+branch b = 0 to 15 in turn, C cycles a branch. In cycle j of branch b it
+reads one word from each buffer of each pair: taps t = 2j and t = 2j + 1 of
+frame f, that is frames f - 2j and f - 2j - 1, word 15 - b of each. Taps at
+or beyond TAPS are not read and count as zero. A real slot starts at the
+first edge S at which frame f is complete at an earlier edge and the
+previous slot has ended; its reads are issued at edges S to S + 16 C - 1.
+When a real slot ends and no frame is complete, the engine runs one bubble
+slot of zeros, which pushes the last frame's bins out of the FFTs, and then
+stops. A frame that becomes complete during a bubble slot starts when that
+slot ends.
+
+**Overrun.** When the first sample of a new frame is captured at edge m,
+the frame is accepted if g - D <= 2, where g is the number it would take
+and D is the number of real slots that ended at or before edge m.
+Otherwise all 16 samples of the frame are dropped (the trackers still see
+them) and STATUS.overrun is set. A dropped frame would have overwritten
+history that the engine still needed.
+
+5.4 Polyphase filter
+--------------------
+
+The prototype h[i], i = 0 to 16 TAPS - 1, is symmetric,
+h[i] = h[16 TAPS - 1 - i], so only h[0] to h[8 TAPS - 1] are stored. Tap t
+of branch b uses h[16 t + b]. For frame f, branch b and each of I and Q,
+
+    a_b = sum over t of (-1)^t h[16 t + b] x(f - t, 15 - b)
+
+    v_b = sat16(rhe(a_b, 11))
+
+where x(g, n) is sample n of frame g, or zero for an unwritten slot. The
+sum is exact (31 bits). The sign (-1)^t and the rotation of section 5.5
+make the bank odd-stacked, so the subchannel centres fall at odd
+multiples of 10 MHz.
+
+Both lanes use the same two coefficients in each cycle (taps 2j and
+2j + 1 of branch b). Coefficients come from the active bank (section 5.11).
+A commit copies the shadow bank into the active bank at the end of the
+current real slot, or in the cycle after the commit reaches the core when
+no real slot is running, so no frame mixes two coefficient sets. The reset
+value of both banks is the default prototype of table 5.4, a windowed sinc
+generated by ``scripts/gen_tables.py``.
+
+5.5 Branch rotator
+------------------
+
+Each branch output is rotated by e^(j pi b / 16):
+
+    r_b = sat16(rhe(v_b R_b, 15))
+
+with R_b = (round(32768 cos(pi b / 16)), round(32768 sin(pi b / 16))) as a
+17-bit complex constant, so R_0 = (32768, 0) and R_8 = (0, 32768). One
+rotator serves both chains of a lane.
+
+5.6 FFT
+-------
+
+Each chain has a 16-point radix-2^2 single-path delay feedback FFT that
+takes one input for each filter output, r_0 to r_15 in order, and advances
+only on filter outputs (bubble outputs included). Its result is defined
+exactly as follows, with W = e^(-j 2 pi / 16), n = n3 + 4 n2 and
+k = k1 + 4 k2 (all indices 0 to 3):
+
+    t(n3, k1) = sum over n2 of r(n3 + 4 n2) (-j)^(n2 k1)              exact
+
+    u(n3, k1) = rhe(t(n3, k1) C(n3 k1), 15)
+
+    X(k1 + 4 k2) = sum over n3 of u(n3, k1) (-j)^(n3 k2)             exact
+
+    y_q = sat16(rhe(X_q, 2))
+
+C(m) = (round(32768 cos(2 pi m / 16)), -round(32768 sin(2 pi m / 16))) is a
+17-bit complex constant. Bins leave in bit-reversed order of q. Bin q
+belongs to subchannel k = (8 - q) mod 16, whose centre lies at
+(k - 7.5) x 20 MHz from the channel centre.
+
+5.7 Power accumulator
+---------------------
+
+Each lane has one ``fakeregfile_32x46`` (``u_acc0`` for chains 0 and 1,
+``u_acc1`` for chains 2 and 3). The second chain's bin is taken one cycle
+after the first, so a macro sees at most one read-modify-write a cycle.
+
+.. table:: Accumulator word (address 16 x chain-in-pair + k)
+
+   ========= =====================================================
+   Bits      Field
+   ========= =====================================================
+   [29:0]    S, energy sum of the open window (unsigned)
+   [45:30]   s, smoothed power (unsigned)
+   ========= =====================================================
+
+For each bin the power is P = re^2 + im^2 (up to 2^31) and the summed term
+is P >> 12, at most 2^19. A window of 2^w frames (w = 2 to 10) therefore
+sums to at most 2^29 and never overflows. Powers below 2^12, bins under
+about 64 LSB (42 dB below a full-scale tone, 8188 LSB), add nothing.
+
+Frames are counted at the accumulator in the order they arrive, with the
+same numbers g as at the delay line. The settings w, smoothing shift a,
+margin, target and mask are latched at the first bin of the first frame of
+each window and hold for the whole window and its decision. A window
+starts at frame 0 after reset and at the frame after the last frame of the
+previous window.
+
+At the last frame of a window each word gets M = (S + (P >> 12)) >> w,
+M16 = min(M, 65535), and
+
+* a clean window of a chain with a pending reseed: s = M16, and the reseed
+  is no longer pending;
+* any other clean window: s = s + ((M16 - s) >>> a), 17-bit signed;
+* a window that is not clean: s unchanged.
+
+The word is written back with S = 0 and the new s, and s goes to the
+decision unit. Whether a window is clean for a chain is decided at the
+first bin of its last frame (section 5.9). A reseed becomes pending for a
+chain at reset and at every gain event of that chain.
+
+After each core reset a sweep writes zero into all 32 words of both macros,
+one word a cycle, before the first bin can arrive (the first bin needs at
+least 16 samples and one slot).
+
+5.8 Decision
+------------
+
+The decision unit converts each new s to an 8-bit RSSI in 0.25 dB steps
+with one converter that takes one value a cycle:
+
+    q(v) = 0 for v = 0, else ((256 e + L(m)) x 3083 + 32768) >> 16
+
+where e is the position of the leading one of v, m is the eight bits that
+follow it (zeros fill below bit 0), and L(m) = floor(256 log2(1 + m / 256)
++ 0.5) is a 256-entry table. For 16-bit s, q is at most 192. The same
+converter gives a 9-bit wideband level q(p) for the 24-bit tracker state.
+
+Once the 64 values of a window (four chains, 16 subchannels) are in:
+
+1. For each chain c, max_c is the largest RSSI over subchannels whose MASK
+   bit is clear.
+2. Subchannel k is occupied when its MASK bit is clear and, for any chain
+   c, rssi(c, k) + margin >= max_c. The one occupancy map serves the
+   status stream and every chain's gain.
+3. For each chain, the level L_c is the largest rssi(c, k) over occupied
+   subchannels. With no subchannel occupied (MASK all ones) no gain is
+   updated.
+4. The window update of chain c is computed as in section 5.9.
+
+The RSSI word of subchannel k holds rssi(c, k) in bits ``[8c+7:8c]``.
+
+5.9 Gain control
+----------------
+
+Each chain has a 7-bit gain code (0.5 dB a step), reset to 64.
+
+**Clip backoff.** A clip flag that reaches gain control (edge n + 2 for a
+sample captured at n) while the chain's CTRL.clip_enable bit is set and
+its hold-off is not running lowers the code by CLIP.backoff, limited at
+LIMIT.gmin, at edge n + 3, and loads the hold-off counter with
+CLIP.holdoff. The counter falls by one each cycle. While it is above zero,
+further clips of that chain do not back it off.
+
+**Gain events.** Every clip flag (during hold-off too), every backoff,
+every window update that changes a code, and every GAIN write is a gain
+event of its chain. At each event gain control records E_c, the write
+frame count G as it reaches gain control (G of two cycles earlier). E_c is
+0 after reset, and it trails G by at most 16384: whenever G - E_c, modulo
+2^16, would exceed 16384, E_c advances with G. A frame f of chain c is
+clean when f - E_c, taken modulo
+2^16 as a number from 0 to 65535, is at least TAPS and below 32768: its
+samples and its filter history all came after the last event. A window is
+clean when its first frame is clean.
+
+**Window update.** At the application edge of a window (section 7), for
+every chain c whose CTRL.agc_enable bit is set and whose window is still
+clean when judged with the current E_c:
+
+    delta = (target - L_c) >>> 1
+    if delta > 0: delta = min(delta, headroom_c)
+    if hold-off running: delta = min(delta, 0)
+    code' = min(max(code + delta, gmin), gmax)
+
+with headroom_c = (wbceil - q(p_c)) >>> 1 when wbceil > q(p_c), else 0, and
+p_c the tracker state sampled at the edge of section 7. A code that does
+not change makes no event. A window that is not clean leaves the code alone
+and waits for the next clean one, so a chain is held after every gain
+change and every clip until a window has been measured wholly at the new
+gain, filter history included.
+
+**Writes.** A GAIN write sets one chain's code directly (no limits).
+
+**Same cycle.** For one chain in one edge, a backoff wins over a GAIN
+write, which wins over a window update; the losers are discarded (the
+write is still acknowledged OK). Different chains are independent.
+
+``gain_code`` and ``gain_strobe`` are registered together. ``gain_strobe``
+is high for the one cycle after every edge at which any code changed.
+
+5.10 RSSI log and status stream
+-------------------------------
+
+The log ``fakeram7_256x32`` (``u_log``) is a queue of 16 windows of 16
+words: word 16 w + k holds the RSSI word of subchannel k of the window in
+queue slot w. The occupancy map of each queued window is held in flip-flops
+beside the log.
+
+A window is logged if, at its first log write, fewer than 16 windows are
+queued (a window stays queued until its last beat is accepted, so a window
+whose beats have started going out is never overwritten). Otherwise it is
+not logged, its decision still sets the gains, and STATUS.log_drop is set.
+
+A logged window is queued when its map is known. The stream sends the
+queued windows in order, 16 beats each, subchannel 0 first:
+``sts_occupancy`` is the window's map, ``sts_rssi`` its RSSI word of
+subchannel ``sts_subch``. A beat is accepted at an edge where ``sts_valid``
+and ``sts_ready`` are both high. The output registers load the next beat at
+every edge where ``sts_valid`` is low or ``sts_ready`` is high, so the
+stream runs one beat a cycle with ``sts_ready`` held high, and no beat is
+lost or repeated however ``sts_ready`` changes.
+
+The log has one port. In each cycle a decision write wins, then a ring
+read (LOG_DATA), then a status read. A read of a word in the cycle it is
+written is never issued, because the write wins the port.
+
+5.11 Register map
+-----------------
+
+Registers are 32 bits, in the ``clk_core`` domain, at 14-bit word
+addresses. Unlisted bits read zero. An access to an unlisted address, or a
+write to a read-only register, is answered with the error response
+ADDRESS and changes nothing.
+
+.. table:: Registers
+
+   ========== ============ ===== =========================================================
+   Address    Name         Type  Fields (reset value)
+   ========== ============ ===== =========================================================
+   0x000      ID           RO    0x44414701
+   0x001      CTRL         RW    [3:0] agc_enable (0xF), [7:4] clip_enable (0xF)
+   0x002      STATUS       W1C   [0] overrun, [1] log_drop (write 1 to clear);
+                                 [2] commit_pending, [12:8] queued windows (read only)
+   0x003      COMMIT       WO    [0] 1 requests a coefficient commit; reads 0
+   0x004      TRACK        RW    [3:0] shift k (4), [27:16] threshold T (2047)
+   0x005      CLIP         RW    [6:0] backoff (12), [31:16] holdoff cycles (512)
+   0x006      WINDOW       RW    [3:0] w (4; written values below 2 are stored as 2 and
+                                 above 10 as 10), [10:8] smoothing a (2), [23:16] margin
+                                 in 0.25 dB (80), [31:24] target in 0.25 dB (120)
+   0x007      LIMIT        RW    [6:0] gmin (0), [14:8] gmax (127), [24:16] wbceil (252)
+   0x008      MASK         RW    [15:0] subchannels excluded from the decision (0)
+   0x009      GAIN         RW    read: code of chain c in [8c+6:8c]; write: [6:0] code,
+                                 [9:8] chain
+   0x00A      LOG_ADDR     RW    [7:0] log word address (0)
+   0x00B      LOG_DATA     RO    log word at LOG_ADDR
+   0x00C-00F  PWR0-PWR3    RO    [23:0] tracker state p of chain 0 to 3
+   0x040+i    COEF_SHADOW  RW    [15:0] h[i] of the shadow bank, i < 8 TAPS
+   0x080+i    COEF_ACTIVE  RO    [15:0] h[i] of the active bank, i < 8 TAPS
+   ========== ============ ===== =========================================================
+
+A COEF_SHADOW write that arrives while a commit is pending waits until the
+copy is done. A LOG_DATA read waits for the log port. Every other access
+completes in the cycle after the core takes it.
+
+5.12 Ring node
+--------------
+
+The ring carries bytes. A byte with bit 7 set is a control byte: 0x80 is
+idle, and any other is a header {1, type[2:0], node[3:0]}. A byte with bit
+7 clear is a payload byte of seven bits. Every packet is a header and seven
+payload bytes.
+
+.. table:: Packet bytes
+
+   ====== ===================================
+   Byte   Content
+   ====== ===================================
+   0      header
+   1      address [13:7]
+   2      address [6:0]
+   3      data [31:28] in bits [3:0]
+   4      data [27:21]
+   5      data [20:14]
+   6      data [13:7]
+   7      data [6:0]
+   ====== ===================================
+
+.. table:: Packet types
+
+   ====== ============== ===================================================
+   Type   Name           Meaning
+   ====== ============== ===================================================
+   0      idle           any 1000_xxxx byte; carries nothing
+   1      WRITE          write request
+   2      READ           read request (data bytes 0)
+   4      OK             response; data is the read data, 0 for a write
+   5      ADDRESS        response; unlisted address or write to read-only
+   6      CORE_RESET     response; the core was in reset
+   3, 7   reserved       forwarded like any other node's packet
+   ====== ============== ===================================================
+
+The node forwards every byte that is not part of a request to NODE_ID,
+unchanged, two ``clk_ring`` cycles later. A WRITE or READ header with its
+own node number, and the seven payload bytes after it, are replaced by idle
+bytes. A control byte that arrives before the seventh payload byte cuts the
+packet short: the partial packet is discarded and the control byte is
+handled as usual, so a header starts a new packet.
+
+The ring allows one outstanding request, and the node holds one. When a
+request is complete the node passes it to the core (section 5.13), or
+answers CORE_RESET at once if the core is in reset. The response is a
+packet with the node's number, the request's address and the response
+type, sent on the next eight output bytes in place of the bytes that
+arrive meanwhile. A request that completes while the node still holds
+one is discarded.
+
+5.13 Register handshake
+-----------------------
+
+A request crosses from ``clk_ring`` to ``clk_core`` by a four-phase
+handshake. The ring side holds the address, write flag and write data
+stable while it raises ``req``; the core holds the read data and response
+type stable while it raises ``ack``. ``req``, ``ack`` and the synchronized
+core reset state each cross through a two-stage synchronizer.
+
+* The ring side raises ``req`` only while its synchronized ``ack`` is low
+  and its synchronized core reset state is deasserted. It lowers ``req``
+  when it sees ``ack`` high, and then sends the response.
+* The core side captures address, write flag and data in its own registers
+  in the cycle it first sees ``req`` high, performs the access, and raises
+  ``ack``. It lowers ``ack`` when it sees ``req`` low.
+* The core's ``req`` synchronizer has no reset. After each core reset the
+  core takes a request only after it has seen ``req`` low, so a request
+  raised before the reset is never executed after it.
+* If the core enters reset while ``req`` is high, the ring side sees the
+  core reset state, lowers ``req`` and answers CORE_RESET. The access was
+  either applied before the reset, and then cleared by it, or not applied.
+* If the ring side resets while ``req`` is high, the core completes the
+  access with its captured copy, so the access is applied or not applied
+  but never applied with other data. The ring side leaves reset with
+  ``req`` low and raises no request until ``ack`` is low.
+
+6 Memories
+==========
+
+The seven macros are the kit's, clocked by ``clk_core``, each behind its
+own wrapper. The project's behavioral models follow the macros' Liberty and
+LEF pins. Only typical timing views exist, so macro timing carries a 10%
+derate and its figures are estimates. Read data appears 218 ps after the
+clock edge, so every read is registered before any logic.
+
+.. table:: Memories
+
+   ========= =================== =============== ==============================================
+   Instances Macro               Size (um)       Use
+   ========= =================== =============== ==============================================
+   4         fakeregfile_64x64   8.36 x 28.0     delay lines (u_buf_e0, u_buf_o0, u_buf_e1, u_buf_o1)
+   2         fakeregfile_32x46   6.08 x 16.8     power accumulators (u_acc0, u_acc1)
+   1         fakeram7_256x32     8.36 x 42.0     RSSI log (u_log)
+   ========= =================== =============== ==============================================
+
+The register files have a write port (``wclk``, ``wen_in``, ``waddr_in``,
+``wdata_in``, ``wmask_in``) and a read port (``rclk``, ``ren_in``,
+``raddr_in``, ``rdata_out``). A read returns the word as it was before any
+write at the same edge. The delay lines never read a word in the cycle it
+is written (a frame is read only once complete), and the accumulators never
+read and write one word in one cycle (the same word recurs once a frame);
+assertions in the wrappers show both. The single-port log (``clk``,
+``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``) reads or writes
+in one cycle, never both.
+
+7 Latencies
+===========
+
+The reference model reproduces the following edges exactly; they are
+given for a window whose last frame starts its real slot at edge S.
+
+.. table:: Latencies
+
+   ==================================== ==================
+   Event                                Edge
+   ==================================== ==================
+   sample captured to clip backoff      n + 3
+   first bin of the frame at the
+   accumulator                          S + A
+   window update applied                S + U
+   tracker state p sampled              S + U - 1
+   window queued for the status stream  S + U
+   ==================================== ==================
+
+A and U are fixed by the pipeline and given in the integration notes once
+the RTL is complete.
