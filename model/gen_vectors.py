@@ -1,0 +1,818 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_vectors.py    Stimulus and expected files of the testbench runs
+# ----------------------------------------------------------------------
+
+import math
+import os
+import random
+import sys
+
+import agc_model as am
+from agc_model import Model, Stimulus, Timing
+
+ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES     = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "model/gen_vectors.py"
+SPACING   = 200          # edges between ring requests
+MAX_STIM  = 65536
+MAX_BEATS = 16384
+MAX_GAINS = 4096
+
+OP = {"sample": 0x01, "idle": 0x02, "ready": 0x03, "write": 0x04, "read": 0x05,
+      "core_reset": 0x06, "ring_reset": 0x07, "repeat": 0x08, "end": 0x0F}
+
+
+# ----------------------------------------------------------------------
+# Signals
+# ----------------------------------------------------------------------
+
+def centre(k):
+    """Subchannel k centre in cycles per sample."""
+    return (k - 7.5) / 16
+
+
+def dbfs(level):
+    return 2047 * 10 ** (level / 20)
+
+
+class Signal:
+    """Sum of complex tones per chain, rounded and limited to 12 bits."""
+
+    def __init__(self, tones, noise=0.0, seed=1):
+        self.tones = tones
+        self.noise = noise
+        self.rng = random.Random(seed)
+        self.n = 0
+
+    def next(self):
+        i_values = []
+        q_values = []
+        for chain in range(4):
+            re = 0.0
+            im = 0.0
+            for frequency, amplitude, phase in self.tones[chain]:
+                angle = 2 * math.pi * frequency * self.n + phase
+                re += amplitude * math.cos(angle)
+                im += amplitude * math.sin(angle)
+            if self.noise:
+                re += self.rng.gauss(0, self.noise)
+                im += self.rng.gauss(0, self.noise)
+            i_values.append(max(-2047, min(2047, round(re))) & 0xFFF)
+            q_values.append(max(-2047, min(2047, round(im))) & 0xFFF)
+        self.n += 1
+        return i_values, q_values
+
+
+def tone_set(levels, seed):
+    """One chain's tones: {subchannel: dBFS} at subchannel centres, random phases."""
+    rng = random.Random(seed)
+    return [(centre(k), dbfs(level), rng.uniform(0, 2 * math.pi)) for k, level in sorted(levels.items())]
+
+
+# ----------------------------------------------------------------------
+# Stimulus builder
+# ----------------------------------------------------------------------
+
+class Builder:
+
+    def __init__(self, seed=1):
+        self.stim = Stimulus()
+        self.edge = 0
+        self.last_access = -SPACING
+        self.rng = random.Random(seed)
+        self.sample_edges = []
+        self.grid = None
+
+    def sample(self, i, q, ovl=0, gap=0):
+        self.stim.sample(i, q, ovl, gap)
+        self.edge += gap
+        self.sample_edges.append(self.edge)
+        self.edge += 1
+
+    def idle(self, count):
+        if count > 0:
+            self.stim.idle(count)
+            self.edge += count
+            self.grid = None
+
+    def ready(self, mode):
+        self.stim.ready(mode)
+
+    def access(self, kind, address, data=0):
+        assert self.edge - self.last_access >= SPACING, "ring requests too close"
+        self.last_access = self.edge
+        if kind == "write":
+            self.stim.write(address, data)
+        else:
+            self.stim.read(address)
+
+    def write(self, address, data):
+        self.access("write", address, data)
+
+    def read(self, address):
+        self.access("read", address)
+
+    def settle(self):
+        """Idle until the next ring request may start."""
+        self.idle(self.last_access + SPACING - self.edge)
+
+    def quiet_write(self, address, data):
+        self.settle()
+        self.write(address, data)
+
+    def quiet_read(self, address):
+        self.settle()
+        self.read(address)
+
+    def core_reset(self, length):
+        self.stim.core_reset(length)
+
+    def ring_reset(self, length):
+        self.stim.ring_reset(length)
+
+    def stream(self, signal, count, rate=3, jitter=2, events=None):
+        """count samples at one per rate edges on average, with bounded jitter.
+
+        events maps a sample index of the run to (ovl, {chain: (i, q)}). A
+        stream that starts from idle sends its first frame at one sample an
+        edge, so the engine always finds the next frame complete and never
+        falls back to a bubble slot at full rate."""
+        start = self.edge
+        previous = start - 1
+        if self.grid is None:
+            base = start + 16 - 16 * rate
+            prime = 16
+        else:
+            base = max(self.grid, start)
+            prime = 0
+        for n in range(count):
+            if n < prime:
+                target = start + n
+            else:
+                target = base + rate * n + (self.rng.randint(0, jitter) if jitter else 0)
+            target = max(target, previous + 1)
+            i, q = signal.next()
+            flags = 0
+            index = len(self.sample_edges)
+            if events and index in events:
+                flags, overrides = events[index]
+                for chain, (i_value, q_value) in overrides.items():
+                    i[chain] = i_value & 0xFFF
+                    q[chain] = q_value & 0xFFF
+            self.sample(i, q, flags, target - previous - 1)
+            previous = target
+        self.grid = base + rate * count
+
+    def periodic(self, signal, period, repeats, gap=2):
+        """period samples, gap idle edges before each, then repeated."""
+        for _ in range(period):
+            i, q = signal.next()
+            self.sample(i, q, 0, gap)
+        self.stim.repeat(period, repeats)
+        self.edge += period * (gap + 1) * repeats
+        signal.n += period * repeats
+
+    def end(self, drain):
+        self.stim.end(drain)
+
+
+def guarded_edges(model, margin=6):
+    """Edges near a window's clean decision (S + A) or update (S + U)."""
+    edges = set()
+    for window in model.windows:
+        for offset in (model.timing.a, model.timing.u):
+            centre_edge = window["start"] + offset
+            edges.update(range(centre_edge - margin, centre_edge + margin + 1))
+    return edges
+
+
+def place_events(build, events):
+    """Move each clip to the first sample whose backoff edge is off every guard."""
+    stim, builder = build(events)
+    guarded = guarded_edges(Model(stim).run())
+    placed = {}
+    for index, event in sorted(events.items()):
+        while builder.sample_edges[index] + 3 in guarded or index in placed:
+            index += 1
+        placed[index] = event
+    return build(placed)[0]
+
+
+def window_writes(w, smooth=2, margin=80, target=120):
+    return w | smooth << 8 | margin << 16 | target << 24
+
+
+# ----------------------------------------------------------------------
+# Ensemble
+# ----------------------------------------------------------------------
+
+def variants(taps=6):
+    """Timings the expected files must not depend on.
+
+    A and U are exact properties of the RTL, so they move by two edges only,
+    to keep every event off a knife edge; those variants check values and not
+    edges. The ring arrival, reset release, log write and stream latency are
+    left free by the specification and move over their whole range."""
+    base = dict(taps=taps)
+    table = [
+        ({}, True),
+        ({"a": am.LATENCY_A - 2}, False),
+        ({"a": am.LATENCY_A + 2}, False),
+        ({"u": am.LATENCY_U - 2}, False),
+        ({"u": am.LATENCY_U + 2}, False),
+        ({"log": am.LATENCY_A + 12}, True),
+        ({"log": am.LATENCY_U - 6}, True),
+        ({"arrival": 36}, True),
+        ({"arrival": 45}, True),
+        ({"arrival": 63}, True),
+        ({"arrival": 72}, True),
+        ({"reset_release": 1}, True),
+        ({"reset_release": 4}, True),
+        ({"stream": 1}, True),
+        ({"stream": 24, "ready_seed": 2}, True),
+        ({"ready_seed": 3}, True),
+    ]
+    timings = []
+    for entry, edges in table:
+        timing = Timing(**base, **entry)
+        timing.exact_edges = edges
+        timings.append(timing)
+    return timings
+
+
+class EnsembleError(Exception):
+    pass
+
+
+def windows_of(beats):
+    return [tuple(beat[1:4] for beat in beats[start:start + 16]) for start in range(0, len(beats), 16)]
+
+
+def merge(name, stim, models, alternatives):
+    base = models[0]
+    for model in models:
+        if len(model.beats) % 16:
+            raise EnsembleError("%s: a window is cut (%d beats)" % (name, len(model.beats)))
+        if model.queue or model.out_beat is not None:
+            raise EnsembleError("%s: status queue not drained at the end" % name)
+
+    # beats
+    per_model = [windows_of(model.beats) for model in models]
+    counts = {len(windows) for windows in per_model}
+    if len(counts) != 1:
+        raise EnsembleError("%s: window count differs between variants: %s" % (name, sorted(counts)))
+    windows = []
+    for index in range(len(per_model[0])):
+        options = []
+        for windows_list in per_model:
+            if windows_list[index] not in options:
+                options.append(windows_list[index])
+        if len(options) > 1 and not alternatives:
+            raise EnsembleError("%s: window %d depends on timing" % (name, index))
+        if len(options) > 4:
+            raise EnsembleError("%s: window %d has %d alternatives" % (name, index, len(options)))
+        windows.append(options)
+
+    # gains
+    lengths = {len(model.gains) for model in models}
+    if len(lengths) != 1:
+        raise EnsembleError("%s: gain change count differs: %s" % (name, sorted(lengths)))
+    gains = []
+    for index in range(len(base.gains)):
+        words = {model.gains[index][1] for model in models}
+        if len(words) != 1:
+            raise EnsembleError("%s: gain change %d differs: %s" % (name, index, [hex(w) for w in words]))
+        edges = [model.gains[index][0] for model in models if model.timing.exact_edges]
+        gains.append((min(edges), max(edges), base.gains[index][1]))
+
+    # register accesses
+    results = {}
+    for model in models:
+        for access in model.accesses:
+            entry = results.setdefault(access["index"], {"types": set(), "data": []})
+            entry["types"].add(access["response"])
+            if access["response"] == am.RESP_OK:
+                entry["data"].append(access["data"])
+    for index, entry in results.items():
+        values = entry["data"]
+        if not values or any(v is None for v in values):
+            entry["value"], entry["mask"] = 0, 0
+            continue
+        mask = 0xFFFFFFFF
+        for value in values:
+            mask &= ~(value ^ values[0])
+        entry["value"], entry["mask"] = values[0] & mask, mask & 0xFFFFFFFF
+    return windows, gains, results
+
+
+# ----------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------
+
+def header(handle, name, what):
+    handle.write("// %s.%s.hex    generated by %s, do not edit\n" % (name, what, GENERATOR))
+
+
+def write_files(name, stim, windows, gains, results):
+    os.makedirs(CASES, exist_ok=True)
+    records = []
+    for index, command in enumerate(stim.commands):
+        kind = command[0]
+        word = OP[kind] << 120
+        if kind == "sample":
+            _, gap, ovl, i_values, q_values = command
+            i_bus = sum((v & 0xFFF) << (12 * c) for c, v in enumerate(i_values))
+            q_bus = sum((v & 0xFFF) << (12 * c) for c, v in enumerate(q_values))
+            assert gap < 65536
+            word |= gap << 104 | ovl << 96 | i_bus << 48 | q_bus
+        elif kind in ("idle", "core_reset", "ring_reset", "end"):
+            word |= command[1]
+        elif kind == "ready":
+            word |= command[1]
+        elif kind == "repeat":
+            word |= command[1] << 32 | command[2]
+        elif kind in ("write", "read"):
+            entry = results.get(index)
+            if entry is None:
+                raise EnsembleError("%s: request %d never reached the core" % (name, index))
+            mask = sum(1 << t for t in entry["types"])
+            word |= mask << 112 | command[1] << 32
+            if kind == "write":
+                word |= command[2]
+            else:
+                word |= entry["mask"] << 80 | entry["value"] << 48
+        records.append(word)
+    assert len(records) < MAX_STIM
+    with open(os.path.join(CASES, name + ".stim.hex"), "w") as handle:
+        header(handle, name, "stim")
+        for word in records:
+            handle.write("%032x\n" % word)
+
+    beats = 0
+    with open(os.path.join(CASES, name + ".beats.hex"), "w") as handle:
+        header(handle, name, "beats")
+        for options in windows:
+            for number, window in enumerate(options):
+                for occupancy, word, subch in window:
+                    handle.write("%016x\n" % (1 << 60 | number << 56 | len(options) << 52 |
+                                              occupancy << 36 | word << 4 | subch))
+                    beats += 1
+        handle.write("%016x\n" % (0xF << 60))
+    assert beats < MAX_BEATS
+
+    assert len(gains) < MAX_GAINS
+    with open(os.path.join(CASES, name + ".gain.hex"), "w") as handle:
+        header(handle, name, "gain")
+        for earliest, latest, word in gains:
+            handle.write("%032x\n" % (1 << 124 | earliest << 88 | latest << 56 | word))
+        handle.write("%032x\n" % (0xF << 124))
+
+
+def generate(name, stim, alternatives=False, checks=None):
+    models = [Model(stim, timing).run() for timing in variants()]
+    windows, gains, results = merge(name, stim, models, alternatives)
+    if checks:
+        checks(models[0], results)
+    write_files(name, stim, windows, gains, results)
+    sizes = sum(os.path.getsize(os.path.join(CASES, "%s.%s.hex" % (name, what))) for what in ("stim", "beats", "gain"))
+    base = models[0]
+    alts = sum(1 for options in windows if len(options) > 1)
+    return "%-13s %7d edges %4d windows %3d alternative %4d gain changes %3d accesses %7.1f kB  %s" % (
+        name, base.end_edge, len(windows), alts, len(gains), len(results), sizes / 1024.0,
+        " ".join("%s=%d" % item for item in sorted(base.figures.items())))
+
+
+# ----------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------
+
+def limit_word(gmin=0, gmax=127, wbceil=252):
+    return gmin | gmax << 8 | wbceil << 16
+
+
+def spectra(base_levels, seed, offsets=(0, -3, -6, -9), extra=None):
+    tones = []
+    for chain in range(4):
+        levels = {k: level + offsets[chain] for k, level in base_levels.items()}
+        if extra:
+            levels.update(extra.get(chain, {}))
+        tones.append(tone_set(levels, seed + chain))
+    return tones
+
+
+def final_reads(b, addresses=(am.ADDR_STATUS, am.ADDR_GAIN)):
+    for address in addresses:
+        b.quiet_read(address)
+
+
+def run_workload():
+    b = Builder(seed=11)
+    b.ready(1)
+    b.quiet_write(am.ADDR_LIMIT, limit_word(0, 127, 511))
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=40, target=92))
+    b.settle()
+    levels = {0: -20, 1: -22, 2: -18, 4: -21, 5: -19, 6: -23, 7: -20}
+    tones = spectra(levels, 100, offsets=(0, -1, -2, -3), extra={1: {12: -35}, 2: {13: -30}})
+    signal = Signal(tones, noise=3.0, seed=5)
+    b.stream(signal, 16 * 4 * 24)
+    b.write(am.ADDR_WINDOW, window_writes(3, smooth=1, margin=40, target=90))
+    b.stream(signal, 16 * 8 * 12)
+    b.write(am.ADDR_WINDOW, window_writes(4, smooth=2, margin=40, target=94))
+    b.stream(signal, 16 * 16 * 6)
+    final_reads(b)
+    b.end(800)
+    return b.stim
+
+
+def run_clip():
+    levels = {3: -14, 4: -16, 9: -18}
+
+    def build(events):
+        b = Builder(seed=12)
+        b.ready(1)
+        b.quiet_write(am.ADDR_CLIP, 12 | 150 << 16)
+        b.quiet_write(am.ADDR_TRACK, 4 | 1800 << 16)
+        b.quiet_write(am.ADDR_CTRL, 0x7F)
+        b.quiet_write(am.ADDR_LIMIT, limit_word(40, 100, 300))
+        b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=2, margin=60, target=120))
+        b.settle()
+        signal = Signal(spectra(levels, 200), noise=2.0, seed=6)
+        b.stream(signal, 16 * 4 * 32, events=events)
+        final_reads(b, (am.ADDR_GAIN, am.ADDR_PWR, am.ADDR_PWR + 1, am.ADDR_STATUS))
+        b.end(800)
+        return b.stim, b
+
+    events = {
+        # overload flag bursts, inside and past the hold-off
+        300: (0x1, {}), 302: (0x1, {}), 310: (0x1, {}), 420: (0x1, {}),
+        # repeated clips down to gmin
+        700: (0x4, {}), 760: (0x4, {}), 820: (0x4, {}), 880: (0x4, {}), 940: (0x4, {}),
+        # clip guard disabled on chain 3
+        1000: (0x8, {}),
+        # threshold clips on I, on Q and at -2048
+        1150: (0, {1: (1800, 0)}), 1153: (0, {1: (1799, -1799)}), 1300: (0, {1: (0, -1800)}),
+        1450: (0, {2: (-2048, 0)}), 1600: (0, {0: (1799, 1799), 3: (0, 1850)}),
+        # all chains at once
+        1800: (0xF, {}),
+    }
+    return place_events(build, events)
+
+
+def run_core_reset():
+    b = Builder(seed=13)
+    b.ready(1)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=60, target=100))
+    b.quiet_write(am.ADDR_CTRL, 0xFF)
+    b.settle()
+    levels = {2: -16, 3: -18, 11: -20}
+    signal = Signal(spectra(levels, 300), noise=2.0, seed=7)
+    b.stream(signal, 16 * 4 * 5 + 24)
+    b.idle(4)
+    b.core_reset(12)
+    b.idle(12 + 8)
+    b.read(am.ADDR_WINDOW)
+    b.stream(signal, 16 * 4 * 8 + 5)
+    b.idle(4)
+    b.settle()
+    b.core_reset(160)
+    b.idle(2)
+    b.write(am.ADDR_MASK, 0x00F0)
+    b.idle(160 + 8)
+    b.settle()
+    b.read(am.ADDR_MASK)
+    b.stream(signal, 16 * 16 * 3)
+    final_reads(b, (am.ADDR_GAIN, am.ADDR_STATUS, am.ADDR_CTRL))
+    b.end(800)
+    return b.stim
+
+
+def run_ring_reset():
+    b = Builder(seed=14)
+    b.ready(1)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=2, margin=70, target=110))
+    b.settle()
+    levels = {6: -15, 7: -15, 8: -17, 9: -19}
+    signal = Signal(spectra(levels, 400), noise=2.0, seed=8)
+    b.stream(signal, 16 * 4 * 6 + 7)
+    b.ring_reset(60)
+    b.stream(signal, 20)
+    b.read(am.ADDR_WINDOW)
+    b.stream(signal, 16 * 4 * 6)
+    final_reads(b, (am.ADDR_GAIN, am.ADDR_STATUS))
+    b.end(800)
+    return b.stim
+
+
+def run_registers():
+    b = Builder(seed=15)
+    b.ready(1)
+    for address in (am.ADDR_ID, am.ADDR_CTRL, am.ADDR_STATUS, am.ADDR_COMMIT, am.ADDR_TRACK,
+                    am.ADDR_CLIP, am.ADDR_WINDOW, am.ADDR_LIMIT, am.ADDR_MASK, am.ADDR_GAIN,
+                    am.ADDR_LOG_ADDR, am.ADDR_PWR, am.ADDR_PWR + 3, am.ADDR_COEF_SHADOW,
+                    am.ADDR_COEF_SHADOW + 47, am.ADDR_COEF_ACTIVE + 1, am.ADDR_COEF_ACTIVE + 47):
+        b.quiet_read(address)
+    patterns = (0xFFFFFFFF, 0x5A5A5A5A)
+    for address in (am.ADDR_CTRL, am.ADDR_TRACK, am.ADDR_CLIP, am.ADDR_LIMIT, am.ADDR_MASK,
+                    am.ADDR_LOG_ADDR, am.ADDR_WINDOW):
+        for pattern in patterns:
+            b.quiet_write(address, pattern)
+            b.quiet_read(address)
+    for w in (0, 1, 2, 10, 11, 15):
+        b.quiet_write(am.ADDR_WINDOW, window_writes(w, 3, 20, 200))
+        b.quiet_read(am.ADDR_WINDOW)
+    for address in (am.ADDR_ID, am.ADDR_LOG_DATA, am.ADDR_PWR, am.ADDR_PWR + 2, am.ADDR_COEF_ACTIVE,
+                    am.ADDR_COEF_ACTIVE + 47, 0x010, 0x03F, 0x070, 0x07F, 0x0B0, 0x0FF, 0x100, 0x3FFF):
+        b.quiet_write(address, 0x12345678)
+    for address in (0x010, 0x03F, 0x070, 0x0B0, 0x2000, 0x3FFF):
+        b.quiet_read(address)
+
+    # settings used by the traffic below
+    b.quiet_write(am.ADDR_CTRL, 0xFF)
+    b.quiet_write(am.ADDR_TRACK, 4 | 2047 << 16)
+    b.quiet_write(am.ADDR_CLIP, 12 | 512 << 16)
+    b.quiet_write(am.ADDR_LIMIT, limit_word(0, 127, 252))
+    b.quiet_write(am.ADDR_MASK, 0)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, 2, 80, 120))
+
+    # gain writes, one chain at a time
+    for chain, code in ((0, 10), (1, 127), (2, 0), (3, 99), (2, 0)):
+        b.quiet_write(am.ADDR_GAIN, code | chain << 8)
+        b.quiet_read(am.ADDR_GAIN)
+
+    # overrun and W1C
+    signal = Signal(spectra({4: -12, 12: -20}, 500), noise=2.0, seed=9)
+    b.settle()
+    b.stream(signal, 16 * 8, rate=1, jitter=0)
+    b.idle(400)
+    b.quiet_read(am.ADDR_STATUS)
+    b.quiet_write(am.ADDR_STATUS, 0x2)
+    b.quiet_read(am.ADDR_STATUS)
+    b.quiet_write(am.ADDR_STATUS, 0x1)
+    b.quiet_read(am.ADDR_STATUS)
+
+    # tracker state and log words after a few windows
+    b.settle()
+    b.stream(signal, 16 * 4 * 4)
+    b.idle(600)
+    for chain in range(4):
+        b.quiet_read(am.ADDR_PWR + chain)
+    for address in (0, 5, 15, 16, 31, 47):
+        b.quiet_write(am.ADDR_LOG_ADDR, address)
+        b.quiet_read(am.ADDR_LOG_DATA)
+    b.quiet_read(am.ADDR_STATUS)
+    b.quiet_read(am.ADDR_COMMIT)
+    b.quiet_write(am.ADDR_COMMIT, 0)
+    b.quiet_read(am.ADDR_STATUS)
+    b.end(600)
+    return b.stim
+
+
+def modified_bank(scale, indices):
+    bank = list(am.arith.default_half(6))
+    for index in indices:
+        bank[index] = round(bank[index] * scale)
+    return bank
+
+
+def run_coef():
+    b = Builder(seed=16)
+    b.ready(1)
+    b.quiet_write(am.ADDR_CTRL, 0xF0)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=0, margin=80, target=120))
+    default = am.arith.default_half(6)
+    first = modified_bank(0.5, range(40, 48))
+    second = modified_bank(-1.0, range(0, 16))
+    for index in range(40, 48):
+        b.quiet_write(am.ADDR_COEF_SHADOW + index, first[index] & 0xFFFF)
+    b.quiet_read(am.ADDR_COEF_SHADOW + 40)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + 40)
+    b.settle()
+    levels = {1: -14, 5: -16, 6: -16, 14: -20}
+    signal = Signal(spectra(levels, 600), noise=2.0, seed=10)
+
+    # commit while frames run
+    b.stream(signal, 16 * 4 * 4 + 8)
+    b.write(am.ADDR_COMMIT, 1)
+    b.stream(signal, 16 * 4 * 4)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + 40)
+    b.quiet_read(am.ADDR_STATUS)
+
+    # commit while idle, then shadow writes, then traffic
+    for index in range(0, 16):
+        b.quiet_write(am.ADDR_COEF_SHADOW + index, second[index] & 0xFFFF)
+    b.quiet_write(am.ADDR_COMMIT, 1)
+    for index in range(40, 48):
+        b.quiet_write(am.ADDR_COEF_SHADOW + index, default[index] & 0xFFFF)
+    b.settle()
+    b.stream(signal, 16 * 4 * 4)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + 0)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + 40)
+    b.quiet_read(am.ADDR_COEF_SHADOW + 40)
+
+    # back to the default bank
+    for index in range(0, 16):
+        b.quiet_write(am.ADDR_COEF_SHADOW + index, default[index] & 0xFFFF)
+    b.quiet_write(am.ADDR_COMMIT, 1)
+    b.settle()
+    b.stream(signal, 16 * 4 * 3)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + 0)
+    b.end(800)
+    return b.stim
+
+
+def run_backpressure():
+    b = Builder(seed=17)
+    b.ready(0)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=2, margin=60, target=120))
+    b.settle()
+    levels = {0: -18, 8: -15, 15: -21}
+    signal = Signal(spectra(levels, 700), noise=2.0, seed=11)
+
+    # fill the queue and overflow it
+    b.stream(signal, 16 * 4 * 18 + 20)
+    b.read(am.ADDR_STATUS)
+    b.stream(signal, 16 * 4 * 1)
+
+    # a few beats out, then stalled again while windows close
+    b.ready(1)
+    b.stream(signal, 3, jitter=0)
+    b.ready(0)
+    b.stream(signal, 16 * 4 * 2)
+    b.read(am.ADDR_STATUS)
+
+    # drain at random
+    b.stream(signal, 40)
+    b.ready(1)
+    b.stream(signal, 20, jitter=0)
+    b.ready(2)
+    b.stream(signal, 16 * 4 * 10)
+    b.quiet_read(am.ADDR_STATUS)
+    b.quiet_write(am.ADDR_STATUS, 0x2)
+    b.quiet_read(am.ADDR_STATUS)
+    b.end(2000)
+    return b.stim
+
+
+def run_overrun():
+    b = Builder(seed=18)
+    b.ready(1)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=60, target=120))
+    b.settle()
+    levels = {5: -15, 10: -18}
+    signal = Signal(spectra(levels, 800), noise=2.0, seed=12)
+    b.stream(signal, 16 * 4 * 3)
+    b.stream(signal, 16 * 12, rate=1, jitter=0)
+    b.stream(signal, 16 * 20, rate=2, jitter=1)
+    b.quiet_read(am.ADDR_STATUS)
+    b.quiet_write(am.ADDR_STATUS, 0x1)
+    b.quiet_read(am.ADDR_STATUS)
+    b.settle()
+    b.stream(signal, 16 * 4 * 4)
+    b.quiet_read(am.ADDR_STATUS)
+    b.end(800)
+    return b.stim
+
+
+def run_windows():
+    b = Builder(seed=19)
+    b.ready(1)
+    b.quiet_write(am.ADDR_TRACK, 4 | 2048 << 16)
+    b.quiet_write(am.ADDR_CTRL, 0xF0)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=0, margin=40, target=120))
+    b.settle()
+    tones = [
+        [(centre(3), 2047.0, 0.3)],
+        [(centre(3), dbfs(-30), 1.1), (centre(10), dbfs(-6.5), 2.0)],
+        [(centre(5), dbfs(-30), 0.7), (centre(6), dbfs(-10), 2.9)],
+        [(centre(12), dbfs(-30), 1.9)],
+    ]
+    signal = Signal(tones)
+    b.periodic(signal, 32, 4 * 24 // 2 - 1)
+    b.write(am.ADDR_WINDOW, window_writes(10, smooth=0, margin=40, target=120))
+    b.periodic(signal, 32, 1024 // 2 + 8)
+    b.quiet_read(am.ADDR_STATUS)
+    b.end(800)
+    return b.stim
+
+
+def run_tones():
+    b = Builder(seed=20)
+    b.ready(1)
+    b.quiet_write(am.ADDR_CTRL, 0xF0)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=0, margin=40, target=120))
+    b.settle()
+    for k in range(16):
+        levels = [-12, -14, -16, -18]
+        signal = Signal([[(centre(k), dbfs(levels[c]), 0.5 * c)] for c in range(4)])
+        b.periodic(signal, 32, 5)
+    rng = random.Random(21)
+    punctured = [[(centre(k), dbfs(-24), rng.uniform(0, 6.28)) for k in range(16) if k != 9] for c in range(4)]
+    b.periodic(Signal(punctured), 32, 8 * 2 - 1)
+    b.settle()
+    b.write(am.ADDR_MASK, 0x0004)
+    b.settle()
+    blocked = [[(centre(2), dbfs(-8), 0.0), (centre(7), dbfs(-20), 1.0), (centre(8), dbfs(-45), 2.0)]
+               for c in range(4)]
+    b.periodic(Signal(blocked), 32, 8 * 2 - 1)
+    b.settle()
+    b.write(am.ADDR_MASK, 0xFFFF)
+    b.settle()
+    b.periodic(Signal(blocked), 32, 8 * 2 - 1)
+    b.quiet_read(am.ADDR_GAIN)
+    b.end(800)
+    return b.stim
+
+
+def run_settle():
+    tones = [[(centre(4 + c), 300.0 + 100 * c, 0.0)] for c in range(4)]
+
+    def build(events):
+        b = Builder(seed=22)
+        b.ready(1)
+        b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=80, target=200))
+        b.quiet_write(am.ADDR_CLIP, 10 | 300 << 16)
+        b.settle()
+        signal = Signal(tones)
+        b.stream(signal, 16 * 4 * 20, jitter=0, events=events)
+        final_reads(b, (am.ADDR_GAIN, am.ADDR_PWR))
+        b.end(800)
+        return b.stim, b
+
+    # a clip on chains 0 and 1 after the clean decision and before the update
+    # of a window that would raise their gain
+    stim, builder = build({})
+    model = Model(stim).run()
+    events = {}
+    for window in model.windows[8:9]:
+        low = window["start"] + model.timing.a + 10
+        high = window["start"] + model.timing.u - 10
+        index = next(n for n, edge in enumerate(builder.sample_edges) if low <= edge + 3 <= high)
+        events[index] = (0x3, {})
+    return build(events)[0]
+
+
+def run_commit_reset():
+    b = Builder(seed=23)
+    b.ready(1)
+    for offset in (64, 72, 80, 88):
+        b.settle()
+        b.write(am.ADDR_TRACK, 7 | 1000 << 16)
+        b.idle(offset)
+        b.core_reset(8)
+        b.idle(8 + 8)
+        b.settle()
+        b.read(am.ADDR_TRACK)
+    b.settle()
+    b.write(am.ADDR_COMMIT, 1)
+    b.idle(70)
+    b.core_reset(8)
+    b.idle(16)
+    b.settle()
+    b.read(am.ADDR_STATUS)
+    b.settle()
+    b.write(am.ADDR_GAIN, 20 | 1 << 8)
+    b.idle(80)
+    b.core_reset(8)
+    b.idle(16)
+    b.settle()
+    b.read(am.ADDR_GAIN)
+    b.settle()
+    signal = Signal(spectra({3: -15, 4: -15}, 900), noise=2.0, seed=13)
+    b.stream(signal, 16 * 4 * 4)
+    b.end(800)
+    return b.stim
+
+
+RUNS = [
+    ("workload", run_workload, False),
+    ("clip", run_clip, False),
+    ("core_reset", run_core_reset, False),
+    ("ring_reset", run_ring_reset, False),
+    ("registers", run_registers, False),
+    ("coef", run_coef, True),
+    ("backpressure", run_backpressure, False),
+    ("overrun", run_overrun, False),
+    ("windows", run_windows, False),
+    ("tones", run_tones, False),
+    ("settle", run_settle, False),
+    ("commit_reset", run_commit_reset, False),
+]
+
+
+def main(argv):
+    selected = argv[1:] or [name for name, _, _ in RUNS]
+    failures = 0
+    for name, builder, alternatives in RUNS:
+        if name not in selected:
+            continue
+        try:
+            print(generate(name, builder(), alternatives))
+        except EnsembleError as error:
+            print("FAIL", error)
+            failures += 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
