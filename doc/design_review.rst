@@ -1,0 +1,184 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Design review findings and their cover
+.. ----------------------------------------------------------------------
+
+=====================
+Design review record
+=====================
+
+1 Scope
+=======
+
+The architecture plan was reviewed against the statement of work before
+design work began, by reviewers with no part in the plan, from three
+angles: normal operation, limits with errors and mode changes, and the
+budgets. A second reading of the plan added cases S1 to S5. Every finding
+below was worked through on a concrete case. The last column names the
+testbench run (``+test=NAME``) or flow run that covers it; a run that does
+not exist yet is marked planned.
+
+2 Findings
+==========
+
+The findings are listed with their failing case, severity, the fix taken
+into the specification, and the covering test or run.
+
+.. list-table:: Findings of the plan review
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With an even-stacked bank, bin k sits on a subchannel edge. A
+       punctured subchannel shows as two bins about 3 dB down and never
+       falls below the margin.
+     - serious
+     - Odd stacking: tap sign (-1)^t and a rotation of branch b by
+       e^(j pi b / 16) before the FFT (specification 5.4, 5.5).
+     - ``tones``: a tone at each subchannel centre lands in its own
+       subchannel; a punctured subchannel reads below the margin.
+   * - R2
+     - A 30-bit window sum overflows at w = 10 when one bin saturates, so
+       every subchannel above about -30 dBFS reads the same.
+     - serious
+     - Bin power is shifted right by 12 before summing, so 2^10 frames sum
+       to at most 2^29; the floor is stated (specification 5.7).
+     - ``windows``: full-scale and -30 dBFS subchannels at w = 10 against
+       the model.
+   * - R3
+     - Macro contents are unknown after reset, so the accumulator adds onto
+       X and ``gain_code`` goes X after the first window.
+     - serious
+     - Written flags on the eight delay-line slots, a clear sweep of both
+       accumulator macros after each core reset, reseed on the first clean
+       window (specification 2.3, 5.3, 5.7).
+     - Four-state reset simulation (planned); ``core_reset``.
+   * - R4
+     - Clock gates closed during reset, so gated registers never took their
+       reset values.
+     - serious
+     - Every clock gate wrapper is forced open while its domain's reset is
+       asserted (specification 2.3).
+     - Four-state reset simulation (planned); ``core_reset`` restores every
+       reset value in mid-traffic.
+   * - R5
+     - After an 8-cycle core reset the core still saw the ring's request
+       high and applied a write that the ring had answered with an error.
+     - serious
+     - The ring raises ``req`` only with ``ack`` low and the core out of
+       reset; the core takes a request only after seeing ``req`` low since
+       its reset (specification 5.13).
+     - ``short_reset``: 8-cycle core reset during a ring write to COMMIT;
+       the write is never applied.
+   * - R6
+     - A registered ``sts_ready`` cannot carry a full-rate valid/ready
+       stream, so beats are duplicated or lost.
+     - serious
+     - ``sts_ready`` drives the load enable of the status output registers
+       directly (specification 3, 5.10).
+     - ``backpressure``: ``sts_ready`` random every cycle; no beat lost or
+       repeated.
+   * - R7
+     - A window update raised a gain during the hold-off that followed a
+       clip between the window's close and its update.
+     - serious
+     - Every clip is a gain event, and a window is applied only if it is
+       clean under the latest event (specification 5.9).
+     - ``settle``: clip between a window close and its update.
+   * - R8
+     - Region widths did not follow unit areas, so the filter band was 86
+       to 98% full and the east 40 um about 24%.
+     - serious
+     - Regions cut by cell area at the target density; outline
+       re-estimated at 165 x 110 um (specification 8).
+     - Placement density map and the floorplan check in CI.
+   * - R9
+     - Static drop in the filter band came to about 3.4% with the four
+       buffers and the multiplier arrays.
+     - serious
+     - Grid widened over the filter band, at least two M5 straps across
+       each macro, drop analysed on the floorplan database.
+     - Drop analysis on the floorplan database; sign-off ir check.
+   * - R10
+     - TAPS did not scale the multipliers; at TAPS = 4 the same 16
+       multipliers finish a frame in 32 cycles.
+     - serious
+     - The scaling law is stated and TAPS is not the size lever; the
+       shortest window is sized at the shortest frame (specification 1).
+     - Synthesis at TAPS = 4, 5 and 6 with the cell counts in runs/.
+   * - R11
+     - An iterative log2 converter at five cycles a value needed 320 cycles
+       for 64 values, over the shortest window.
+     - minor
+     - The converter takes one value a cycle (specification 5.8).
+     - ``windows``: back-to-back windows at w = 2 and full rate.
+   * - R12
+     - Overwriting the oldest unread window could tear a window whose beats
+       had started going out.
+     - minor
+     - The log is a 16-window queue; a window that finds it full is not
+       logged and is counted (specification 5.10).
+     - ``backpressure``: ``sts_ready`` low past 16 windows, then released
+       in mid-window.
+   * - R13
+     - A commit with the engine idle waited for a frame boundary that never
+       came, so later shadow writes leaked into the first frame.
+     - minor
+     - A commit copies at once when no real slot runs, and shadow writes
+       wait while a commit is pending (specification 5.4, 5.11).
+     - ``coef_commit``: commit while idle, shadow writes, then traffic.
+   * - R14
+     - After a ring reset in mid-packet, payload bytes were taken as
+       headers and zero idles inside a packet as data.
+     - minor
+     - Control bytes have bit 7 set, payload bytes carry seven bits, a
+       truncated packet is discarded (specification 5.12).
+     - ``ring_reset``: reset in mid-packet for this node and another.
+   * - R15
+     - An RVT clock tree on this outline comes to about 380 ps with the
+       clock gates, over the 350 ps limit.
+     - minor
+     - The tree and the clock gates use LVT cells.
+     - Insertion delay report at SS after the clock tree (planned).
+   * - S1
+     - With smoothing 1/4 and a chain 10 dB high, updates taken from
+       smoothed values measured partly at the old gain lowered the gain by
+       26.6 dB in three windows.
+     - serious
+     - After every gain event a chain is held until a window has been
+       measured wholly at the new gain, filter history included, and its
+       smoothing is reseeded from that window (specification 5.7, 5.9).
+     - ``settle``: gain change, then the held windows and the reseed.
+   * - S2
+     - A commit of a new window length while samples paused mid-window
+       changed w for bins already in the FFT.
+     - serious
+     - Window, smoothing, margin, target and mask settings are registers
+       latched at the first bin of each window; only coefficients use the
+       commit (specification 5.7, 5.11).
+     - ``windows``: WINDOW written in mid-window.
+   * - S3
+     - The core's request synchronizer, reset to 0, showed a request raised
+       before a short core reset as low, so the request ran afterwards.
+     - serious
+     - The request synchronizer has no reset (specification 5.13).
+     - ``short_reset``.
+   * - S4
+     - A ring reset reset the held address and data while the core still
+       saw the request, so a waiting write could land with reset data at
+       the reset address.
+     - serious
+     - The core captures address and data when it first sees the request;
+       the ring-side payload registers have no reset (specification 5.13).
+     - ``ring_reset``: ring reset while a shadow write waits on a commit.
+   * - S5
+     - Four chains had no stated rule for the one occupancy map.
+     - serious
+     - Each subchannel is compared with its own chain's strongest
+       unmasked subchannel, and is occupied if any chain finds it so; the
+       one map serves the status and every gain (specification 5.8).
+     - ``tones``: a subchannel faded on one chain only.

@@ -1,0 +1,137 @@
+.. ----------------------------------------------------------------------
+.. interface.rst    Port and register behaviour of duitama_agc
+.. ----------------------------------------------------------------------
+
+==============================
+Duitama-AGC interface behaviour
+==============================
+
+1 Ports
+=======
+
+The block sits between the receive decimators and the baseband receiver.
+All sample, gain and status ports are synchronous to ``clk_core`` and all
+ring ports to ``clk_ring``. Widths, bit positions and port budgets are
+given in section 3 of the specification; the arithmetic behind every
+value is in its section 5.
+
+1.1 Samples
+-----------
+
+A sample of all four chains is taken at every ``clk_core`` edge at which
+``smp_valid`` is high. There is no backpressure. Sixteen valid samples make
+a frame; the block processes one frame of every chain each 16 C cycles
+(48 at TAPS = 6), so a mean rate of one valid every three cycles is
+sustained indefinitely, and bursts at one valid a cycle are absorbed up to
+the overrun rule of specification 5.3. A frame that would overwrite
+history still needed is dropped whole, and STATUS.overrun is set. Samples
+are ignored while the core is in reset.
+
+1.2 Gain
+--------
+
+``gain_code`` holds the four codes at all times. ``gain_strobe`` is high
+for exactly one cycle after each edge at which at least one code changed,
+and the new codes are on ``gain_code`` in that same cycle. A sample with
+its ``smp_ovl`` bit set, or above the over-range threshold, driven before
+edge n changes that chain's code at edge n + 3, so it is seen on the pins
+four cycles after the sample was on the pins.
+
+1.3 Status
+----------
+
+``sts_valid``, ``sts_occupancy``, ``sts_rssi`` and ``sts_subch`` form one
+valid/ready stream. A beat is transferred at each edge where ``sts_valid``
+and ``sts_ready`` are both high. While ``sts_valid`` is high and
+``sts_ready`` is low the beat is held unchanged. ``sts_ready`` may change
+in any cycle, and may be high while ``sts_valid`` is low. Each logged
+window gives 16 beats in subchannel order 0 to 15, all carrying that
+window's occupancy map. Windows are delivered in the order they closed.
+Up to 16 windows are held; a window that closes while 16 are held is lost
+whole and STATUS.log_drop is set.
+
+1.4 Ring
+--------
+
+``ring_in`` and ``ring_out`` carry one byte per ``clk_ring`` cycle in the
+packet format of specification 5.12. ``ring_out`` repeats each byte of a
+foreign packet, and each idle byte, two cycles after it arrived on
+``ring_in``. The block's own requests are taken off the ring, and their
+responses inserted in place of the next eight bytes when ready.
+
+2 Register accesses
+===================
+
+A WRITE or READ to the block's node number is answered by exactly one
+response packet, OK, ADDRESS or CORE_RESET. The ring may carry only one
+outstanding request; a second request that arrives before the first is
+answered is discarded without a response. Register fields and reset values
+are in specification 5.11.
+
+3 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is
+given in the table below, or the order is stated to be free.
+
+.. list-table:: Outcome of requests that meet
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - RSSI log port
+     - decision write, status read, LOG_DATA read in one cycle
+     - The write is performed; then the LOG_DATA read; the status read
+       waits. A LOG_DATA read of a word being written returns the new
+       word, because the read waits for the write.
+   * - Gain code of one chain
+     - clip backoff, GAIN write and window update at one edge
+     - Backoff is applied; the write and the update are discarded. The
+       write is still answered OK. Between a GAIN write and a window
+       update, the write is applied.
+   * - Gain code of one chain
+     - window update of a window that is not clean under the latest gain
+       event
+     - Not applied. The chain waits for the next clean window.
+   * - Gain codes of different chains
+     - any, at one edge
+     - Independent; one ``gain_strobe`` pulse.
+   * - Coefficient shadow bank
+     - COEF_SHADOW write while a commit is pending
+     - The write waits until the copy is done, then lands in the shadow
+       bank; it never reaches the active bank of the pending commit.
+   * - Coefficient active bank
+     - COMMIT while a real slot runs
+     - The copy is made at the end of that slot; the frame in the slot
+       uses the old set and the next frame the new set.
+   * - Coefficient active bank
+     - COMMIT while the engine is idle or in a bubble slot
+     - The copy is made in the next cycle.
+   * - Window settings
+     - WINDOW, MASK write in mid-window
+     - The open window keeps the settings latched at its first bin; the
+       next window uses the new ones. Which window is the first to use a
+       write that arrives within a few cycles of a window start is free.
+   * - Accumulator word
+     - bins of the lane's two chains in one cycle
+     - The second chain's bin is taken one cycle later; the two chains use
+       different words, and a word is never read and written in one cycle.
+   * - Accumulator word
+     - last frame of a window
+     - The sum is replaced by zero and the smoothed value updated in the
+       same write, so no bin is lost between windows.
+   * - Delay-line word
+     - sample write and engine read of one word
+     - Cannot meet: a frame is read only once it is complete, and a frame
+       that would overwrite a slot still being read is dropped.
+   * - Register handshake
+     - request in flight when the core resets
+     - Answered CORE_RESET. The access was applied before the reset, and
+       then cleared by it, or not applied; it is never applied after.
+   * - Register handshake
+     - request in flight when the ring resets
+     - The core completes the access with its own copy of address and data,
+       so it is applied or not, never with other data. No response is
+       sent.
