@@ -81,7 +81,10 @@ and a reset is held for at least 8 cycles of its own clock. With
 domain's reset directly.
 
 All other flip-flops have a synchronous reset taken from the domain's
-synchronized reset (the ASAP7 scan flip-flops have no reset pin). Every
+synchronized reset (the ASAP7 scan flip-flops have no reset pin), with
+three exceptions that section 5.13 explains: the core's ``req``
+synchronizer, the ring side's request payload, and the core's response
+registers. Every
 clock gate is forced open while its domain's synchronized reset is
 asserted, so gated registers take their reset values.
 
@@ -558,7 +561,9 @@ payload bytes.
    ====== ============== ===================================================
 
 The node forwards every byte that is not part of a request to NODE_ID,
-unchanged, two ``clk_ring`` cycles later. A WRITE or READ header with its
+unchanged: a byte sampled at one ``clk_ring`` edge is on ``ring_out`` after
+the next edge. Bytes sampled at the first two edges after ``rst_ring_n``
+rises are ignored. A WRITE or READ header with its
 own node number, and the seven payload bytes after it, are replaced by idle
 bytes. A control byte that arrives before the seventh payload byte cuts the
 packet short: the partial packet is discarded and the control byte is
@@ -590,6 +595,17 @@ core reset state each cross through a two-stage synchronizer.
 * The core's ``req`` synchronizer has no reset. After each core reset the
   core takes a request only after it has seen ``req`` low, so a request
   raised before the reset is never executed after it.
+* The core reset state sent to the ring side stays asserted for 31
+  ``clk_core`` cycles after the core's synchronized reset is released, and
+  the core takes no request in that time. Without this guard a request
+  raised in the last nanosecond of a short core reset, before the ring side
+  could see the reset, was seen low by the core, taken, and applied while
+  the ring answered CORE_RESET. Requests are therefore answered CORE_RESET
+  until about 33 ``clk_core`` cycles and 3 ``clk_ring`` cycles after
+  ``rst_core_n`` rises.
+* The core's response registers (read data and response type) have no
+  reset, so a response that the ring side collects just after a core reset
+  is the access's own.
 * If the core enters reset while ``req`` is high, the ring side sees the
   core reset state, lowers ``req`` and answers CORE_RESET. The access was
   either applied before the reset, and then cleared by it, or not applied.
@@ -630,21 +646,24 @@ in one cycle, never both.
 7 Latencies
 ===========
 
-The reference model reproduces the following edges exactly; they are
-given for a window whose last frame starts its real slot at edge S.
+The reference model reproduces the following edges exactly. They are
+given for a sample captured at edge n, and for a window whose last frame
+starts its real slot at edge S; C is the number of cycles a branch.
 
 .. table:: Latencies
 
-   ==================================== ==================
-   Event                                Edge
-   ==================================== ==================
-   sample captured to clip backoff      n + 3
-   first bin of the frame at the
-   accumulator                          S + A
-   window update applied                S + U
-   tracker state p sampled              S + U - 1
-   window queued for the status stream  S + U
-   ==================================== ==================
+   =========================================== =====================
+   Event                                       Edge
+   =========================================== =====================
+   sample written, frame count G updated        n + 1
+   clip flag in the tracker, relay, backoff     n + 1, n + 2, n + 3
+   first bin of a frame at the accumulator      S + 16 C + 17
+   first log write; logged or dropped decided   S + 16 C + 92
+   tracker state p captured for the headroom    S + 16 C + 100
+   window update applied, window queued         S + 16 C + 109
+   first beat of the window in sts registers    queued + 5, when the
+                                                log port is free
+   =========================================== =====================
 
-A and U are fixed by the pipeline and given in the integration notes once
-the RTL is complete.
+At TAPS = 6 the update is applied 157 edges after the last frame's slot
+starts, well inside the shortest window of four frames.

@@ -18,12 +18,13 @@ from arith import to_quarter_db
 # these two lines. The other offsets are estimates that the vector
 # generator varies, so the expected files never depend on them.
 
-LATENCY_A          = 68     # first bin of the frame at the accumulator
-LATENCY_U          = 136    # window update applied, window queued
-LATENCY_LOG        = 100    # first log write of the window (A < LOG < U)
+LATENCY_A          = 17     # first bin at the accumulator, after one slot
+LATENCY_U          = 109    # window update applied and queued, after one slot
+LATENCY_LOG        = 92     # first log write of the window, after one slot
+P_SAMPLE           = 10     # tracker state taken this many edges before U
 RING_ARRIVAL       = 54     # stimulus edge to core access edge of a ring request
 RESET_RELEASE      = 2      # extra edges in reset after rst_core_n rises
-STREAM_LATENCY     = 4      # window queued to its first beat in the output register
+STREAM_LATENCY     = 5      # window queued to its first beat in the output register
 
 # ----------------------------------------------------------------------
 # Register map
@@ -62,9 +63,10 @@ class Timing:
         self.taps = taps
         self.cycles_per_branch = (taps + 1) // 2
         self.slot = 16 * self.cycles_per_branch
-        self.a = LATENCY_A
-        self.u = LATENCY_U
-        self.log = LATENCY_LOG
+        self.a = self.slot + LATENCY_A
+        self.u = self.slot + LATENCY_U
+        self.log = self.slot + LATENCY_LOG
+        self.p_sample = P_SAMPLE
         self.arrival = RING_ARRIVAL
         self.reset_release = RESET_RELEASE
         self.stream = STREAM_LATENCY
@@ -581,7 +583,7 @@ class Model:
         levels = window["levels"]
         if levels[0] is None:
             return
-        power = self.p_at(edge - 2)
+        power = self.p_at(edge - self.timing.p_sample)
         first = window["first"] % 65536
         for chain in range(4):
             if not (self.regs.agc_enable >> chain) & 1:

@@ -215,14 +215,15 @@ def variants(taps=6):
     edges. The ring arrival, reset release, log write and stream latency are
     left free by the specification and move over their whole range."""
     base = dict(taps=taps)
+    nominal = am.Timing(taps)
     table = [
         ({}, True),
-        ({"a": am.LATENCY_A - 2}, False),
-        ({"a": am.LATENCY_A + 2}, False),
-        ({"u": am.LATENCY_U - 2}, False),
-        ({"u": am.LATENCY_U + 2}, False),
-        ({"log": am.LATENCY_A + 12}, True),
-        ({"log": am.LATENCY_U - 6}, True),
+        ({"a": nominal.a - 2}, False),
+        ({"a": nominal.a + 2}, False),
+        ({"u": nominal.u - 2}, False),
+        ({"u": nominal.u + 2}, False),
+        ({"log": nominal.a + 12}, True),
+        ({"log": nominal.u - 6}, True),
         ({"arrival": 36}, True),
         ({"arrival": 45}, True),
         ({"arrival": 63}, True),
