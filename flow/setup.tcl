@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------
+# setup.tcl    Libraries and wire values for every layout stage
+# ----------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+
+set flow_dir $::env(FLOW_DIR)
+set top      $::env(DESIGN_TOP)
+
+# Slow corner only until the clock tree, where hold at the fast corner
+# comes in.
+foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+# Reads a stage's database with its constraints and wire values.
+proc open_stage {name} {
+    read_db $::flow_dir/$name.odb
+    read_sdc $::env(SDC_FUNC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_PNR)
+}
