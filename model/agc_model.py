@@ -18,6 +18,7 @@ from arith import to_quarter_db
 # these two lines. The other offsets are estimates that the vector
 # generator varies, so the expected files never depend on them.
 
+TAPS               = 5      # taps per branch, as the top level's default
 LATENCY_A          = 17     # first bin at the accumulator, after one slot
 LATENCY_U          = 109    # window update applied and queued, after one slot
 LATENCY_LOG        = 92     # first log write of the window, after one slot
@@ -59,7 +60,8 @@ QUEUE_DEPTH   = 16
 class Timing:
     """Latencies and unknowns of one model run."""
 
-    def __init__(self, taps=6, **overrides):
+    def __init__(self, taps=None, **overrides):
+        taps = TAPS if taps is None else taps
         self.taps = taps
         self.cycles_per_branch = (taps + 1) // 2
         self.slot = 16 * self.cycles_per_branch

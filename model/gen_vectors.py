@@ -18,6 +18,7 @@ SPACING   = 200          # edges between ring requests
 MAX_STIM  = 65536
 MAX_BEATS = 16384
 MAX_GAINS = 4096
+COEFS     = 8 * am.TAPS  # coefficients in each bank
 
 OP = {"sample": 0x01, "idle": 0x02, "ready": 0x03, "write": 0x04, "read": 0x05,
       "core_reset": 0x06, "ring_reset": 0x07, "repeat": 0x08, "end": 0x0F}
@@ -207,7 +208,8 @@ def window_writes(w, smooth=2, margin=80, target=120):
 # Ensemble
 # ----------------------------------------------------------------------
 
-def variants(taps=6):
+def variants(taps=None):
+    taps = am.TAPS if taps is None else taps
     """Timings the expected files must not depend on.
 
     A and U are exact properties of the RTL, so they move by two edges only,
@@ -511,7 +513,7 @@ def run_registers():
     for address in (am.ADDR_ID, am.ADDR_CTRL, am.ADDR_STATUS, am.ADDR_COMMIT, am.ADDR_TRACK,
                     am.ADDR_CLIP, am.ADDR_WINDOW, am.ADDR_LIMIT, am.ADDR_MASK, am.ADDR_GAIN,
                     am.ADDR_LOG_ADDR, am.ADDR_PWR, am.ADDR_PWR + 3, am.ADDR_COEF_SHADOW,
-                    am.ADDR_COEF_SHADOW + 47, am.ADDR_COEF_ACTIVE + 1, am.ADDR_COEF_ACTIVE + 47):
+                    am.ADDR_COEF_SHADOW + COEFS - 1, am.ADDR_COEF_ACTIVE + 1, am.ADDR_COEF_ACTIVE + COEFS - 1):
         b.quiet_read(address)
     patterns = (0xFFFFFFFF, 0x5A5A5A5A)
     for address in (am.ADDR_CTRL, am.ADDR_TRACK, am.ADDR_CLIP, am.ADDR_LIMIT, am.ADDR_MASK,
@@ -523,7 +525,7 @@ def run_registers():
         b.quiet_write(am.ADDR_WINDOW, window_writes(w, 3, 20, 200))
         b.quiet_read(am.ADDR_WINDOW)
     for address in (am.ADDR_ID, am.ADDR_LOG_DATA, am.ADDR_PWR, am.ADDR_PWR + 2, am.ADDR_COEF_ACTIVE,
-                    am.ADDR_COEF_ACTIVE + 47, 0x010, 0x03F, 0x070, 0x07F, 0x0B0, 0x0FF, 0x100, 0x3FFF):
+                    am.ADDR_COEF_ACTIVE + COEFS - 1, 0x010, 0x03F, 0x070, 0x07F, 0x0B0, 0x0FF, 0x100, 0x3FFF):
         b.quiet_write(address, 0x12345678)
     for address in (0x010, 0x03F, 0x070, 0x0B0, 0x2000, 0x3FFF):
         b.quiet_read(address)
@@ -570,7 +572,7 @@ def run_registers():
 
 
 def modified_bank(scale, indices):
-    bank = list(am.arith.default_half(6))
+    bank = list(am.arith.default_half(am.TAPS))
     for index in indices:
         bank[index] = round(bank[index] * scale)
     return bank
@@ -581,13 +583,13 @@ def run_coef():
     b.ready(1)
     b.quiet_write(am.ADDR_CTRL, 0xF0)
     b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=0, margin=80, target=120))
-    default = am.arith.default_half(6)
-    first = modified_bank(0.5, range(40, 48))
+    default = am.arith.default_half(am.TAPS)
+    first = modified_bank(0.5, range(COEFS - 8, COEFS))
     second = modified_bank(-1.0, range(0, 16))
-    for index in range(40, 48):
+    for index in range(COEFS - 8, COEFS):
         b.quiet_write(am.ADDR_COEF_SHADOW + index, first[index] & 0xFFFF)
-    b.quiet_read(am.ADDR_COEF_SHADOW + 40)
-    b.quiet_read(am.ADDR_COEF_ACTIVE + 40)
+    b.quiet_read(am.ADDR_COEF_SHADOW + COEFS - 8)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + COEFS - 8)
     b.settle()
     levels = {1: -14, 5: -16, 6: -16, 14: -20}
     signal = Signal(spectra(levels, 600), noise=2.0, seed=10)
@@ -596,20 +598,20 @@ def run_coef():
     b.stream(signal, 16 * 4 * 4 + 8)
     b.write(am.ADDR_COMMIT, 1)
     b.stream(signal, 16 * 4 * 4)
-    b.quiet_read(am.ADDR_COEF_ACTIVE + 40)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + COEFS - 8)
     b.quiet_read(am.ADDR_STATUS)
 
     # commit while idle, then shadow writes, then traffic
     for index in range(0, 16):
         b.quiet_write(am.ADDR_COEF_SHADOW + index, second[index] & 0xFFFF)
     b.quiet_write(am.ADDR_COMMIT, 1)
-    for index in range(40, 48):
+    for index in range(COEFS - 8, COEFS):
         b.quiet_write(am.ADDR_COEF_SHADOW + index, default[index] & 0xFFFF)
     b.settle()
     b.stream(signal, 16 * 4 * 4)
     b.quiet_read(am.ADDR_COEF_ACTIVE + 0)
-    b.quiet_read(am.ADDR_COEF_ACTIVE + 40)
-    b.quiet_read(am.ADDR_COEF_SHADOW + 40)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + COEFS - 8)
+    b.quiet_read(am.ADDR_COEF_SHADOW + COEFS - 8)
 
     # back to the default bank
     for index in range(0, 16):

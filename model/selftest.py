@@ -13,7 +13,7 @@ import numpy as np
 
 import arith
 import tables
-from agc_model import Model, Stimulus
+from agc_model import TAPS, Model, Stimulus
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "scripts"))
 import gen_tables  # noqa: E402
@@ -110,7 +110,7 @@ def test_fft():
 # Filter bank
 # ----------------------------------------------------------------------
 
-def bank_powers(tones, taps=6):
+def bank_powers(tones, taps=TAPS):
     """Steady-state P >> 12 by subchannel for one chain of complex tones."""
     weights = arith.branch_weights(arith.default_half(taps), taps)
     frames = []

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module duitama_agc #(
-  parameter int TAPS    = 6,
+  parameter int TAPS    = 5,
   parameter int NODE_ID = 1
 ) (
   // clocks and resets

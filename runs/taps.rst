@@ -61,3 +61,8 @@ to 32 cycles and the decision unit holds 358 more registers, so four taps
 come out larger than five. The three counts lie within 1.8% of one
 another, and all are about 25% above the planned 50,000 cells, so the tap
 count cannot bring the design to the planned size.
+
+Five taps give the fewest cells, so the top level's default is TAPS = 5,
+the count nearest the planned size. The frame stays at 48 cycles (three
+cycles a branch, the last odd-buffer read of each branch unused), and the
+planned size in the specification is corrected to about 62,000 cells.

@@ -11,7 +11,7 @@ module duitama_agc_tb;
   // ----------------------------------------------------------------------
 
   localparam int          NODE_ID         = 1;
-  localparam int          TAPS            = 6;
+  localparam int          TAPS            = 5;
   localparam int          COEFS           = 8 * TAPS;
   localparam logic [27:0] GAIN_RESET_WORD = {4{7'd64}};
   localparam logic [7:0]  IDLE            = 8'h80;
@@ -365,7 +365,7 @@ module duitama_agc_tb;
     @(negedge clk_ring);
   endtask
 
-  // Sends one request and waits for its response; kind is -1 on time-out.
+  // Sends one request and waits for its response. The kind is -1 on a time-out.
   task automatic ring_request(input bit write, input logic [13:0] address, input logic [31:0] data,
                               output int kind, output logic [31:0] read_data);
     int     count_before;
@@ -486,7 +486,7 @@ module duitama_agc_tb;
       track_threshold = access_data[27:16];
   endtask
 
-  // Walks the commands for edge `edge` and drives the sample inputs.
+  // Walks the commands that take effect at one edge and drives its inputs.
   task automatic stim_step(input longint edge_number);
     bit           consumed;
     logic [127:0] word;
@@ -582,7 +582,7 @@ module duitama_agc_tb;
   endtask
 
   // Stretches in which the stimulus uses the ring (requests and ring
-  // resets) and the edge of the end, found without driving anything.
+  // resets), and its length, found without driving anything.
   longint ring_busy_from[$];
   longint ring_busy_to[$];
 
@@ -684,8 +684,7 @@ module duitama_agc_tb;
   int          gain_pointer;
   longint      bench_gain_edge;
   logic [27:0] bench_gain_word;
-  longint      bench_sample_edge;
-  logic [3:0]  bench_sample_ovl;
+  logic [3:0]  bench_samples [longint];
   longint      core_reset_quiet;
   logic [27:0] gain_expected;
   logic [27:0] gain_previous;
@@ -860,11 +859,11 @@ module duitama_agc_tb;
     // inputs for the next edge
     if (stim_active && !stim_done && next_edge >= base_edge) begin
       stim_step(next_edge - base_edge);
-    end else if (next_edge == bench_sample_edge) begin
+    end else if (bench_samples.exists(next_edge)) begin
       smp_valid = 1'b1;
       smp_i     = 48'h0;
       smp_q     = 48'h0;
-      smp_ovl   = bench_sample_ovl;
+      smp_ovl   = bench_samples[next_edge];
     end else begin
       smp_valid = 1'b0;
       smp_i     = INVALID_SAMPLE;
@@ -1011,8 +1010,7 @@ module duitama_agc_tb;
     gain_pointer      = 0;
     bench_gain_edge   = -1;
     bench_gain_word   = GAIN_RESET_WORD;
-    bench_sample_edge = -1;
-    bench_sample_ovl  = 4'h0;
+    bench_samples.delete();
     core_reset_quiet  = RESET_QUIET_EDGES;
     gain_expected     = GAIN_RESET_WORD;
     gain_previous     = GAIN_RESET_WORD;
@@ -1094,6 +1092,7 @@ module duitama_agc_tb;
       "clip":      clip_checks();
       "core_reset": begin
         core_reset_ring_check();
+        core_reset_release_check();
         scan_mode_core_reset_check();
       end
       "registers": begin
@@ -1141,11 +1140,11 @@ module duitama_agc_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // Ring reset in mid-packet (own node and another node)
+  // Ring resets in mid-packet
   // ----------------------------------------------------------------------
 
-  // Returns 1 once `budget` edges lie ahead before the stimulus next uses
-  // the ring, or 0 when the stimulus has ended first.
+  // Waits until `budget` edges lie ahead before the stimulus next uses the
+  // ring. in_traffic is 0 when the stimulus ended first.
   task automatic wait_ring_room(input longint budget, output bit in_traffic, output longint limit);
     longint now;
     bit     room;
@@ -1245,7 +1244,7 @@ module duitama_agc_tb;
 
   // A whole request inside a reset, and requests whose headers come at the
   // first and second edges with rst_ring_n high, where the domain is still
-  // in reset; nothing answers, and the payload bytes pass as strays.
+  // in reset. Nothing answers, and the payload bytes pass as strays.
   task automatic ring_reset_ignored_requests();
     int offset;
     ring_reset_from  = ring_slot + 1;
@@ -1301,8 +1300,8 @@ module duitama_agc_tb;
   // Ring traffic through a core reset
   // ----------------------------------------------------------------------
 
-  // The ring keeps forwarding while the core is in reset, and answers its
-  // own requests with CORE_RESET; afterwards a write lands normally.
+  // The ring keeps forwarding while the core is in reset and answers its own
+  // requests with CORE_RESET. Afterwards a write lands normally.
   task automatic core_reset_ring_check();
     logic [31:0] value;
     wait_core_edges(4);
@@ -1324,6 +1323,35 @@ module duitama_agc_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // First cycle after a core reset
+  // ----------------------------------------------------------------------
+
+  // With the two-flop release the core leaves reset two edges after the
+  // first edge with rst_core_n high. Overloaded samples up to then are
+  // ignored, and the one at the first edge out of reset backs chain 0 off
+  // from 64 by the reset CLIP.backoff of 12 three edges later.
+  task automatic core_reset_release_check();
+    longint first;
+    longint sample_edge;
+    wait_core_edges(4);
+    core_reset_quiet = 2;
+    first            = core_edge + 2;
+    core_reset_first = first;
+    core_reset_last  = first + 7;
+    for (sample_edge = first - 1; sample_edge <= first + 9; sample_edge++)
+      bench_samples[sample_edge] = 4'hF;
+    bench_samples[first - 1]  = 4'h0;
+    bench_samples[first + 10] = 4'h1;
+    bench_gain_word = {3{7'd64}} << 7 | 28'(7'd52);
+    bench_gain_edge = first + 13;
+    while (core_edge < first + 24)
+      @(negedge clk_core);
+    core_reset_quiet = RESET_QUIET_EDGES;
+    if (bench_gain_edge >= 0)
+      report_error("no backoff for the sample in the first cycle after a core reset");
+  endtask
+
+  // ----------------------------------------------------------------------
   // Resets with scan_mode high
   // ----------------------------------------------------------------------
 
@@ -1338,8 +1366,7 @@ module duitama_agc_tb;
     first            = core_edge + 2;
     core_reset_first = first;
     core_reset_last  = first + 7;
-    bench_sample_ovl  = 4'h1;
-    bench_sample_edge = first + 8;
+    bench_samples[first + 8] = 4'h1;
     bench_gain_word   = {3{7'd64}} << 7 | 28'(7'd52);
     bench_gain_edge   = first + 11;
     while (core_edge < first + 20)
@@ -1379,9 +1406,9 @@ module duitama_agc_tb;
   // Coefficient banks
   // ----------------------------------------------------------------------
 
-  // Both banks reset to the same prototype; every shadow word takes a write
-  // and reads it back with its upper half clear, the active bank holds until
-  // the commit and then reads the new words.
+  // Both banks reset to the same prototype. Every shadow word takes a write
+  // and reads it back with its upper half clear, and the active bank holds
+  // until the commit and then reads the new words.
   task automatic coefficient_checks();
     logic [31:0] active [COEFS];
     logic [31:0] value;
@@ -1415,9 +1442,8 @@ module duitama_agc_tb;
   // ----------------------------------------------------------------------
 
   task automatic ring_forwarding_checks();
-    logic [31:0] value;
-    int          node;
-    int          kind;
+    int node;
+    int kind;
 
     // every type for every other node, and reserved types and responses for
     // this node, pass unchanged
@@ -1445,8 +1471,8 @@ module duitama_agc_tb;
     push_packet(TYPE_WRITE, 4'd2, ADDR_ID, 32'hDEAD_BEEF);
     wait_ring_sent();
 
-    // own WRITE cut by an idle byte: nothing written, no response, tail
-    // payload bytes pass as strays
+    // own WRITE cut by an idle byte, which writes nothing and gets no
+    // response, and whose tail bytes pass as strays
     reg_write(ADDR_LOG_ADDR, 32'h17);
     push_packet(TYPE_WRITE, 4'(NODE_ID), ADDR_LOG_ADDR, 32'h99);
     ring_tx.insert(4, IDLE);
