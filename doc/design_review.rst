@@ -72,8 +72,8 @@ into the specification, and the covering test or run.
      - The ring raises ``req`` only with ``ack`` low and the core out of
        reset; the core takes a request only after seeing ``req`` low since
        its reset (specification 5.13).
-     - ``short_reset``: 8-cycle core reset during a ring write to COMMIT;
-       the write is never applied.
+     - ``commit_reset``: 8-cycle core resets during ring writes to TRACK,
+       COMMIT and GAIN; none is applied after the reset.
    * - R6
      - A registered ``sts_ready`` cannot carry a full-rate valid/ready
        stream, so beats are duplicated or lost.
@@ -130,7 +130,7 @@ into the specification, and the covering test or run.
      - minor
      - A commit copies at once when no real slot runs, and shadow writes
        wait while a commit is pending (specification 5.4, 5.11).
-     - ``coef_commit``: commit while idle, shadow writes, then traffic.
+     - ``coef``: commit while idle, shadow writes, then traffic.
    * - R14
      - After a ring reset in mid-packet, payload bytes were taken as
        headers and zero idles inside a packet as data.
@@ -160,13 +160,13 @@ into the specification, and the covering test or run.
      - Window, smoothing, margin, target and mask settings are registers
        latched at the first bin of each window; only coefficients use the
        commit (specification 5.7, 5.11).
-     - ``windows``: WINDOW written in mid-window.
+     - ``workload``: w = 2, 3 and 4 written in traffic.
    * - S3
      - The core's request synchronizer, reset to 0, showed a request raised
        before a short core reset as low, so the request ran afterwards.
      - serious
      - The request synchronizer has no reset (specification 5.13).
-     - ``short_reset``.
+     - ``commit_reset``.
    * - S4
      - A ring reset reset the held address and data while the core still
        saw the request, so a waiting write could land with reset data at
@@ -174,11 +174,14 @@ into the specification, and the covering test or run.
      - serious
      - The core captures address and data when it first sees the request;
        the ring-side payload registers have no reset (specification 5.13).
-     - ``ring_reset``: ring reset while a shadow write waits on a commit.
+     - ``ring_reset``: ring resets while a request is held. A shadow write
+       cannot wait on a commit in practice, because the next ring request
+       arrives after the copy (specification 5.11).
    * - S5
      - Four chains had no stated rule for the one occupancy map.
      - serious
      - Each subchannel is compared with its own chain's strongest
        unmasked subchannel, and is occupied if any chain finds it so; the
        one map serves the status and every gain (specification 5.8).
-     - ``tones``: a subchannel faded on one chain only.
+     - ``tones``: one map from four chains, MASK with a blocker. A fade on
+       one chain only is not yet a directed case.

@@ -2,9 +2,9 @@
 .. interface.rst    Port and register behaviour of duitama_agc
 .. ----------------------------------------------------------------------
 
-==============================
+===============================
 Duitama-AGC interface behaviour
-==============================
+===============================
 
 1 Ports
 =======

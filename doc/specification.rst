@@ -27,14 +27,14 @@ parameters.
    ========= ======= ===================================================
    Name      Default Meaning
    ========= ======= ===================================================
-   TAPS      6       taps per polyphase branch (4 to 6)
+   TAPS      5       taps per polyphase branch (4 to 6)
    NODE_ID   1       ring node number (1 to 15)
    ========= ======= ===================================================
 
 The frame engine spends C = ceil(TAPS / 2) cycles on each branch, so a
-frame takes 16 C cycles (48 at TAPS = 6). Each chain delivers one frame of
-16 samples, so the block sustains 16 / (16 C) samples per cycle and chain,
-which is 375 Msps at TAPS = 6 against 320 Msps in service.
+frame takes 16 C cycles (48 at TAPS = 5 and 6). Each chain delivers one
+frame of 16 samples, so the block sustains one sample every C cycles and
+chain, which is 375 Msps at TAPS = 5 against 320 Msps in service.
 
 2 Clocks, resets and modes
 ==========================
@@ -665,5 +665,90 @@ starts its real slot at edge S; C is the number of cycles a branch.
                                                 log port is free
    =========================================== =====================
 
-At TAPS = 6 the update is applied 157 edges after the last frame's slot
+At TAPS = 5 the update is applied 157 edges after the last frame's slot
 starts, well inside the shortest window of four frames.
+
+8 Floorplan, clocking and power
+===============================
+
+8.1 Outline
+-----------
+
+The core is a rectangle 1.5 times as wide as it is tall, sized so that the
+cells with growth and the macros fill 54% of it. The first full synthesis
+gave 9,862.6 um2 of cells after the scan swap; with 15% growth for repair
+and the clock tree, and 1,491.7 um2 of macros,
+
+    core area = (9,862.6 x 1.15 + 1,491.7) / 0.54 = 23,766 um2
+
+which gives a core of 188.73 x 125.82 um on the placement grid and a die
+of 190.89 x 127.98 um. The outline is fixed at RTL freeze from the frozen
+RTL's measured area.
+
+8.2 Regions and pins
+--------------------
+
+The core is split into two lanes, chains 0 and 1 in the north half and
+chains 2 and 3 in the south half, mirrored about the horizontal midline.
+Data flows west to east in both. The regions are cut by the cell area of
+their units at the target density.
+
+.. table:: Regions, west to east
+
+   =============== ===============================================================
+   x (um)          Content
+   =============== ===============================================================
+   0 to 15         input band, trackers, delay-line control, with the logic
+                   feeding their registers
+   15 to 84.5      filter band: even buffers at the west, odd buffers at the
+                   east of each lane, lane multipliers and rotators between
+   84.5 to 144.3   FFTs, coefficient bank on the midline, register file and
+                   ring node
+   144.3 to 160.1  power accumulator macro of each lane and its logic
+   160.1 to east   decision, gain control, status stream, RSSI log macro on the
+                   midline, output registers
+   =============== ===============================================================
+
+Samples enter on the west edge, gain and status leave on the east edge, and
+the ring ports, ``clk_ring`` and ``rst_ring_n`` are on the north edge;
+``clk_core``, ``rst_core_n`` and the test ports are on the south edge. Macro
+channels are at least 15 um wide or closed, because rows under 14 um beside
+a macro get no taps. The register file and ring node are left free and
+settle at x = 134 to 158 um, about 35 um below the north edge; held to the
+north edge they pulled the coefficient bank off the midline and cost
+96.8 ps of total negative slack, while the ring ports have 1.8 ns to spare.
+
+8.3 Clocking
+------------
+
+``clk_core`` enters at the south edge and drives one tree to every
+register, clock gate and macro; ``clk_ring`` has its own tree. The tree and
+the clock gates are built from LVT cells, because an RVT tree on this
+outline comes to about 380 ps against the insertion limit of 350 ps at SS.
+Setup is met at SS, 0.63 V, 100 C with 25 ps uncertainty on ``clk_core``
+and 100 ps on ``clk_ring``, hold at SS and FF with 8 ps, and 5% derates on
+cells and wires (10% on the macros). SLVT cells are at most 25% of all
+cells.
+
+8.4 Power
+---------
+
+Signals are routed on M1 to M7; M8 and M9 carry power only. The grid has
+rails on M1 and M2, straps on M5 (2.7 um pitch), M6 (5.4 um) and M7
+(10.8 um, halved over the filter band), and 1.6 um straps on M8 and M9
+under the bump sites. Each macro's M4 supply pins are crossed by at least
+two M5 straps. Power enters at the chip's bump array on M9, one site per
+rail every 50 um in both directions, the VDD sites offset 25 um from the
+VSS sites, each a 16 um pad. The static drop must stay within 3% of 0.7 V
+on each rail at TT with 3 mW per 64x64, 2 mW per 32x46 and 1.5 mW for the
+256x32 macro.
+
+9 Size
+======
+
+The first synthesis counted 62,874, 62,229 and 63,328 cells at TAPS = 4, 5
+and 6, about 25% above the planned 50,000. TAPS = 5 comes nearest, so it is
+the default, and the planned size is corrected to about 62,000 cells. The
+tap count moves the size by under 2%: each tap adds 256 coefficient
+registers, and at TAPS = 4 the shorter frame needs deeper value queues in
+the decision unit.
