@@ -25,6 +25,9 @@ SDC_SHIFT  := constraints/shift.sdc
 # Kit
 # ----------------------------------------------------------------------
 
+# The kit's platform, where the environment does not name it
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
