@@ -157,7 +157,20 @@ modes  = ["func"]
 reason = "asynchronous resets, each released through a two-stage synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets released during shift"
+scheme = "synchroniser"
+from   = ["u_ring.ring_req", "u_regs.core_ack", "u_regs.core_reset_state"]
+reason = "the register request, its acknowledge and the core reset state each cross through two flops of the receiving clock"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ring.ring_write", "u_ring.ring_addr", "u_ring.ring_wdata"]
+to       = ["u_regs.cap_write", "u_regs.cap_addr", "u_regs.cap_data"]
+gated_by = ["u_regs.u_sync_req.q"]
+reason   = "the ring side holds the request payload while req is high; the core copies it in the cycle its synchronized req is first seen high"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.core_rdata", "u_regs.core_error"]
+to       = ["u_ring.response_data", "u_ring.response_type"]
+gated_by = ["u_ring.u_sync_ack.q"]
+reason   = "the core holds the read data and response type while ack is high; the ring side takes them when its synchronized ack is seen high"
