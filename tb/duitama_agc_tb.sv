@@ -683,8 +683,9 @@ module duitama_agc_tb;
 
   int          gain_pointer;
   longint      bench_gain_edge;
+  longint      bench_gain_latest;
   logic [27:0] bench_gain_word;
-  logic [3:0]  bench_samples [longint];
+  logic [99:0] bench_samples [longint];
   longint      core_reset_quiet;
   logic [27:0] gain_expected;
   logic [27:0] gain_previous;
@@ -724,7 +725,7 @@ module duitama_agc_tb;
       report_error($sformatf("gain_strobe %b while gain_code went %07h -> %07h", gain_strobe, gain_previous, gain_code));
 
     // a missed change
-    if (bench_gain_edge >= 0 && edge_number > bench_gain_edge) begin
+    if (bench_gain_edge >= 0 && edge_number > bench_gain_latest) begin
       report_error($sformatf("gain change to %07h expected at edge %0d did not happen",
                              bench_gain_word, bench_gain_edge - base_edge));
       bench_gain_edge = -1;
@@ -741,9 +742,10 @@ module duitama_agc_tb;
     if (changed || gain_strobe === 1'b1) begin
       gain_changes_seen++;
       if (bench_gain_edge >= 0) begin
-        if (edge_number != bench_gain_edge || gain_code !== bench_gain_word)
-          report_error($sformatf("gain_code changed to %07h at edge %0d, expected %07h at edge %0d",
-                                 gain_code, at, bench_gain_word, bench_gain_edge - base_edge));
+        if (edge_number < bench_gain_edge || edge_number > bench_gain_latest || gain_code !== bench_gain_word)
+          report_error($sformatf("gain_code changed to %07h at edge %0d, expected %07h at edges %0d to %0d",
+                                 gain_code, at, bench_gain_word, bench_gain_edge - base_edge,
+                                 bench_gain_latest - base_edge));
         bench_gain_edge = -1;
       end else if (!stim_active || record[127:124] != 4'h1) begin
         report_error($sformatf("gain_code changed to %07h with no change expected", gain_code));
@@ -861,9 +863,7 @@ module duitama_agc_tb;
       stim_step(next_edge - base_edge);
     end else if (bench_samples.exists(next_edge)) begin
       smp_valid = 1'b1;
-      smp_i     = 48'h0;
-      smp_q     = 48'h0;
-      smp_ovl   = bench_samples[next_edge];
+      {smp_ovl, smp_i, smp_q} = bench_samples[next_edge];
     end else begin
       smp_valid = 1'b0;
       smp_i     = INVALID_SAMPLE;
@@ -1009,6 +1009,7 @@ module duitama_agc_tb;
       clip_edge[chain] = -1;
     gain_pointer      = 0;
     bench_gain_edge   = -1;
+    bench_gain_latest = -1;
     bench_gain_word   = GAIN_RESET_WORD;
     bench_samples.delete();
     core_reset_quiet  = RESET_QUIET_EDGES;
@@ -1068,7 +1069,7 @@ module duitama_agc_tb;
     if (!ok)
       finish_run();
     scan_stimulus();
-    watchdog_edge = START_RESET_EDGES + START_QUIET_EDGES + stim_total_edges + 40000;
+    watchdog_edge = START_RESET_EDGES + START_QUIET_EDGES + stim_total_edges + 80000;
 
     // reset, then judge outputs once the reset has acted
     wait_core_edges(2);
@@ -1089,7 +1090,14 @@ module duitama_agc_tb;
 
     case (test_name)
       "workload":  workload_checks();
-      "clip":      clip_checks();
+      "clip": begin
+        clip_burst_checks();
+        clip_checks();
+      end
+      "settle": begin
+        headroom_check();
+        holdoff_check();
+      end
       "core_reset": begin
         core_reset_ring_check();
         core_reset_release_check();
@@ -1137,6 +1145,61 @@ module duitama_agc_tb;
     end
     $display("clip backoffs measured: %0d, worst %0d cycles", clip_measured, clip_worst);
     $display("FIGURE clip_cycles %0d", clip_worst);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Clip bursts from reset
+  // ----------------------------------------------------------------------
+
+  // Drives one sample at `sample_edge` and expects the codes `codes` three
+  // edges later, or no change when `codes` equals the current codes.
+  task automatic clip_step(input longint sample_edge, input logic [3:0] ovl, input logic [47:0] i_bus,
+                           input logic [47:0] q_bus, input logic [27:0] codes);
+    bench_samples[sample_edge] = {ovl, i_bus, q_bus};
+    while (core_edge < sample_edge - 2)
+      @(negedge clk_core);
+    if (codes !== gain_code) begin
+      bench_gain_word   = codes;
+      bench_gain_edge   = sample_edge + 3;
+      bench_gain_latest = sample_edge + 3;
+    end
+    while (core_edge < sample_edge + 6)
+      @(negedge clk_core);
+  endtask
+
+  // After a reset, with CLIP.backoff 12, CLIP.holdoff 40, threshold 1800
+  // and the clip guard of chain 3 off, each clip source is tried on its own:
+  // an overload flag, |I| and |Q| at the threshold, -2048, a value just
+  // below it, a clip inside the hold-off and one after it, and all chains at
+  // once. No window closes, so only backoffs move the codes.
+  task automatic clip_burst_checks();
+    longint e;
+    wait_core_edges(4);
+    core_reset_first = core_edge + 2;
+    core_reset_last  = core_edge + 9;
+    wait_core_edges(24);
+    reg_write(ADDR_CLIP, {16'd40, 16'd12});
+    reg_write(ADDR_TRACK, {4'd0, 12'd1800, 12'd0, 4'd4});
+    reg_write(ADDR_CTRL, 32'h7F);
+    e = core_edge + 8;
+
+    // overload flag, again inside the hold-off, then after it
+    clip_step(e, 4'h1, 48'h0, 48'h0, {7'd64, 7'd64, 7'd64, 7'd52});
+    clip_step(e + 10, 4'h1, 48'h0, 48'h0, {7'd64, 7'd64, 7'd64, 7'd52});
+    clip_step(e + 50, 4'h1, 48'h0, 48'h0, {7'd64, 7'd64, 7'd64, 7'd40});
+
+    // |I| at the threshold on chain 1, |Q| at it on chain 2, just below it
+    clip_step(e + 60, 4'h0, {12'd0, 12'd0, 12'd1800, 12'd0}, 48'h0, {7'd64, 7'd64, 7'd52, 7'd40});
+    clip_step(e + 70, 4'h0, 48'h0, {12'd0, -12'sd1800, 12'd0, 12'd0}, {7'd64, 7'd52, 7'd52, 7'd40});
+    clip_step(e + 80, 4'h0, {12'd1799, 12'd1799, 12'd1799, 12'd1799},
+              {-12'sd1799, -12'sd1799, -12'sd1799, -12'sd1799}, {7'd64, 7'd52, 7'd52, 7'd40});
+
+    // clip guard off on chain 3, then -2048 on chain 3 and chain 0
+    clip_step(e + 90, 4'h8, 48'h0, 48'h0, {7'd64, 7'd52, 7'd52, 7'd40});
+    clip_step(e + 140, 4'h0, {12'h800, 12'd0, 12'd0, 12'h800}, 48'h0, {7'd64, 7'd52, 7'd52, 7'd28});
+
+    // every chain at once, past every hold-off
+    clip_step(e + 200, 4'hF, 48'h0, 48'h0, {7'd64, 7'd40, 7'd40, 7'd16});
   endtask
 
   // ----------------------------------------------------------------------
@@ -1323,6 +1386,60 @@ module duitama_agc_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Headroom of a quiet chain
+  // ----------------------------------------------------------------------
+
+  // Chains 0 to 2 carry a strong DC level, chain 3 carries zeros and alone
+  // has agc_enable. Its level and its wideband power are 0, so its first
+  // clean window (frames 8 to 11) raises it by min((128 - 0) >>> 1,
+  // (100 - 0) >>> 1) = 50 to 114. Beats stay queued, since their values are
+  // the model's business.
+  task automatic headroom_check();
+    logic [47:0] dc_level;
+    longint      first;
+    int          n;
+    ready_mode = 2'd0;
+    wait_core_edges(4);
+    core_reset_first = core_edge + 2;
+    core_reset_last  = core_edge + 9;
+    wait_core_edges(24);
+    reg_write(ADDR_WINDOW, {8'd128, 8'd80, 8'd2, 8'd2});
+    reg_write(ADDR_LIMIT, {7'd0, 9'd100, 1'b0, 7'd127, 1'b0, 7'd0});
+    reg_write(ADDR_CTRL, 32'hF8);
+    dc_level = {12'd0, 12'd1000, 12'd1000, 12'd1000};
+    first    = core_edge + 4;
+    for (n = 0; n < 16 * 16; n++)
+      bench_samples[first + 3 * n] = {4'h0, dc_level, 48'h0};
+    bench_gain_word   = {7'd114, 7'd64, 7'd64, 7'd64};
+    bench_gain_edge   = first;
+    bench_gain_latest = first + 16 * 48 + 600;
+    while (core_edge < bench_gain_latest + 4)
+      @(negedge clk_core);
+  endtask
+
+  // Every chain clips on its first sample with a backoff of 0 and the
+  // longest hold-off, then carries zeros. Windows from frame 8 on are clean
+  // and ask for +64 (target 128, level 0, headroom over 100 with wbceil
+  // 511), but the running hold-off keeps every code at 64.
+  task automatic holdoff_check();
+    longint first;
+    int     n;
+    wait_core_edges(4);
+    core_reset_first = core_edge + 2;
+    core_reset_last  = core_edge + 9;
+    wait_core_edges(24);
+    reg_write(ADDR_WINDOW, {8'd128, 8'd80, 8'd2, 8'd2});
+    reg_write(ADDR_LIMIT, {7'd0, 9'd511, 1'b0, 7'd127, 1'b0, 7'd0});
+    reg_write(ADDR_CLIP, {16'hFFFF, 16'd0});
+    first = core_edge + 4;
+    bench_samples[first] = {4'hF, 96'h0};
+    for (n = 1; n < 16 * 16; n++)
+      bench_samples[first + 3 * n] = {4'h0, 96'h0};
+    while (core_edge < first + 16 * 48 + 600)
+      @(negedge clk_core);
+  endtask
+
+  // ----------------------------------------------------------------------
   // First cycle after a core reset
   // ----------------------------------------------------------------------
 
@@ -1339,11 +1456,12 @@ module duitama_agc_tb;
     core_reset_first = first;
     core_reset_last  = first + 7;
     for (sample_edge = first - 1; sample_edge <= first + 9; sample_edge++)
-      bench_samples[sample_edge] = 4'hF;
-    bench_samples[first - 1]  = 4'h0;
-    bench_samples[first + 10] = 4'h1;
+      bench_samples[sample_edge] = {4'hF, 96'h0};
+    bench_samples[first - 1]  = {4'h0, 96'h0};
+    bench_samples[first + 10] = {4'h1, 96'h0};
     bench_gain_word = {3{7'd64}} << 7 | 28'(7'd52);
-    bench_gain_edge = first + 13;
+    bench_gain_edge   = first + 13;
+    bench_gain_latest = first + 13;
     while (core_edge < first + 24)
       @(negedge clk_core);
     core_reset_quiet = RESET_QUIET_EDGES;
@@ -1366,9 +1484,10 @@ module duitama_agc_tb;
     first            = core_edge + 2;
     core_reset_first = first;
     core_reset_last  = first + 7;
-    bench_samples[first + 8] = 4'h1;
+    bench_samples[first + 8] = {4'h1, 96'h0};
     bench_gain_word   = {3{7'd64}} << 7 | 28'(7'd52);
     bench_gain_edge   = first + 11;
+    bench_gain_latest = first + 11;
     while (core_edge < first + 20)
       @(negedge clk_core);
     scan_mode        = 1'b0;
