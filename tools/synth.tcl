@@ -33,6 +33,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Reset synchronizers keep their borders. Flattened, the scan_mode bypass
+# mux was merged into the synchronous reset logic of some 22,000 flops with
+# a term that case analysis cannot cut, so rst_core_n reached them in the
+# functional mode.
+set_keep_hierarchy -ports agc_reset_sync
+
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
@@ -56,4 +62,4 @@ report_results                > $out/results.rpt
 report_estimate               > $out/estimate.rpt
 report_cell_usage             > $out/cell_usage.rpt
 report_checks -path_count 20  > $out/checks.rpt
-write_netlist $out/$top.v
+write_netlist -flat $out/$top.v
