@@ -96,7 +96,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(SYNTH_DIR)
 
 # Each stage reads the database of the stage before it, so make restarts
 # from the first stage whose script or input changed.
-LAYOUT_COMMON := flow/setup.tcl $(SDC_FUNC)
+LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC)
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) | $(FLOW_DIR)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
@@ -116,20 +116,57 @@ $(FLOW_DIR)/5_repair.odb: flow/repair.tcl $(FLOW_DIR)/4_global.odb $(LAYOUT_COMM
 $(FLOW_DIR)/6_detail.odb: flow/detail_place.tcl $(FLOW_DIR)/5_repair.odb $(LAYOUT_COMMON)
 	$(call run_layout,flow/detail_place.tcl,$(FLOW_DIR)/6_detail.log)
 
-.PHONY: floorplan power place
+$(FLOW_DIR)/7_cts.odb: flow/cts.tcl $(FLOW_DIR)/6_detail.odb $(LAYOUT_COMMON)
+	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/7_cts.log)
+
+$(FLOW_DIR)/8_global_route.odb: flow/global_route.tcl $(FLOW_DIR)/7_cts.odb $(LAYOUT_COMMON)
+	$(call run_layout,flow/global_route.tcl,$(FLOW_DIR)/8_global_route.log)
+
+$(FLOW_DIR)/9_final.odb: flow/detail_route.tcl $(FLOW_DIR)/8_global_route.odb $(LAYOUT_COMMON)
+	$(call run_layout,flow/detail_route.tcl,$(FLOW_DIR)/9_final.log)
+
+$(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v: $(FLOW_DIR)/9_final.odb
+
+.PHONY: floorplan power place cts route
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 power:     $(FLOW_DIR)/2_power.odb
 place:     $(FLOW_DIR)/6_detail.odb
+cts:       $(FLOW_DIR)/7_cts.odb
+route:     $(FLOW_DIR)/9_final.odb
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# The layout viewer finds the LEFs of the kit's technology file relative
+# to the DEF, so the stream takes a copy that names them in full. The
+# fake SRAMs have no layout and stay empty cells.
+GDS       := $(FLOW_DIR)/$(DESIGN_TOP).gds
+CELL_GDS  := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+LAYOUT_TECH := $(FLOW_DIR)/asap7.lyt
+
+$(LAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt | $(FLOW_DIR)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout/</base-path>|' $< > $@
+
+$(GDS): $(FLOW_DIR)/9_final.def $(LAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/9_final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(LAYOUT_TECH) -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
+	! grep -q "ERROR" $(FLOW_DIR)/gds.log || { grep ERROR $(FLOW_DIR)/gds.log | head; rm -f $@; exit 1; }
+
+.PHONY: gds
+gds: $(GDS)
 
 # ----------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------
 
-# The open layout viewer draws the placed DEF, since the layout tool draws
+# The open layout viewer draws the routed DEF, since the layout tool draws
 # no pictures and its database is its own. Cells are drawn only at 0.25 um
 # a pixel or finer, so the picture is cut to eight colors to stay small.
-doc/layout.png: flow/picture.tcl $(FLOW_DIR)/6_detail.odb
-	PICTURE_DEF=$(FLOW_DIR)/6_detail.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+doc/layout.png: flow/picture.tcl $(FLOW_DIR)/9_final.odb
+	PICTURE_DEF=$(FLOW_DIR)/9_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	convert $@ -dither None -colors 8 $@
 
@@ -175,12 +212,16 @@ equiv: $(FLOW_DIR)/4_global.odb
 
 SIGNOFF_CONFIG := signoff/duitama_agc.toml
 
+# A whole run takes tens of minutes and up to 36 GB; SIGNOFF_OUT names
+# its folder where another run's must stay.
+SIGNOFF_OUT ?=
+
 .PHONY: early signoff
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-signoff: place picture
-	signoff run $(SIGNOFF_CONFIG)
+signoff: $(NETLIST) $(FLOW_DIR)/9_final.def $(GDS) picture
+	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
 
 # ----------------------------------------------------------------------
 # CI
@@ -188,7 +229,7 @@ signoff: place picture
 
 .PHONY: ci ci-signoff ci-flow
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
 
 # The flow through global placement stops on an untimed endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply.
@@ -209,3 +250,144 @@ export IR_STAGE
 ir-drop: $(FLOW_DIR)/$(IR_STAGE).odb flow/ir_drop.tcl
 	$(call run_layout,flow/ir_drop.tcl,$(FLOW_DIR)/ir_drop.log)
 	grep -E "Worst|Average|Percentage|IR drop" $(FLOW_DIR)/ir_drop.log
+
+# ----------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------
+
+# Scan shift, four-state reset and the figures that sign-off does not
+# measure. Each check has a -case target that runs it on a bad input and
+# passes only when the check fails there as it should.
+CHECK_DIR := build/checks
+
+# Limits of the specification, in percent and ps
+UTILIZATION_LIMIT := 54
+SLVT_LIMIT        := 25
+INSERTION_LIMIT   := 350
+
+# Kit cells for gate-level simulation, every flavor
+SIM_CELL_LIBS   := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*)
+SIM_CELL_MODELS := $(CHECK_DIR)/cells/cells.v $(wildcard tb/cells/*.sv)
+
+$(CHECK_DIR)/cells/cells.v:
+	mkdir -p $(@D)
+	$(call cell_models,$(SIM_CELL_LIBS),$@)
+
+# $(call physical_cells,NETLIST,FILE): empty modules for the cells that a
+# netlist places without connections (taps, fillers, decaps), which no
+# Liberty view describes
+physical_cells = awk '$$NF == "();" { print "module " $$1 "; endmodule" }' $(1) | sort -u > $(2)
+
+# $(call expect_failure,COMMAND,LOG,PATTERN,COUNT): a check on a bad input
+# must fail with COUNT or more FAIL lines, each matching the pattern.
+define expect_failure
+$(1) > $(2) 2>&1; status=$$?; grep -E '^(FIGURE|FAIL) ' $(2); \
+    failures=$$(grep -c '^FAIL ' $(2)); strays=$$(grep '^FAIL ' $(2) | grep -cvE '$(3)'); \
+    if [ $$status -eq 0 ] || [ $$failures -lt $(4) ] || [ $$strays -ne 0 ]; then \
+        echo "$@: the check did not fail as it should on its bad input"; exit 1; fi; \
+    echo "$@: the bad input failed as it should"
+endef
+
+.PHONY: checks checks-cases
+checks:       check-scan check-reset check-figures
+checks-cases: check-scan-case check-reset-case check-figures-case
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+# The chains are traced through the netlist, and a pattern is shifted
+# through all nine at once. The lengths are those that the stitch printed.
+# SCAN_NETLIST takes the routed netlist once it exists.
+SCAN_NETLIST ?= $(FLOW_DIR)/6_detail.v
+SCAN_DIR     ?= $(CHECK_DIR)/scan
+STITCH_LOG   := $(FLOW_DIR)/4_global.log
+
+.PHONY: check-scan check-scan-case
+check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/cells/cells.v
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/chains.svh
+	$(call physical_cells,$(SCAN_NETLIST),$(SCAN_DIR)/physical_cells.v)
+	printf '%s\n' $(SIM_CELL_MODELS) $(SCAN_DIR)/physical_cells.v $(RTL_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --stitch-log $(STITCH_LOG) --out $(SCAN_DIR); traced=$$?; \
+	    $(call run_simulation,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/shift.log,-nospecify +incdir+$(SCAN_DIR)); \
+	    shifted=$$?; [ $$traced -eq 0 ] && [ $$shifted -eq 0 ]
+
+# The check must fail on a netlist whose chain 3 is cut in the middle.
+check-scan-case: $(SCAN_NETLIST) $(CHECK_DIR)/cells/cells.v
+	mkdir -p $(CHECK_DIR)/scan_case
+	python3 tests/cases/scan_cut_link.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_case/cut.v
+	$(call expect_failure,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(CHECK_DIR)/scan_case/cut.v SCAN_DIR=$(CHECK_DIR)/scan_case,$(CHECK_DIR)/scan_case/check.log,^FAIL  chain 3:,2)
+
+# ----------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------
+
+# The RTL, and the placed netlist from X with the kit's cell models.
+# RESET_RTL names the folder of the RTL under test.
+RESET_RTL     ?= rtl
+RESET_DIR     ?= $(CHECK_DIR)/reset
+RESET_NETLIST ?= $(FLOW_DIR)/6_detail.v
+RESET_SOURCES  = $(filter %_pkg.sv,$(wildcard $(RESET_RTL)/*.sv)) $(filter-out %_pkg.sv,$(wildcard $(RESET_RTL)/*.sv))
+
+.PHONY: check-reset check-reset-rtl check-reset-netlist check-reset-case
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' $(RESET_SOURCES) $(RTL_MODELS) $(wildcard tb/cells/*.sv) tests/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	$(call run_simulation,$(RESET_DIR)/rtl.f,reset_x_tb,$(RESET_DIR)/rtl.log)
+
+check-reset-netlist: $(RESET_NETLIST) $(CHECK_DIR)/cells/cells.v
+	mkdir -p $(RESET_DIR)
+	$(call physical_cells,$(RESET_NETLIST),$(RESET_DIR)/physical_cells.v)
+	printf '%s\n' $(SIM_CELL_MODELS) $(RESET_DIR)/physical_cells.v $(RTL_MODELS) $(RESET_NETLIST) tests/reset_x_tb.sv > $(RESET_DIR)/netlist.f
+	$(call run_simulation,$(RESET_DIR)/netlist.f,reset_x_tb,$(RESET_DIR)/netlist.log,-nospecify)
+
+# The check must fail on RTL whose gain code registers lose their reset.
+check-reset-case:
+	rm -rf $(CHECK_DIR)/reset_case
+	mkdir -p $(CHECK_DIR)/reset_case
+	cp -r rtl $(CHECK_DIR)/reset_case/rtl
+	patch -s -p1 -d $(CHECK_DIR)/reset_case < tests/cases/reset_lost_gain_code.patch
+	$(call expect_failure,$(MAKE) --no-print-directory check-reset-rtl RESET_RTL=$(CHECK_DIR)/reset_case/rtl RESET_DIR=$(CHECK_DIR)/reset_case,$(CHECK_DIR)/reset_case/check.log,^FAIL  gain_,1)
+
+# ----------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------
+
+# Utilization and the SLVT share come from the last DEF, the insertion
+# delay from the database after the clock tree or a later one.
+FIGURE_DEF ?= $(FLOW_DIR)/6_detail.def
+FIGURE_DB  ?= $(FLOW_DIR)/7_cts.odb
+FIGURE_DIR ?= $(CHECK_DIR)/figures
+
+.PHONY: check-figures check-utilization check-slvt check-insertion check-figures-case
+check-figures: check-utilization check-slvt check-insertion
+
+check-utilization: $(FIGURE_DEF)
+	mkdir -p $(FIGURE_DIR)
+	export FIGURE_DEF=$(FIGURE_DEF) FIGURE_LIMIT=$(UTILIZATION_LIMIT); \
+	    $(call run_figure,scripts/figure_utilization.tcl,$(FIGURE_DIR)/utilization.log)
+
+check-slvt: $(FIGURE_DEF)
+	python3 scripts/figure_slvt.py $(FIGURE_DEF) --limit $(SLVT_LIMIT)
+
+check-insertion: $(FIGURE_DB)
+	mkdir -p $(FIGURE_DIR)
+	export FIGURE_DB=$(FIGURE_DB) FIGURE_LIMIT=$(INSERTION_LIMIT); \
+	    $(call run_figure,scripts/figure_insertion.tcl,$(FIGURE_DIR)/insertion.log)
+
+# Each figure must fail on its bad input: the placed layout on a core 12%
+# too short, the same layout with a third of its cells in SLVT, and the
+# database from before the clock tree.
+FIGURE_CASE_DIR := $(CHECK_DIR)/figures_case
+
+check-figures-case: $(FIGURE_DEF) $(FLOW_DIR)/6_detail.odb
+	mkdir -p $(FIGURE_CASE_DIR)
+	BAD_DEF_IN=$(FIGURE_DEF) BAD_DEF_OUT=$(FIGURE_CASE_DIR)/small_core.def \
+	    openroad -exit -no_init tests/cases/utilization_small_core.tcl > $(FIGURE_CASE_DIR)/small_core.log 2>&1 || { tail -20 $(FIGURE_CASE_DIR)/small_core.log; exit 1; }
+	python3 tests/cases/slvt_swap.py $(FIGURE_DEF) $(FIGURE_CASE_DIR)/slvt.def
+	$(call expect_failure,$(MAKE) --no-print-directory check-utilization FIGURE_DEF=$(FIGURE_CASE_DIR)/small_core.def FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/utilization_check.log,^FAIL  utilization: .* above the limit,1)
+	$(call expect_failure,$(MAKE) --no-print-directory check-slvt FIGURE_DEF=$(FIGURE_CASE_DIR)/slvt.def,$(FIGURE_CASE_DIR)/slvt_check.log,^FAIL  slvt: .* above the limit,1)
+	$(call expect_failure,$(MAKE) --no-print-directory check-insertion FIGURE_DB=$(FLOW_DIR)/6_detail.odb FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/insertion_check.log,^FAIL  insertion_delay: .* above the limit,1)

@@ -64,3 +64,74 @@ proc check_supplies {} {
         check_power_grid -net $net
     }
 }
+
+# Each reset pin reaches only the clear and set pins of its synchronizer
+# in the functional mode. A path that case analysis ends inside the logic
+# reaches no state and does not count.
+proc check_reset_reach {ports} {
+    set block [ord::get_db_block]
+    set stray 0
+    foreach port $ports {
+        foreach path [find_timing_paths -from [get_ports $port] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path endpoint]]
+            if {[regexp {/(RESETN|SETN)$} $pin]} continue
+            set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+            if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} continue
+            incr stray
+            if {$stray <= 10} { puts "check: $port reaches $pin" }
+        }
+    }
+    if {$stray} {
+        error "check: reset pins reach $stray registers, macros or ports beyond their synchronizers"
+    }
+}
+
+# Mean and latest arrival of a clock's rising edge at its register and
+# macro clock pins at one corner, and their spread. A limit above 0
+# stops the flow where the latest arrival passes it.
+proc report_insertion {clock corner limit} {
+    set pins [all_registers -clock $clock -rise_clock $clock -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} { lappend pins $pin }
+        }
+    }
+    set head "($clock ^) r "
+    set times {}
+    set latest ""
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} continue
+        lappend times $late
+        if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late [get_full_name $pin]] }
+    }
+    if {![llength $times]} {
+        error "check: $clock reaches no clock pin at $corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set least [tcl::mathfunc::min {*}$times]
+    puts [format "insertion: %s at %s, %d pins, mean %.1f, max %.1f at %s, spread %.1f" \
+              $clock $corner [llength $times] $mean [lindex $latest 0] [lindex $latest 1] \
+              [expr {[lindex $latest 0] - $least}]]
+    if {$limit > 0 && [lindex $latest 0] > $limit} {
+        error "check: insertion delay of $clock is [format %.1f [lindex $latest 0]], over $limit"
+    }
+}
+
+# Worst setup and hold slack and total negative setup slack at each corner
+proc report_corner_slacks {corners} {
+    foreach corner $corners {
+        foreach delay {max min} {
+            set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+                get_property $path slack
+            }]
+            set slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+            puts "slack: $corner $delay $slack"
+        }
+    }
+    report_tns -digits 1
+    report_tns -min -digits 1
+}

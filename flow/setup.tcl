@@ -8,9 +8,19 @@ set flow_dir $::env(FLOW_DIR)
 set top      $::env(DESIGN_TOP)
 
 # Slow corner only until the clock tree, where hold at the fast corner
-# comes in.
-foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# comes in. A stage that times both sets corners to {slow fast} before
+# it sources this file.
+if {[info exists ::corners]} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib [concat $::env(LIB_[string toupper $corner]) $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # Reads a stage's database with its constraints and wire values.

@@ -5,3 +5,12 @@ port_registers,6_detail,SS,20.1,0.0,,,,11692,gain and status port registers also
 edge_bands,6_detail,SS,38.6,0.0,-9.1,0.0967,,11813,registers and their input cones held to both edge bands; kept
 ring_region,6_detail,SS,-57.1,-96.8,,,,11728,ring node and register file also held to the north edge; dropped
 taps5,6_detail,SS,10.7,0.0,,0.147,,11570,TAPS = 5 on the edge-band floorplan; global placement -33.5 ps, repair +16.1 ps
+reset_bypass,6_detail,SS,-45.6,-89.7,,0.144,,11560,reset synchronizers kept as modules and the bypass mux's consensus term dropped; global placement -105.3 ps, repair +24.4 ps
+macro_leaf,7_cts,SS,14.1,0.0,5.3,,,12013,LVT BUFx12 tree; macros on the nearest register leaf; insertion max 347.8 ps at u_buf_o0 rclk
+macro_parent,7_cts,SS,-21.8,-420.9,6.6,,,,macros on the nets one level above the leaves; insertion max 360.0 ps; dropped
+macro_buffer,7_cts,SS,8.5,0.0,5.8,,,11992,a leaf buffer of its own for each macro beside its nearest leaf; insertion mean 277.1 ps max 332.1 ps; kept
+global_route,8_global_route,SS,13.3,0.0,5.6,0,,12111,M2-M7 with 0.25 adjustment; first routes 1250 tracks over on 942 edges cleared; tightest gcell 88%
+route_m1,9_final,SS,,,,0,2,12111,detailed route with M1 open to wires: 2 corner-spacing markers on M1; fill stopped on LVT rows
+final,9_final,SS,12.0,0.0,5.6,0,0,12111,M2-M7 detailed route clean; 0 antenna nets; R and L fillers; slacks on global-route wires
+signoff_whole2,signoff,SS,25.5,0.0,3.6,0,0,12111,whole sign-off of the final layout: slack clocks drc lvs routing pass; ir 5.29% VDD 3.57% VSS; 84 ports unbuffered
+port_buffers,9_final,SS,8.9,0.0,7.3,0,0,12061,buffer_ports in the tree stage (116 in 99 out); route clean; sign-off electrical and slack pass (setup +22.3 ps hold +4.7 ps)

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/duitama_agc.v"
-def   = "build/flow/6_detail.def"
+def   = "build/flow/9_final.def"
+gds   = "build/flow/duitama_agc.gds"
 
 # ----------------------------------------------------------------------
 # Modes

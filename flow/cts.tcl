@@ -1,0 +1,183 @@
+# ----------------------------------------------------------------------
+# cts.tcl    Clock trees and the repair behind them
+# ----------------------------------------------------------------------
+
+set corners {slow fast}
+source flow/setup.tcl
+source flow/checks.tcl
+open_stage 6_detail
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------------
+
+# The tree and the clock gates are LVT, because an RVT tree with its
+# gates comes to about 380 ps on this outline, over the 350 ps limit.
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] -> gate]} {
+        $inst swapMaster [$db findMaster ${gate}_ASAP7_75t_L]
+    }
+}
+
+# The kit's estimate prices clock wires at 51 ohm/um, and the tree is
+# routed on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Every port that switches meets a buffer before any logic, so the
+# outside load and driver see one cell; repair took only the ports whose
+# nets broke a limit.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Macros off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, which clocks them
+# well before their registers and costs hold buffers on every input. Their
+# clock pins are taken off before the tree and hung on its register leaves
+# after it.
+set clock_nets {}
+foreach port {clk_core clk_ring} {
+    lappend clock_nets [[$block findBTerm $port] getNet]
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net in $clock_nets} {
+            lappend macro_pins $iterm $net
+            $iterm disconnect
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+# The skew bound keeps the port registers within 30 ps of the mean
+# arrival, which the port budgets count from.
+set tree_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 30
+report_cts -out_file $flow_dir/7_cts.rpt
+
+# Each macro gets a leaf buffer of its own beside the register leaf of its
+# clock nearest to its pins, driven from that leaf's parent, so that it is
+# clocked with its registers and not behind a full leaf. The leaves are
+# reached from the root through tree buffers alone.
+proc register_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_leaves {}
+foreach {iterm root} $macro_pins {
+    dict lappend macro_leaves [list [$iterm getInst] $root] $iterm
+}
+dict for {key iterms} $macro_leaves {
+    lassign $key inst root
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach net [register_leaves $root] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver findITerm Y] getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register leaf of [$root getName] for [$inst getName]"
+    }
+    set name "clkbuf_macro_[string map {. _} [$inst getName]]"
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    global_connect
+    puts [format "cts: %s clocked by %s beside %s, %.1f um from its pins" [$inst getName] $name \
+              [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# Hold repair also takes the shift paths: with scan_en free, every scan
+# input is timed against its clock at both corners.
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 4
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corner_slacks $corners
+report_checks -path_delay max -group_path_count 5 -digits 1 > $flow_dir/7_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $flow_dir/7_hold.rpt
+report_clock_skew -digits 1
+report_insertion clk_core slow 350
+report_insertion clk_ring slow 0
+report_design_area
+
+write_db  $flow_dir/7_cts.odb
+write_def $flow_dir/7_cts.def
