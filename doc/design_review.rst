@@ -183,5 +183,8 @@ into the specification, and the covering test or run.
      - Each subchannel is compared with its own chain's strongest
        unmasked subchannel, and is occupied if any chain finds it so; the
        one map serves the status and every gain (specification 5.8).
-     - ``tones``: one map from four chains, MASK with a blocker. A fade on
-       one chain only is not yet a directed case.
+     - ``tones``: one map from four chains, MASK with a blocker, and at a
+       20 dB margin subchannel 5 faded by 25 dB on chain 0 and 22 dB on
+       chain 2 but only 3 dB down on chain 1, which the map still marks
+       occupied. Chain 3 stays below the margin and does not vote, and its
+       gain follows the one map.

@@ -15,6 +15,7 @@ ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES     = os.path.join(ROOT, "tests", "cases")
 GENERATOR = "model/gen_vectors.py"
 SPACING   = 200          # edges between ring requests
+RING_WAKE = 20           # edges from the end of a ring reset to the next request
 MAX_STIM  = 65536
 MAX_BEATS = 16384
 MAX_GAINS = 4096
@@ -38,24 +39,30 @@ def dbfs(level):
 
 
 class Signal:
-    """Sum of complex tones per chain, rounded and limited to 12 bits."""
+    """Sum of complex tones per chain, rounded and limited to 12 bits.
 
-    def __init__(self, tones, noise=0.0, seed=1):
+    The tones swing together by up to swing dB, as a sine over period
+    samples."""
+
+    def __init__(self, tones, noise=0.0, seed=1, swing=0.0, period=1):
         self.tones = tones
         self.noise = noise
+        self.swing = swing
+        self.period = period
         self.rng = random.Random(seed)
         self.n = 0
 
     def next(self):
         i_values = []
         q_values = []
+        scale = 10 ** (self.swing * math.sin(2 * math.pi * self.n / self.period) / 20)
         for chain in range(4):
             re = 0.0
             im = 0.0
             for frequency, amplitude, phase in self.tones[chain]:
                 angle = 2 * math.pi * frequency * self.n + phase
-                re += amplitude * math.cos(angle)
-                im += amplitude * math.sin(angle)
+                re += scale * amplitude * math.cos(angle)
+                im += scale * amplitude * math.sin(angle)
             if self.noise:
                 re += self.rng.gauss(0, self.noise)
                 im += self.rng.gauss(0, self.noise)
@@ -81,6 +88,7 @@ class Builder:
         self.stim = Stimulus()
         self.edge = 0
         self.last_access = -SPACING
+        self.ring_awake = 0
         self.rng = random.Random(seed)
         self.sample_edges = []
         self.grid = None
@@ -102,6 +110,7 @@ class Builder:
 
     def access(self, kind, address, data=0):
         assert self.edge - self.last_access >= SPACING, "ring requests too close"
+        assert self.edge >= self.ring_awake, "ring request too soon after a ring reset"
         self.last_access = self.edge
         if kind == "write":
             self.stim.write(address, data)
@@ -131,6 +140,24 @@ class Builder:
 
     def ring_reset(self, length):
         self.stim.ring_reset(length)
+        self.ring_awake = self.edge + length + RING_WAKE
+
+    def reset_in_traffic(self, signal, length, flags):
+        """A core reset with a sample every third edge around it.
+
+        The samples run from about six edges before the reset to the edge at
+        which rst_core_n rises, and take their overload bits from flags in
+        turn. They stop there because the ensemble moves the release by up
+        to three edges, and the next stream starts afresh."""
+        offsets = list(range(length, -7, -3))[::-1]
+        reset_edge = self.edge - offsets[0]
+        for number, offset in enumerate(offsets):
+            if offset >= 0 and self.edge <= reset_edge:
+                self.idle(reset_edge - self.edge)
+                self.core_reset(length)
+            i, q = signal.next()
+            self.sample(i, q, flags[number % len(flags)], reset_edge + offset - self.edge)
+        self.grid = None
 
     def stream(self, signal, count, rate=3, jitter=2, events=None):
         """count samples at one per rate edges on average, with bounded jitter.
@@ -372,8 +399,20 @@ def write_files(name, stim, windows, gains, results):
         handle.write("%032x\n" % (0xF << 124))
 
 
+def quiet_resets(name, models):
+    """No gain change and no accepted beat in a core reset or 8 edges after it."""
+    for model in models:
+        for start, last in model.core_resets:
+            near = range(start, last + 9)
+            if any(edge in near for edge, _ in model.gains):
+                raise EnsembleError("%s: gain change near the core reset at edge %d" % (name, start))
+            if any(beat[0] in near for beat in model.beats):
+                raise EnsembleError("%s: beat accepted near the core reset at edge %d" % (name, start))
+
+
 def generate(name, stim, alternatives=False, checks=None):
     models = [Model(stim, timing).run() for timing in variants()]
+    quiet_resets(name, models)
     windows, gains, results = merge(name, stim, models, alternatives)
     if checks:
         checks(models[0], results)
@@ -412,16 +451,16 @@ def final_reads(b, addresses=(am.ADDR_STATUS, am.ADDR_GAIN)):
 def run_workload():
     b = Builder(seed=11)
     b.ready(1)
-    b.quiet_write(am.ADDR_LIMIT, limit_word(0, 127, 511))
-    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=40, target=92))
+    b.quiet_write(am.ADDR_LIMIT, limit_word(16, 112, 511))
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=40, target=140))
     b.settle()
     levels = {0: -20, 1: -22, 2: -18, 4: -21, 5: -19, 6: -23, 7: -20}
     tones = spectra(levels, 100, offsets=(0, -1, -2, -3), extra={1: {12: -35}, 2: {13: -30}})
-    signal = Signal(tones, noise=3.0, seed=5)
+    signal = Signal(tones, noise=3.0, seed=5, swing=6.0, period=16 * 4 * 24)
     b.stream(signal, 16 * 4 * 24)
-    b.write(am.ADDR_WINDOW, window_writes(3, smooth=1, margin=40, target=90))
+    b.write(am.ADDR_WINDOW, window_writes(3, smooth=1, margin=40, target=138))
     b.stream(signal, 16 * 8 * 12)
-    b.write(am.ADDR_WINDOW, window_writes(4, smooth=2, margin=40, target=94))
+    b.write(am.ADDR_WINDOW, window_writes(4, smooth=2, margin=40, target=142))
     b.stream(signal, 16 * 16 * 6)
     final_reads(b)
     b.end(800)
@@ -437,8 +476,8 @@ def run_clip():
         b.quiet_write(am.ADDR_CLIP, 12 | 150 << 16)
         b.quiet_write(am.ADDR_TRACK, 4 | 1800 << 16)
         b.quiet_write(am.ADDR_CTRL, 0x7F)
-        b.quiet_write(am.ADDR_LIMIT, limit_word(40, 100, 300))
-        b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=2, margin=60, target=120))
+        b.quiet_write(am.ADDR_LIMIT, limit_word(45, 100, 300))
+        b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=2, margin=60, target=180))
         b.settle()
         signal = Signal(spectra(levels, 200), noise=2.0, seed=6)
         b.stream(signal, 16 * 4 * 32, events=events)
@@ -471,9 +510,8 @@ def run_core_reset():
     levels = {2: -16, 3: -18, 11: -20}
     signal = Signal(spectra(levels, 300), noise=2.0, seed=7)
     b.stream(signal, 16 * 4 * 5 + 24)
-    b.idle(4)
-    b.core_reset(12)
-    b.idle(12 + 8)
+    b.reset_in_traffic(signal, 12, (0, 0xF, 0x3, 0xC, 0xF, 0x9, 0x6))
+    b.idle(20)
     b.read(am.ADDR_WINDOW)
     b.stream(signal, 16 * 4 * 8 + 5)
     b.idle(4)
@@ -486,7 +524,11 @@ def run_core_reset():
     b.read(am.ADDR_MASK)
     b.stream(signal, 16 * 16 * 3)
     final_reads(b, (am.ADDR_GAIN, am.ADDR_STATUS, am.ADDR_CTRL))
-    b.end(800)
+
+    # The bench's first read after its own long core reset completes within
+    # a ring cycle of the CORE_RESET guard, so the drain holds the run's
+    # length at a ring phase where that read is answered OK.
+    b.end(803)
     return b.stim
 
 
@@ -499,7 +541,7 @@ def run_ring_reset():
     signal = Signal(spectra(levels, 400), noise=2.0, seed=8)
     b.stream(signal, 16 * 4 * 6 + 7)
     b.ring_reset(60)
-    b.stream(signal, 20)
+    b.stream(signal, 28)
     b.read(am.ADDR_WINDOW)
     b.stream(signal, 16 * 4 * 6)
     final_reads(b, (am.ADDR_GAIN, am.ADDR_STATUS))
@@ -699,6 +741,36 @@ def run_windows():
     return b.stim
 
 
+FADED      = 5
+FADE_QUIET = 3
+
+
+def faded_tones():
+    wanted = {k: -12 for k in range(2, 8)}
+    chains = [{**wanted, FADED: -37}, {**wanted, FADED: -15}, {**wanted, FADED: -34}, {FADED: -45, 12: -36}]
+    return [tone_set(levels, 1000 + c) for c, levels in enumerate(chains)]
+
+
+def fade_checks(model, results):
+    """The faded subchannel is occupied through chain 1 alone, chain 3 does
+    not vote, and chain 3's level comes from the map, not from its peak."""
+    seen = 0
+    for window in model.windows:
+        settings = window["settings"]
+        if settings.margin != 80:
+            continue
+        rssi = window["rssi"]
+        peaks = [max(rssi[c]) for c in range(4)]
+        marks = [rssi[c][FADED] + settings.margin >= peaks[c] for c in range(4)]
+        quiet = peaks[FADE_QUIET] < settings.margin
+        occupied = (window["occupancy"] >> FADED) & 1
+        if marks[:3] == [False, True, False] and quiet and occupied:
+            if window["levels"][FADE_QUIET] < peaks[FADE_QUIET]:
+                seen += 1
+    if seen < 8:
+        raise EnsembleError("tones: %d windows show the fade on chains 0 and 2, 8 needed" % seen)
+
+
 def run_tones():
     b = Builder(seed=20)
     b.ready(1)
@@ -712,6 +784,20 @@ def run_tones():
     rng = random.Random(21)
     punctured = [[(centre(k), dbfs(-24), rng.uniform(0, 6.28)) for k in range(16) if k != 9] for c in range(4)]
     b.periodic(Signal(punctured), 32, 8 * 2 - 1)
+
+    # fade on chains 0 and 2, quiet chain 3
+    # The gains are enabled after the first window, whose filter history
+    # still holds the punctured signal.
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=0, margin=80, target=150))
+    b.settle()
+    faded = Signal(faded_tones())
+    b.periodic(faded, 32, 2 * 2 - 1)
+    b.write(am.ADDR_CTRL, 0xFF)
+    b.periodic(faded, 32, 8 * 2 - 1)
+    b.idle(SPACING)
+    b.quiet_write(am.ADDR_CTRL, 0xF0)
+    b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=0, margin=40, target=120))
+
     b.settle()
     b.write(am.ADDR_MASK, 0x0004)
     b.settle()
@@ -788,29 +874,29 @@ def run_commit_reset():
 
 
 RUNS = [
-    ("workload", run_workload, False),
-    ("clip", run_clip, False),
-    ("core_reset", run_core_reset, False),
-    ("ring_reset", run_ring_reset, False),
-    ("registers", run_registers, False),
-    ("coef", run_coef, True),
-    ("backpressure", run_backpressure, False),
-    ("overrun", run_overrun, False),
-    ("windows", run_windows, False),
-    ("tones", run_tones, False),
-    ("settle", run_settle, False),
-    ("commit_reset", run_commit_reset, False),
+    ("workload",     run_workload,     False, None),
+    ("clip",         run_clip,         False, None),
+    ("core_reset",   run_core_reset,   False, None),
+    ("ring_reset",   run_ring_reset,   False, None),
+    ("registers",    run_registers,    False, None),
+    ("coef",         run_coef,         True,  None),
+    ("backpressure", run_backpressure, False, None),
+    ("overrun",      run_overrun,      False, None),
+    ("windows",      run_windows,      False, None),
+    ("tones",        run_tones,        False, fade_checks),
+    ("settle",       run_settle,       False, None),
+    ("commit_reset", run_commit_reset, False, None),
 ]
 
 
 def main(argv):
-    selected = argv[1:] or [name for name, _, _ in RUNS]
+    selected = argv[1:] or [name for name, _, _, _ in RUNS]
     failures = 0
-    for name, builder, alternatives in RUNS:
+    for name, builder, alternatives, checks in RUNS:
         if name not in selected:
             continue
         try:
-            print(generate(name, builder(), alternatives))
+            print(generate(name, builder(), alternatives, checks))
         except EnsembleError as error:
             print("FAIL", error)
             failures += 1

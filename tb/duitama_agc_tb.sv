@@ -1380,6 +1380,16 @@ module duitama_agc_tb;
     wait_ring_sent();
     while (core_edge <= core_reset_last)
       @(negedge clk_core);
+
+    // A request sent in the first cycle after the reset completes near the
+    // end of the handshake's guard, so the ring phase decides whether it is
+    // refused; taken, it must see the reset value. The next one is taken.
+    begin
+      int kind;
+      ring_request(1'b0, ADDR_LOG_ADDR, 32'h0, kind, value);
+      if (kind != int'(TYPE_CORE_RESET) && !(kind == int'(TYPE_OK) && value == 32'h0))
+        report_error($sformatf("read 00a after core reset: response %0d, value %08h", kind, value));
+    end
     reg_check(ADDR_LOG_ADDR, 32'h0);
     reg_write(ADDR_LOG_ADDR, 32'h3D);
     reg_check(ADDR_LOG_ADDR, 32'h3D);
