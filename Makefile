@@ -220,8 +220,15 @@ SIGNOFF_OUT ?=
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
+# The project's own checks run on the routed layout after the sign-off
+# command, whatever its verdict, and the target fails if either fails.
+FINAL_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/9_final.v RESET_NETLIST=$(FLOW_DIR)/9_final.v \
+                FIGURE_DEF=$(FLOW_DIR)/9_final.def FIGURE_DB=$(FLOW_DIR)/9_final.odb
+
 signoff: $(NETLIST) $(FLOW_DIR)/9_final.def $(GDS) picture
-	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT))
+	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
+	    $(MAKE) --no-print-directory checks checks-cases $(FINAL_CHECKS); checks=$$?; \
+	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
 # ----------------------------------------------------------------------
 # CI
@@ -229,13 +236,19 @@ signoff: $(NETLIST) $(FLOW_DIR)/9_final.def $(GDS) picture
 
 .PHONY: ci ci-signoff ci-flow
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # The flow through global placement stops on an untimed endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply.
 ci-flow: $(FLOW_DIR)/4_global.odb
 
-ci: ci-signoff ci-flow equiv early check-floorplan check-floorplan-case
+ci: ci-signoff ci-flow equiv early check-floorplan check-floorplan-case ci-checks
+
+# The scan shift on the placed netlist and the four-state reset of the RTL,
+# each with its bad case; the layout figures wait for the clock tree.
+.PHONY: ci-checks
+ci-checks: ci-flow
+	$(MAKE) --no-print-directory check-scan check-scan-case check-reset-rtl check-reset-case SCAN_NETLIST=$(FLOW_DIR)/4_global.v
 $(FLOW_DIR)/4_global.def: $(FLOW_DIR)/4_global.odb
 $(FLOW_DIR)/6_detail.def: $(FLOW_DIR)/6_detail.odb
 

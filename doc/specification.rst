@@ -728,7 +728,8 @@ outline comes to about 380 ps against the insertion limit of 350 ps at SS.
 Setup is met at SS, 0.63 V, 100 C with 25 ps uncertainty on ``clk_core``
 and 100 ps on ``clk_ring``, hold at SS and FF with 8 ps, and 5% derates on
 cells and wires (10% on the macros). SLVT cells are at most 25% of all
-cells.
+cells. The block is one flat level, so there is no hierarchy to time flat
+across levels.
 
 8.4 Power
 ---------
@@ -752,3 +753,11 @@ the default, and the planned size is corrected to about 62,000 cells. The
 tap count moves the size by under 2%: each tap adds 256 coefficient
 registers, and at TAPS = 4 the shorter frame needs deeper value queues in
 the decision unit.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit ``8ec6f31``, the last change to ``rtl/``, with
+TAPS = 5. The outline of section 8.1 is derived from that RTL. From the
+freeze on, an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
