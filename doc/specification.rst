@@ -675,15 +675,15 @@ starts, well inside the shortest window of four frames.
 -----------
 
 The core is a rectangle 1.5 times as wide as it is tall, sized so that the
-cells with growth and the macros fill 54% of it. The first full synthesis
-gave 9,862.6 um2 of cells after the scan swap; with 15% growth for repair
+cells with growth and the macros fill 54% of it. The frozen RTL (TAPS = 5)
+gives 9,710.7 um2 of cells after the scan swap; with 15% growth for repair
 and the clock tree, and 1,491.7 um2 of macros,
 
-    core area = (9,862.6 x 1.15 + 1,491.7) / 0.54 = 23,766 um2
+    core area = (9,710.7 x 1.15 + 1,491.7) / 0.54 = 23,443 um2
 
-which gives a core of 188.73 x 125.82 um on the placement grid and a die
-of 190.89 x 127.98 um. The outline is fixed at RTL freeze from the frozen
-RTL's measured area.
+which gives a core of 463 rows by 3,473 sites, 187.542 x 125.010 um
+(23,444.6 um2), on the placement grid and a die of 189.702 x 127.170 um
+(24,124.4 um2). The outline is fixed at RTL freeze.
 
 8.2 Regions and pins
 --------------------
@@ -700,12 +700,12 @@ their units at the target density.
    =============== ===============================================================
    0 to 15         input band, trackers, delay-line control, with the logic
                    feeding their registers
-   15 to 84.5      filter band: even buffers at the west, odd buffers at the
+   15 to 82.9      filter band: even buffers at the west, odd buffers at the
                    east of each lane, lane multipliers and rotators between
-   84.5 to 144.3   FFTs, coefficient bank on the midline, register file and
+   82.9 to 142.5   FFTs, coefficient bank on the midline, register file and
                    ring node
-   144.3 to 160.1  power accumulator macro of each lane and its logic
-   160.1 to east   decision, gain control, status stream, RSSI log macro on the
+   142.5 to 158.6  power accumulator macro of each lane and its logic
+   158.6 to east   decision, gain control, status stream, RSSI log macro on the
                    midline, output registers
    =============== ===============================================================
 
@@ -735,14 +735,15 @@ across levels.
 ---------
 
 Signals are routed on M1 to M7; M8 and M9 carry power only. The grid has
-rails on M1 and M2, straps on M5 (2.7 um pitch), M6 (5.4 um) and M7
-(10.8 um, halved over the filter band), and 1.6 um straps on M8 and M9
-under the bump sites. Each macro's M4 supply pins are crossed by at least
-two M5 straps. Power enters at the chip's bump array on M9, one site per
-rail every 50 um in both directions, the VDD sites offset 25 um from the
-VSS sites, each a 16 um pad. The static drop must stay within 3% of 0.7 V
-on each rail at TT with 3 mW per 64x64, 2 mW per 32x46 and 1.5 mW for the
-256x32 macro.
+rails on M1 and M2, straps on M5 (0.216 um wide, 2.7 um pitch), M6
+(2.7 um) and M7 (10.8 um, halved over the filter band), five 2 um straps
+on M8 and M9 under each bump site, and a 2 um VDD strap on M8 and M9
+midway between every two sites. Each macro's M4 supply pins are crossed by
+at least two M5 straps. Power enters at the chip's bump array on M9, one
+site per rail every 50 um in both directions, the VDD sites offset 25 um
+from the VSS sites, each a 16 um pad. The static drop must stay within 3%
+of 0.7 V on each rail at TT with 3 mW per 64x64, 2 mW per 32x46 and
+1.5 mW for the 256x32 macro.
 
 9 Size
 ======

@@ -70,10 +70,11 @@ set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 30
 report_cts -out_file $flow_dir/7_cts.rpt
 
-# Each macro gets a leaf buffer of its own beside the register leaf of its
-# clock nearest to its pins, driven from that leaf's parent, so that it is
-# clocked with its registers and not behind a full leaf. The leaves are
-# reached from the root through tree buffers alone.
+# Each macro gets a leaf buffer of its own, driven from the parent of the
+# register leaf of its clock nearest to its pins, so that it is clocked
+# with its registers and not behind a full leaf. The buffer stands halfway
+# between that leaf and the pins, which splits a long wire between two
+# stages. The leaves are reached from the root through tree buffers alone.
 proc register_leaves {root} {
     set leaves {}
     set queue [list $root]
@@ -127,7 +128,8 @@ dict for {key iterms} $macro_leaves {
     }
     set name "clkbuf_macro_[string map {. _} [$inst getName]]"
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
-    $buffer setLocation {*}[$best getLocation]
+    lassign [$best getLocation] leaf_x leaf_y
+    $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -137,7 +139,7 @@ dict for {key iterms} $macro_leaves {
         $iterm connect $net
     }
     global_connect
-    puts [format "cts: %s clocked by %s beside %s, %.1f um from its pins" [$inst getName] $name \
+    puts [format "cts: %s clocked by %s off the parent of %s, %.1f um from its pins" [$inst getName] $name \
               [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 

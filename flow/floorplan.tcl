@@ -79,20 +79,21 @@ check_reset_reach {rst_core_n rst_ring_n}
 # Outline
 # ----------------------------------------------------------------------
 
-# Measured on the first full synthesis, with every flop counted at the
-# size of its scan twin, since the scan swap comes before placement:
+# Measured on the frozen RTL (TAPS = 5) after the scan swap, taps left
+# out:
 #
-#   cells                 9,862.6 um2  (9,059.4 before the scan swap)
-#   cells with 15% growth 11,342.0 um2
+#   cells                 9,710.7 um2  (8,926.2 before the scan swap)
+#   cells with 15% growth 11,167.3 um2
 #   macros                1,491.7 um2  (4 x 234.1, 2 x 102.1, 351.1)
-#   core at 54%          23,766   um2  = 188.8 x 125.9 um at 1.5:1
+#   core at 54%          23,442.6 um2  = 187.52 x 125.01 um at 1.5:1
 #
-# The core is fixed at 3,495 sites by 466 rows, so that later netlists
-# do not move the macros, pins or grid.
+# The core is fixed at 3,473 sites by 463 rows (187.542 x 125.010 um),
+# the half site rounded up so that the core is no smaller than needed,
+# and later netlists do not move the macros, pins or grid.
 set site_width  0.054
 set row_height  0.270
-set core_width  [expr {3495 * $site_width}]
-set core_height [expr {466 * $row_height}]
+set core_width  [expr {3473 * $site_width}]
+set core_height [expr {463 * $row_height}]
 set margin      1.080
 
 initialize_floorplan -site asap7sc7p5t \
@@ -123,17 +124,19 @@ puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2 before the scan swa
 # macros need at 54% of the core height, west to east:
 #
 #   region                   units                           cells um2  macros um2  width um
-#   input band, trackers     u_band u_trk* u_dlc                 623.7         0      10.6
-#   filter band              u_buf_* u_lane* u_rot* u_coef      3554.7       936.3    74.0
-#   FFTs, registers, ring    u_fft* u_regs u_ring               3531.1         0      59.8
-#   accumulators             u_acc*                              758.9       204.3    15.9
-#   decision, gain, status   u_dec u_gain u_sts u_clip_relay    1392.5       351.1    28.7
+#   input band, trackers     u_band u_trk* u_dlc                 614.9         0      10.5
+#   filter band              u_buf_* u_lane* u_rot* u_coef      3436.7       936.3    72.4
+#   FFTs, registers, ring    u_fft* u_regs u_ring               3501.1         0      59.6
+#   accumulators             u_acc*                              766.5       204.3    16.1
+#   decision, gain, status   u_dec u_gain u_sts u_clip_relay    1386.5       351.1    28.8
 #
-# The input band is widened to 15 um, because the even buffers must
-# leave a channel that rows with taps can fill.
+# A unit's cells are its registers and the logic of their input cones
+# back to the previous registers (shared logic split evenly), after the
+# scan swap. The input band is widened to 15 um, because the even buffers
+# must leave a channel that rows with taps can fill.
 set filter_west  15.0
-set filter_east  84.5
-set acc_east    160.1
+set filter_east  82.9
+set acc_east    158.6
 
 # Channels beside a macro are at least 15 um wide, because rows narrower
 # than 14 um get no tap.

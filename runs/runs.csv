@@ -14,3 +14,8 @@ route_m1,9_final,SS,,,,0,2,12111,detailed route with M1 open to wires: 2 corner-
 final,9_final,SS,12.0,0.0,5.6,0,0,12111,M2-M7 detailed route clean; 0 antenna nets; R and L fillers; slacks on global-route wires
 signoff_whole2,signoff,SS,25.5,0.0,3.6,0,0,12111,whole sign-off of the final layout: slack clocks drc lvs routing pass; ir 5.29% VDD 3.57% VSS; 84 ports unbuffered
 port_buffers,9_final,SS,8.9,0.0,7.3,0,0,12061,buffer_ports in the tree stage (116 in 99 out); route clean; sign-off electrical and slack pass (setup +22.3 ps hold +4.7 ps)
+frozen_outline,9_final,SS,9.3,0.0,7.5,,0,,3473 sites x 463 rows (187.542 x 125.010 um) from TAPS = 5; macro leaf buffers halfway to their pins (insertion max 316.4 ps); old grid: ir_drop.tcl 8.38% VDD at u_acc0 4.92% VSS
+ir_macro_stacks,9_final,SS,15.5,0.0,8.4,,0,,M5 0.216 um wide and M6 every 2.7 um: ir_drop.tcl 4.14% VDD 2.79% VSS at sign-off macro power (1.93% 0.80% at the specification's)
+ir_top_straps,9_final,SS,10.0,0.0,8.5,,0,,five 2 um M8 and M9 straps under each pad: ir_drop.tcl 3.35% VDD 2.45% VSS (1.35% 0.77%)
+ir_vdd_gaps,9_final,SS,9.6,0.0,7.3,3,0,12015,VDD strap on M8 and M9 between every two pads: ir_drop.tcl 2.73% VDD 2.45% VSS (1.11% 0.77%); global route left 3 tracks over; kept
+signoff_ir,signoff,TT,,,,,,12015,sign-off power and ir on the final layout: 83.3 mW; ir 2.33% VDD 2.27% VSS pass
