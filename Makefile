@@ -404,3 +404,72 @@ check-figures-case: $(FIGURE_DEF) $(FLOW_DIR)/6_detail.odb
 	$(call expect_failure,$(MAKE) --no-print-directory check-utilization FIGURE_DEF=$(FIGURE_CASE_DIR)/small_core.def FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/utilization_check.log,^FAIL  utilization: .* above the limit,1)
 	$(call expect_failure,$(MAKE) --no-print-directory check-slvt FIGURE_DEF=$(FIGURE_CASE_DIR)/slvt.def,$(FIGURE_CASE_DIR)/slvt_check.log,^FAIL  slvt: .* above the limit,1)
 	$(call expect_failure,$(MAKE) --no-print-directory check-insertion FIGURE_DB=$(FLOW_DIR)/6_detail.odb FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/insertion_check.log,^FAIL  insertion_delay: .* above the limit,1)
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The views are built from a copy of the routed layout, so that a new
+# layout run cannot change the inputs under a view in progress.
+VIEWS_DIR     := build/views
+VIEWS_INPUT   := $(VIEWS_DIR)/input
+VIEW_CORNERS  := SS TT FF
+VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
+VIEW_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
+VIEW_ABSTRACT := $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP).v
+VIEW_SDCS     := $(VIEWS_DIR)/sdc/func.sdc $(VIEWS_DIR)/sdc/shift.sdc
+VIEWS         := $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN_TOP).gds
+
+# A GDS older than its DEF was streamed from another layout.
+$(VIEWS_INPUT)/copied: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/9_final.def $(FLOW_DIR)/9_final.v $(GDS)
+	mkdir -p $(@D)
+	[ ! $(GDS) -ot $(FLOW_DIR)/9_final.def ] || { echo "$(GDS) is older than $(FLOW_DIR)/9_final.def"; exit 1; }
+	cp -p $^ $(@D)/
+	touch $@
+
+# The timing models take the functional constraints without their input
+# drivers, because a driver's delay would be counted into every arc and
+# again by the driver at the top.
+$(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# One session for each corner
+$(VIEWS_DIR)/lib/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/spef/$(DESIGN_TOP)_%.spef: flow/views.tcl $(VIEWS_DIR)/model.sdc $(VIEWS_INPUT)/copied $(LAYOUT_COMMON)
+	mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/spef
+	export FLOW_DIR=$(VIEWS_INPUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/model.sdc; \
+	    $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+
+$(VIEW_ABSTRACT) &: flow/views.tcl $(VIEWS_INPUT)/copied $(LAYOUT_COMMON)
+	export FLOW_DIR=$(VIEWS_INPUT) VIEWS_DIR=$(VIEWS_DIR); \
+	    $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_abstract.log)
+
+# One session for each mode, on the slow corner's wires
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc flow/views.tcl $(VIEWS_DIR)/spef/$(DESIGN_TOP)_SS.spef $(VIEWS_INPUT)/copied $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	export FLOW_DIR=$(VIEWS_INPUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$*; \
+	    $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_INPUT)/copied
+	cp $(VIEWS_INPUT)/$(notdir $(GDS)) $@
+
+.PHONY: views
+views: $(VIEWS)
+
+# Views against the routed layout: the abstract's size is the die, every
+# port is a pin on its planned edge, each timing model reads back with
+# every port and both clocks, and the netlist links against the kit.
+VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/$(DESIGN_TOP).lef
+check_views = VIEWS_LEF=$(1) VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP).v VIEWS_LIBS="$(VIEW_LIBS)" \
+              VIEWS_DEF=$(VIEWS_INPUT)/9_final.def openroad -exit -no_init scripts/check_views.tcl
+
+.PHONY: check-views check-views-case
+check-views: $(VIEWS)
+	{ $(call check_views,$(VIEWS_CHECK_LEF)) > $(VIEWS_DIR)/check.log 2>&1 && grep -q '^[0-9]* passed, 0 failed$$' $(VIEWS_DIR)/check.log; }; \
+	    status=$$?; grep -E '^FAIL|passed, ' $(VIEWS_DIR)/check.log || tail -20 $(VIEWS_DIR)/check.log; exit $$status
+
+# The check must fail on an abstract that lacks the sts_ready pin.
+check-views-case: $(VIEWS)
+	mkdir -p $(VIEWS_DIR)/case
+	python3 tests/cases/lef_pin_removed.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/case/pin_removed.lef
+	$(call expect_failure,$(call check_views,$(VIEWS_DIR)/case/pin_removed.lef),$(VIEWS_DIR)/case/check.log,^FAIL  lef/pin/sts_ready: no such pin,1)
