@@ -280,11 +280,17 @@ INSERTION_LIMIT   := 350
 
 # Kit cells for gate-level simulation, every flavor
 SIM_CELL_LIBS   := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*)
-SIM_CELL_MODELS := $(CHECK_DIR)/cells/cells.v $(wildcard tb/cells/*.sv)
+SIM_CELL_MODELS := $(CHECK_DIR)/cells/cells.v $(CHECK_DIR)/cells/icg.v $(wildcard tb/cells/*.sv)
 
-$(CHECK_DIR)/cells/cells.v:
+# Repair resizes the clock gates, so every size and flavor gets the latch
+# model of tb/cells under its own name.
+$(CHECK_DIR)/cells/cells.v: $(CHECK_DIR)/cells/icg.v
 	mkdir -p $(@D)
 	$(call cell_models,$(SIM_CELL_LIBS),$@)
+
+$(CHECK_DIR)/cells/icg.v: scripts/icg_models.py tb/cells/ICGx2_ASAP7_75t_L.sv
+	mkdir -p $(@D)
+	python3 scripts/icg_models.py $@ $(filter %SEQ_LVT_TT_nldm_220123.lib %SEQ_RVT_TT_nldm_220123.lib %SEQ_SLVT_TT_nldm_220123.lib,$(SIM_CELL_LIBS))
 
 # $(call physical_cells,NETLIST,FILE): empty modules for the cells that a
 # netlist places without connections (taps, fillers, decaps), which no
