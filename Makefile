@@ -5,7 +5,10 @@
 DESIGN_TOP := duitama_agc
 THREADS    := 4
 
+.DEFAULT_GOAL := ci
+
 include tools/tools.mk
+include model/model.mk
 
 .DELETE_ON_ERROR:
 

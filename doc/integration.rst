@@ -18,19 +18,20 @@ the ring's own clock and reset, which enter from the north.
 
 The block is flat, with about 62,000 cells and seven SRAM macros of the
 kit, and routes its signals on M1 to M7. M8 and M9 carry its power grid,
-which the chip feeds from its bump array on M9. The run ``signoff_whole2``
-(``runs/route_1.rst``) measured the figures below.
+which the chip feeds from its bump array on M9. The whole sign-off run on
+the frozen layout, recorded in ``runs/signoff.csv``, measured the figures
+below.
 
-.. table:: Size of the routed block (run ``signoff_whole2``)
+.. table:: Size of the routed block (recorded sign-off run)
 
    ======================== =====================
    Figure                   Value
    ======================== =====================
-   Die                      190.89 x 127.98 um
-   Core                     188.73 x 125.82 um
+   Die                      189.70 x 127.17 um
+   Core                     187.54 x 125.01 um
    Logic cells              62,477
-   Placed instances         69,595
-   Utilization              51.0%
+   Placed instances         69,068
+   Utilization              51.2%
    ======================== =====================
 
 The outline of a later build is the one in its abstract LEF, and the view
@@ -102,22 +103,21 @@ tree inside the block from its port. The table gives the mean arrival of
 the rising edge at the block's registers, which is where the port budgets
 count from (section 5).
 
-.. table:: Clocks and their mean arrival at the registers (run ``signoff_whole2``)
+.. table:: Clocks and their mean arrival at the registers (recorded sign-off run)
 
    ========== ===== ========== ======== ======== ========
    Clock      Edge  Period     SS       TT       FF
    ========== ===== ========== ======== ======== ========
-   clk_core   south 0.889 ns   234.9 ps 171.1 ps 136.0 ps
-   clk_ring   north 4.0 ns     113.8 ps 81.7 ps  64.2 ps
+   clk_core   south 0.889 ns   240.8 ps 175.6 ps 139.4 ps
+   clk_ring   north 4.0 ns     150.1 ps 108.8 ps 86.3 ps
    ========== ===== ========== ======== ======== ========
 
 The limit on the latest ``clk_core`` arrival at any register or macro
 clock pin is 350 ps at SS, the figure that the decimators and the receiver
-are built to. The latest arrival was 300.8 ps on global-route wires
-(``runs/route_1.rst``), and 295.8 ps once the port buffers were added (run
-``port_buffers``). In ``signoff_whole2`` the clock skew was 38.1 ps, the
-port registers of ``clk_core`` lay within 18.5 ps of the mean, and the
-clock slew at TT was 43.3 ps.
+are built to. The latest arrival on the routed layout is 318 ps and the
+mean 272 ps (``make check-insertion``). In the recorded sign-off run the
+clock skew was 41.6 ps, the port registers lay within 10.6 ps of the mean,
+and the clock slew at TT was 40.2 ps.
 
 4 Resets
 ========
@@ -140,7 +140,8 @@ Duitama-AGC block specification, section 2.3.
 Both clocks must run while a reset is asserted. The wire from each reset
 port to its synchronizer is bounded to 889 ps and has no hold check, so
 the chip may release a reset at any phase of the clock. In
-``signoff_whole2`` the recovery slack at the synchronizer was +664 ps at SS.
+the recorded sign-off run the recovery slack at the synchronizers was at
+least +688 ps at SS.
 
 A reset of one domain leaves the other running. After ``rst_core_n``
 rises, the ring node answers every register request with CORE_RESET for
@@ -175,9 +176,8 @@ capturing registers against it. Every input was timed with a
 
 The budget is the largest external delay. The least is 0 on every port,
 so the chip must hold each input until the block's mean clock arrival. The
-hold margin inside the block is thin on ``ring_in``: +3.6 ps at FF in
-``signoff_whole2``, and +4.7 ps for the whole block after the port buffers
-(run ``port_buffers``).
+hold margin of the whole block is +7.3 ps at FF in the recorded sign-off
+run.
 
 Every output comes from a flip-flop and every input goes straight into
 one, except ``sts_ready``, which drives the load enable of the status
@@ -230,13 +230,13 @@ The static drop within the block is limited to 3% of 0.7 V per rail at TT
 with the workload's activity, from the bump pads down to the cells
 (specification, section 8.4). This is the block's share only: its own drop
 adds to the chip's drop from the supply to the pads, so the chip must
-budget its grid and bumps to leave the block this share. In
-``signoff_whole2`` the block drew 83.5 mW at TT with the workload, 57.8 mW
-of it counted in the macros, and its own drop was 5.29% on VDD (37 mV, at
-``u_buf_e1``) and 3.57% on VSS (25 mV, at ``u_acc1``). Both are over the
-share and stand open. The macro figure adds the specification's macro
-power to what the macros' Liberty views already draw, so it is above the
-17.5 mW that the specification assumes.
+budget its grid and bumps to leave the block this share. In the recorded
+sign-off run the block drew 83.3 mW at TT with the workload, 57.8 mW of it
+counted in the macros, and its own drop was 2.33% on VDD (16.3 mV) and
+2.27% on VSS (``runs/ir_drop_2.rst``). The macro figure adds the
+specification's macro power to what the macros' Liberty views already
+draw, so it is above the 17.5 mW that the specification assumes; with the
+specification's figure alone the drop is 1.09% on VDD and 0.76% on VSS.
 
 7 Scan
 ======

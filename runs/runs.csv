@@ -19,3 +19,5 @@ ir_macro_stacks,9_final,SS,15.5,0.0,8.4,,0,,M5 0.216 um wide and M6 every 2.7 um
 ir_top_straps,9_final,SS,10.0,0.0,8.5,,0,,five 2 um M8 and M9 straps under each pad: ir_drop.tcl 3.35% VDD 2.45% VSS (1.35% 0.77%)
 ir_vdd_gaps,9_final,SS,9.6,0.0,7.3,3,0,12015,VDD strap on M8 and M9 between every two pads: ir_drop.tcl 2.73% VDD 2.45% VSS (1.11% 0.77%); global route left 3 tracks over; kept
 signoff_ir,signoff,TT,,,,,,12015,sign-off power and ir on the final layout: 83.3 mW; ir 2.33% VDD 2.27% VSS pass
+signoff_final,signoff,SS,16.9,0.0,7.3,0,0,12015,whole sign-off of the frozen layout: 28 checks pass; record written with --record
+signoff_pass,signoff,SS,16.9,0.0,7.3,0,0,12015,whole sign-off repeated with the record: SIGNOFF PASS, 29 checks
