@@ -14,8 +14,8 @@ design work began, by reviewers with no part in the plan, from three
 angles: normal operation, limits with errors and mode changes, and the
 budgets. A second reading of the plan added cases S1 to S5. Every finding
 below was worked through on a concrete case. The last column names the
-testbench run (``+test=NAME``) or flow run that covers it; a run that does
-not exist yet is marked planned.
+testbench run (``+test=NAME``), own check (``make check-NAME``) or flow
+run that covers it.
 
 2 Findings
 ==========
@@ -56,14 +56,15 @@ into the specification, and the covering test or run.
      - Written flags on the eight delay-line slots, a clear sweep of both
        accumulator macros after each core reset, reseed on the first clean
        window (specification 2.3, 5.3, 5.7).
-     - Four-state reset simulation (planned); ``core_reset``.
+     - ``make check-reset``: four-state reset of the RTL and the routed
+       netlist; ``core_reset``.
    * - R4
      - Clock gates closed during reset, so gated registers never took their
        reset values.
      - serious
      - Every clock gate wrapper is forced open while its domain's reset is
        asserted (specification 2.3).
-     - Four-state reset simulation (planned); ``core_reset`` restores every
+     - ``make check-reset``; ``core_reset`` restores every
        reset value in mid-traffic.
    * - R5
      - After an 8-cycle core reset the core still saw the ring's request
@@ -102,7 +103,8 @@ into the specification, and the covering test or run.
      - serious
      - Grid widened over the filter band, at least two M5 straps across
        each macro, drop analysed on the floorplan database.
-     - Drop analysis on the floorplan database; sign-off ir check.
+     - Drop analysis on the placed and routed databases (``runs/ir_drop_1.rst``,
+       ``runs/ir_drop_2.rst``); sign-off ir check, 2.33% on VDD.
    * - R10
      - TAPS did not scale the multipliers; at TAPS = 4 the same 16
        multipliers finish a frame in 32 cycles.
@@ -143,7 +145,7 @@ into the specification, and the covering test or run.
        clock gates, over the 350 ps limit.
      - minor
      - The tree and the clock gates use LVT cells.
-     - Insertion delay report at SS after the clock tree (planned).
+     - ``make check-insertion`` on the routed layout: 318 ps latest at SS.
    * - S1
      - With smoothing 1/4 and a chain 10 dB high, updates taken from
        smoothed values measured partly at the old gain lowered the gain by
