@@ -33,12 +33,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Reset synchronizers keep their borders. Flattened, the scan_mode bypass
-# mux was merged into the synchronous reset logic of some 22,000 flops with
-# a term that case analysis cannot cut, so rst_core_n reached them in the
-# functional mode.
-set_keep_hierarchy -ports agc_reset_sync
-
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
