@@ -355,9 +355,9 @@ RESET_SOURCES  = $(filter %_pkg.sv,$(wildcard $(RESET_RTL)/*.sv)) $(filter-out %
 .PHONY: check-reset check-reset-rtl check-reset-netlist check-reset-case
 check-reset: check-reset-rtl check-reset-netlist
 
-check-reset-rtl:
+check-reset-rtl: $(CHECK_DIR)/cells/cells.v
 	mkdir -p $(RESET_DIR)
-	printf '%s\n' $(RESET_SOURCES) $(RTL_MODELS) $(wildcard tb/cells/*.sv) tests/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	printf '%s\n' $(RESET_SOURCES) $(RTL_MODELS) $(SIM_CELL_MODELS) tests/reset_x_tb.sv > $(RESET_DIR)/rtl.f
 	$(call run_simulation,$(RESET_DIR)/rtl.f,reset_x_tb,$(RESET_DIR)/rtl.log)
 
 check-reset-netlist: $(RESET_NETLIST) $(CHECK_DIR)/cells/cells.v

@@ -18,61 +18,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
-# Reset bypass
+# Reset reach
 # ----------------------------------------------------------------------
 
-# Synthesis builds the scan_mode bypass of each reset synchronizer as a
-# mux with its consensus term, which passes the reset pin on whatever the
-# select. Case analysis cannot cut that term, so the pin reached every
-# synchronously reset flop in the functional mode. The term is redundant
-# and is taken off here, so scan_mode = 0 leaves the pin only the clear
-# pins of its synchronizer.
-proc drop_consensus_term {inst select_nets} {
-    set master [[$inst getMaster] getName]
-    set groups {}
-    foreach group {A B C} {
-        set nets {}
-        foreach pin {1 2} {
-            lappend nets [[$inst findITerm $group$pin] getNet]
-        }
-        lappend groups $nets
-    }
-    set kept {}
-    foreach nets $groups {
-        if {[lindex $nets 0] in $select_nets || [lindex $nets 1] in $select_nets} {
-            lappend kept $nets
-        }
-    }
-    set twin [[ord::get_db] findMaster [regsub {222} $master {22}]]
-    if {[llength $kept] != 2 || $twin eq "NULL"} {
-        error "floorplan: [$inst getName] ($master) is no mux with a consensus term"
-    }
-    set output [[$inst findITerm Y] getNet]
-    set name [$inst getName]
-    odb::dbInst_destroy $inst
-    set mux [odb::dbInst_create [ord::get_db_block] $twin $name]
-    [$mux findITerm Y] connect $output
-    foreach group {A B} nets $kept {
-        [$mux findITerm ${group}1] connect [lindex $nets 0]
-        [$mux findITerm ${group}2] connect [lindex $nets 1]
-    }
-    puts "floorplan: $name is now [$twin getName]"
-}
-
-set select [[$block findBTerm scan_mode] getNet]
-set select_nets [list $select]
-foreach iterm [$select getITerms] {
-    set inst [$iterm getInst]
-    if {[string match INV* [[$inst getMaster] getName]]} {
-        lappend select_nets [[$inst findITerm Y] getNet]
-    }
-}
-foreach iterm [$select getITerms] {
-    set inst [$iterm getInst]
-    if {[string match u_reset_* [$inst getName]] && [string match *222* [[$inst getMaster] getName]]} {
-        drop_consensus_term $inst $select_nets
-    }
-}
+# With scan_mode held at 0 each reset pin must reach only the clear pins
+# of its synchronizer.
 check_reset_reach {rst_core_n rst_ring_n}
 
 # ----------------------------------------------------------------------

@@ -25,7 +25,23 @@ module agc_reset_sync (
     end
   end
 
-  // Test mode drives the domain reset from the pin
-  assign rst = scan_mode ? ~rst_n : ~released;
+  // Test mode drives the domain reset from the pin. The bypass mux is
+  // built from kit cells, because synthesis maps a written mux with its
+  // consensus term, which passes rst_n whatever scan_mode holds and so
+  // defeats case analysis in the functional mode.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AOI22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (released),
+    .Y  (rst)
+  );
 
 endmodule
