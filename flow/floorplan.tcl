@@ -29,21 +29,21 @@ check_reset_reach {rst_core_n rst_ring_n}
 # Outline
 # ----------------------------------------------------------------------
 
-# Measured on the frozen RTL (TAPS = 5) after the scan swap, taps left
-# out:
+# The core holds the routed cells, taps and macros of the frozen RTL at
+# 54% utilization, 1.5 times as wide as it is tall:
 #
-#   cells                 9,710.7 um2  (8,926.2 before the scan swap)
-#   cells with 15% growth 11,167.3 um2
-#   macros                1,491.7 um2  (4 x 234.1, 2 x 102.1, 351.1)
-#   core at 54%          23,442.6 um2  = 187.52 x 125.01 um at 1.5:1
+#   cells and taps, routed  10,523.3 um2  (run signoff_pass)
+#   macros                   1,491.7 um2  (4 x 234.1, 2 x 102.1, 351.1)
+#   routed area             12,015.0 um2
+#   core at 54%             22,250.0 um2  = 182.68 x 121.79 um at 1.5:1
 #
-# The core is fixed at 3,473 sites by 463 rows (187.542 x 125.010 um),
-# the half site rounded up so that the core is no smaller than needed,
-# and later netlists do not move the macros, pins or grid.
+# The core is fixed at 3,383 sites by 451 rows (182.682 x 121.770 um,
+# 54.0% on that area), so later netlists do not move the macros, pins or
+# grid.
 set site_width  0.054
 set row_height  0.270
-set core_width  [expr {3473 * $site_width}]
-set core_height [expr {463 * $row_height}]
+set core_width  [expr {3383 * $site_width}]
+set core_height [expr {451 * $row_height}]
 set margin      1.080
 
 initialize_floorplan -site asap7sc7p5t \
@@ -70,23 +70,25 @@ puts [format "floorplan: core %.3f x %.3f um, cells %.1f um2 before the scan swa
 # Regions
 # ----------------------------------------------------------------------
 
-# Each region is as wide as its units' cells (with 15% growth) and
-# macros need at 54% of the core height, west to east:
+# Each region is as wide as its units' cells (with the 8.4% that the
+# routed cells and taps grew over the scan netlist in run signoff_pass)
+# and macros need at 54% of the core height, west to east:
 #
 #   region                   units                           cells um2  macros um2  width um
-#   input band, trackers     u_band u_trk* u_dlc                 614.9         0      10.5
-#   filter band              u_buf_* u_lane* u_rot* u_coef      3436.7       936.3    72.4
-#   FFTs, registers, ring    u_fft* u_regs u_ring               3501.1         0      59.6
-#   accumulators             u_acc*                              766.5       204.3    16.1
-#   decision, gain, status   u_dec u_gain u_sts u_clip_relay    1386.5       351.1    28.8
+#   input band, trackers     u_band u_trk* u_dlc                 614.9         0      10.1
+#   filter band              u_buf_* u_lane* u_rot* u_coef      3436.7       936.3    70.9
+#   FFTs, registers, ring    u_fft* u_regs u_ring               3501.1         0      57.7
+#   accumulators             u_acc*                              766.5       204.3    15.7
+#   decision, gain, status   u_dec u_gain u_sts u_clip_relay    1386.5       351.1    28.2
 #
 # A unit's cells are its registers and the logic of their input cones
 # back to the previous registers (shared logic split evenly), after the
 # scan swap. The input band is widened to 15 um, because the even buffers
-# must leave a channel that rows with taps can fill.
+# must leave a channel that rows with taps can fill, and the filter band
+# gives up those 4.9 um.
 set filter_west  15.0
-set filter_east  82.9
-set acc_east    158.6
+set filter_east  81.0
+set acc_east    154.4
 
 # Channels beside a macro are at least 15 um wide, because rows narrower
 # than 14 um get no tap.

@@ -72,7 +72,7 @@ proc hold_band {name pattern x0 x1} {
 # 1.8 ns to spare.
 set core_width [expr {[$core dx] / double($dbu)}]
 hold_band input_band  {^u_(band|trk\d|dlc)\.} 0.0 15.0
-hold_band output_band {^u_(dec|gain|sts)\.} 158.6 $core_width
+hold_band output_band {^u_(dec|gain|sts)\.} 154.4 $core_width
 
 # ----------------------------------------------------------------------
 # Placement

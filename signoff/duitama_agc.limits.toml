@@ -83,3 +83,10 @@ max    = 48
 [[goal]]
 figure = "bench_clip_cycles"
 max    = 7
+
+# Outline fixed at RTL freeze: a 1.5:1 core holding the routed cells, taps
+# and macros of the frozen RTL (12,015 um2) at 54% utilization, 22,250 um2,
+# with the 1.08 um die margin on every side
+[[goal]]
+figure = "die_area_um2"
+max    = 22950
