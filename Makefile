@@ -277,7 +277,8 @@ ir-drop: $(FLOW_DIR)/$(IR_STAGE).odb flow/ir_drop.tcl
 CHECK_DIR := build/checks
 
 # Limits of the specification, in percent and ps
-UTILIZATION_LIMIT := 54
+UTILIZATION_MIN   := 53.0
+UTILIZATION_MAX   := 55.0
 SLVT_LIMIT        := 25
 INSERTION_LIMIT   := 350
 
@@ -378,9 +379,9 @@ check-reset-case:
 # Figures
 # ----------------------------------------------------------------------
 
-# Utilization and the SLVT share come from the last DEF, the insertion
+# Utilization and the SLVT share come from the routed DEF, the insertion
 # delay from the database after the clock tree or a later one.
-FIGURE_DEF ?= $(FLOW_DIR)/6_detail.def
+FIGURE_DEF ?= $(FLOW_DIR)/9_final.def
 FIGURE_DB  ?= $(FLOW_DIR)/7_cts.odb
 FIGURE_DIR ?= $(CHECK_DIR)/figures
 
@@ -389,7 +390,7 @@ check-figures: check-utilization check-slvt check-insertion
 
 check-utilization: $(FIGURE_DEF)
 	mkdir -p $(FIGURE_DIR)
-	export FIGURE_DEF=$(FIGURE_DEF) FIGURE_LIMIT=$(UTILIZATION_LIMIT); \
+	export FIGURE_DEF=$(FIGURE_DEF) FIGURE_MIN=$(UTILIZATION_MIN) FIGURE_MAX=$(UTILIZATION_MAX); \
 	    $(call run_figure,scripts/figure_utilization.tcl,$(FIGURE_DIR)/utilization.log)
 
 check-slvt: $(FIGURE_DEF)
@@ -400,17 +401,20 @@ check-insertion: $(FIGURE_DB)
 	export FIGURE_DB=$(FIGURE_DB) FIGURE_LIMIT=$(INSERTION_LIMIT); \
 	    $(call run_figure,scripts/figure_insertion.tcl,$(FIGURE_DIR)/insertion.log)
 
-# Each figure must fail on its bad input: the placed layout on a core 12%
-# too short, the same layout with a third of its cells in SLVT, and the
-# database from before the clock tree.
+# Each figure must fail on its bad input: the layout on a core 12% too
+# short and on one 12% too tall, the same layout with a third of its cells
+# in SLVT, and the database from before the clock tree.
 FIGURE_CASE_DIR := $(CHECK_DIR)/figures_case
+resized_core = BAD_DEF_IN=$(FIGURE_DEF) BAD_DEF_OUT=$(FIGURE_CASE_DIR)/$(1)_core.def BAD_CORE_SCALE=$(2) \
+    openroad -exit -no_init tests/cases/utilization_core_resized.tcl > $(FIGURE_CASE_DIR)/$(1)_core.log 2>&1 || { tail -20 $(FIGURE_CASE_DIR)/$(1)_core.log; exit 1; }
 
 check-figures-case: $(FIGURE_DEF) $(FLOW_DIR)/6_detail.odb
 	mkdir -p $(FIGURE_CASE_DIR)
-	BAD_DEF_IN=$(FIGURE_DEF) BAD_DEF_OUT=$(FIGURE_CASE_DIR)/small_core.def \
-	    openroad -exit -no_init tests/cases/utilization_small_core.tcl > $(FIGURE_CASE_DIR)/small_core.log 2>&1 || { tail -20 $(FIGURE_CASE_DIR)/small_core.log; exit 1; }
+	$(call resized_core,small,0.88)
+	$(call resized_core,large,1.12)
 	python3 tests/cases/slvt_swap.py $(FIGURE_DEF) $(FIGURE_CASE_DIR)/slvt.def
-	$(call expect_failure,$(MAKE) --no-print-directory check-utilization FIGURE_DEF=$(FIGURE_CASE_DIR)/small_core.def FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/utilization_check.log,^FAIL  utilization: .* above the limit,1)
+	$(call expect_failure,$(MAKE) --no-print-directory check-utilization FIGURE_DEF=$(FIGURE_CASE_DIR)/small_core.def FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/utilization_small.log,^FAIL  utilization: .* above the band,1)
+	$(call expect_failure,$(MAKE) --no-print-directory check-utilization FIGURE_DEF=$(FIGURE_CASE_DIR)/large_core.def FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/utilization_large.log,^FAIL  utilization: .* below the band,1)
 	$(call expect_failure,$(MAKE) --no-print-directory check-slvt FIGURE_DEF=$(FIGURE_CASE_DIR)/slvt.def,$(FIGURE_CASE_DIR)/slvt_check.log,^FAIL  slvt: .* above the limit,1)
 	$(call expect_failure,$(MAKE) --no-print-directory check-insertion FIGURE_DB=$(FLOW_DIR)/6_detail.odb FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/insertion_check.log,^FAIL  insertion_delay: .* above the limit,1)
 

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
 # figure_utilization.tcl    Core utilization of a placed or routed DEF
 # ----------------------------------------------------------------------
-# Run by the layout tool with FIGURE_DEF, FIGURE_LIMIT (percent) and the
-# kit's LEF lists in the environment.
+# Run by the layout tool with FIGURE_DEF, FIGURE_MIN and FIGURE_MAX
+# (percent) and the kit's LEF lists in the environment.
 
 if {[catch {
     foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -38,8 +38,14 @@ puts [format "utilization: %d cells and macros, %.1f um2 in a core of %.1f um2" 
     $cells [expr {$area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
 puts [format "FIGURE utilization_pct %.1f" $utilization]
 
-if {$utilization > $::env(FIGURE_LIMIT)} {
-    puts [format "FAIL  utilization: %.1f%% is above the limit of %s%%" $utilization $::env(FIGURE_LIMIT)]
+# A figure under the band means that the outline is larger than the
+# specification's density gives.
+if {$utilization > $::env(FIGURE_MAX)} {
+    puts [format "FAIL  utilization: %.1f%% is above the band's top of %s%%" $utilization $::env(FIGURE_MAX)]
     exit 1
 }
-puts [format "PASS  utilization: %.1f%% within %s%%" $utilization $::env(FIGURE_LIMIT)]
+if {$utilization < $::env(FIGURE_MIN)} {
+    puts [format "FAIL  utilization: %.1f%% is below the band's floor of %s%%" $utilization $::env(FIGURE_MIN)]
+    exit 1
+}
+puts [format "PASS  utilization: %.1f%% within %s%% to %s%%" $utilization $::env(FIGURE_MIN) $::env(FIGURE_MAX)]
