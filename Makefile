@@ -165,16 +165,29 @@ gds: $(GDS)
 # Picture
 # ----------------------------------------------------------------------
 
-# The open layout viewer draws the routed DEF, since the layout tool draws
-# no pictures and its database is its own. Cells are drawn only at 0.25 um
-# a pixel or finer, so the picture is cut to eight colors to stay small.
-doc/layout.png: flow/picture.tcl $(FLOW_DIR)/9_final.odb
+# Both pictures are drawn from the routed DEF, since the layout tool draws
+# no pictures and its database is its own. The floorplan script writes a
+# raster of the cells colored by unit and an ImageMagick drawing of the
+# outlines, names and legend over it.
+PICTURE_DIR ?= build/picture
+
+doc/layout.png: flow/picture_floorplan.py $(FLOW_DIR)/9_final.def
+	mkdir -p $(PICTURE_DIR)
+	python3 flow/picture_floorplan.py --def $(FLOW_DIR)/9_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --raster $(abspath $(PICTURE_DIR))/cells.ppm --draw $(PICTURE_DIR)/floorplan.mvg \
+	    > $(PICTURE_DIR)/floorplan.log 2>&1 || { tail -20 $(PICTURE_DIR)/floorplan.log; exit 1; }
+	convert mvg:$(PICTURE_DIR)/floorplan.mvg +dither -colors 64 PNG8:$@
+
+# The open layout viewer draws cells only at 0.25 um a pixel or finer, so
+# the routed view is cut to eight colors to stay small.
+doc/layout_routed.png: flow/picture_routed.tcl $(FLOW_DIR)/9_final.def
+	mkdir -p $(PICTURE_DIR)
 	PICTURE_DEF=$(FLOW_DIR)/9_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	    openroad -exit -no_init flow/picture_routed.tcl > $(PICTURE_DIR)/routed.log 2>&1 || { tail -20 $(PICTURE_DIR)/routed.log; exit 1; }
 	convert $@ -dither None -colors 8 $@
 
 .PHONY: picture
-picture: doc/layout.png
+picture: doc/layout.png doc/layout_routed.png
 
 # ----------------------------------------------------------------------
 # Floorplan check

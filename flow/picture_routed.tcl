@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# picture.tcl    Image of the routed layout from its DEF
+# picture_routed.tcl    Image of the routed layout from its DEF
 # ----------------------------------------------------------------------
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
