@@ -675,15 +675,18 @@ starts, well inside the shortest window of four frames.
 -----------
 
 The core is a rectangle 1.5 times as wide as it is tall, sized so that the
-cells with growth and the macros fill 54% of it. The frozen RTL (TAPS = 5)
-gives 9,710.7 um2 of cells after the scan swap; with 15% growth for repair
-and the clock tree, and 1,491.7 um2 of macros,
+routed cells, taps and macros fill 54% of it. The routed layout of the
+frozen RTL (run signoff_pass) holds 10,523.3 um2 of cells and taps and
+1,491.7 um2 of macros, so
 
-    core area = (9,710.7 x 1.15 + 1,491.7) / 0.54 = 23,443 um2
+    core area = (10,523.3 + 1,491.7) / 0.54 = 22,250 um2
 
-which gives a core of 463 rows by 3,473 sites, 187.542 x 125.010 um
-(23,444.6 um2), on the placement grid and a die of 189.702 x 127.170 um
-(24,124.4 um2). The outline is fixed at RTL freeze.
+which gives a core of 451 rows by 3,383 sites, 182.682 x 121.770 um
+(22,245.2 um2), on the placement grid, and with the 1.08 um margin a die of
+184.842 x 123.930 um (22,907.5 um2). The outline is fixed at RTL freeze.
+The first outline, 187.542 x 125.010 um, came from the scan netlist with
+15% growth for repair and the clock tree; the routed layout grew 8.4%, so
+it was 5% too large and is replaced by this one.
 
 8.2 Regions and pins
 --------------------
@@ -700,12 +703,12 @@ their units at the target density.
    =============== ===============================================================
    0 to 15         input band, trackers, delay-line control, with the logic
                    feeding their registers
-   15 to 82.9      filter band: even buffers at the west, odd buffers at the
+   15 to 81.0      filter band: even buffers at the west, odd buffers at the
                    east of each lane, lane multipliers and rotators between
-   82.9 to 142.5   FFTs, coefficient bank on the midline, register file and
+   81.0 to 138.7   FFTs, coefficient bank on the midline, register file and
                    ring node
-   142.5 to 158.6  power accumulator macro of each lane and its logic
-   158.6 to east   decision, gain control, status stream, RSSI log macro on the
+   138.7 to 154.4  power accumulator macro of each lane and its logic
+   154.4 to east   decision, gain control, status stream, RSSI log macro on the
                    midline, output registers
    =============== ===============================================================
 
@@ -714,9 +717,9 @@ the ring ports, ``clk_ring`` and ``rst_ring_n`` are on the north edge;
 ``clk_core``, ``rst_core_n`` and the test ports are on the south edge. Macro
 channels are at least 15 um wide or closed, because rows under 14 um beside
 a macro get no taps. The register file and ring node are left free and
-settle at x = 134 to 158 um, about 35 um below the north edge; held to the
-north edge they pulled the coefficient bank off the midline and cost
-96.8 ps of total negative slack, while the ring ports have 1.8 ns to spare.
+settle well below the north edge; held to the north edge on the first
+outline they pulled the coefficient bank off the midline and cost 96.8 ps
+of total negative slack, while the ring ports have 1.8 ns to spare.
 
 8.3 Clocking
 ------------

@@ -85,3 +85,45 @@ changed mux) equal to the RTL, was not run on this netlist. The RTL would
 be cleaner with the bypass mux as a kit cell instance inside the
 synchronizer wrapper, which synthesis keeps as written; that change
 belongs to the RTL.
+
+5 Kit cells in the wrapper
+==========================
+
+The floorplan stage's rebuild of the mux meant that the netlist that
+synthesis wrote was not the one that was laid out, and a change of mapping
+would have broken the stage. The bypass is now built in the synchronizer
+wrapper from an ``INVx1`` and an ``AOI22x1`` (RVT), which synthesis keeps
+as written, and the floorplan stage only checks the reach of each reset
+pin.
+
+The first synthesis of that RTL still kept the synchronizer's border. The
+kept border gave its ``rst`` output an arrival budgeted from the ``rst_n``
+input, since case analysis on ``scan_mode`` did not cross into the kept
+module, so every synchronous reset path looked 236 ps late. Synthesis then
+relaxed the whole clock (its estimate 300 ps short, against 130 ps before),
+and the layout after detailed placement missed by 97.1 ps in the FFTs'
+rounding logic. Flat synthesis lets case analysis cut the ``A2`` arc of
+the ``AOI22x1``, and the estimate came to 2 ps short.
+
+.. list-table:: Reset bypass by kit cells, on the 54% outline
+   :header-rows: 1
+
+   * - Figure
+     - Border kept
+     - Flat
+   * - Cells after synthesis
+     - 60,886
+     - 62,475
+   * - Synthesis estimate against 889 ps (ps short)
+     - 300
+     - 2
+   * - WNS / TNS after detailed placement, ideal clocks (ps)
+     - -97.1 / -33,994
+     - +17.1 / 0
+   * - Data pins that ``rst_core_n`` or ``rst_ring_n`` reaches
+     - 0
+     - 0
+
+Sign-off's crossings, equiv and rtl checks pass on the routed layout of the
+flat netlist (run outline_54, ``signoff run --only`` with those checks and
+the timing and layout groups).

@@ -21,3 +21,7 @@ ir_vdd_gaps,9_final,SS,9.6,0.0,7.3,3,0,12015,VDD strap on M8 and M9 between ever
 signoff_ir,signoff,TT,,,,,,12015,sign-off power and ir on the final layout: 83.3 mW; ir 2.33% VDD 2.27% VSS pass
 signoff_final,signoff,SS,16.9,0.0,7.3,0,0,12015,whole sign-off of the frozen layout: 28 checks pass; record written with --record
 signoff_pass,signoff,SS,16.9,0.0,7.3,0,0,12015,whole sign-off repeated with the record: SIGNOFF PASS, 29 checks
+reset_border_kept,6_detail,SS,-97.1,-33994.2,,,,11652,54% outline; bypass by kit cells with the synchronizer's border kept: synthesis relaxed the clock (estimate 300 ps short); dropped
+outline_54,6_detail,SS,17.1,0.0,,,,11652,54% outline (182.682 x 121.770 um core); bypass by kit cells; flat synthesis (estimate 2 ps short)
+outline_54_route,9_final,SS,9.9,0.0,8.4,8,0,12130,global route 8 tracks over the adjusted capacity over u_log (all with free tracks); detailed route clean; insertion max 304.4 ps
+outline_54_signoff,signoff,SS,25.5,0.0,6.8,,0,12130,sign-off timing and layout groups: 16 pass; goals waited on the bench figures; utilization 54.5%

@@ -101,12 +101,7 @@ sources.VSS = [
     ["M9", 25.000, 82.000], ["M9", 28.500, 68.000], ["M9", 28.500, 71.500],
     ["M9", 28.500, 75.000], ["M9", 28.500, 78.500], ["M9", 28.500, 82.000],
     ["M9", 32.000, 68.000], ["M9", 32.000, 71.500], ["M9", 32.000, 75.000],
-    ["M9", 32.000, 78.500], ["M9", 32.000, 82.000], ["M9", 18.000, 118.000],
-    ["M9", 18.000, 121.500], ["M9", 18.000, 125.000], ["M9", 21.500, 118.000],
-    ["M9", 21.500, 121.500], ["M9", 21.500, 125.000], ["M9", 25.000, 118.000],
-    ["M9", 25.000, 121.500], ["M9", 25.000, 125.000], ["M9", 28.500, 118.000],
-    ["M9", 28.500, 121.500], ["M9", 28.500, 125.000], ["M9", 32.000, 118.000],
-    ["M9", 32.000, 121.500], ["M9", 32.000, 125.000], ["M9", 68.000, 18.000],
+    ["M9", 32.000, 78.500], ["M9", 32.000, 82.000], ["M9", 68.000, 18.000],
     ["M9", 68.000, 21.500], ["M9", 68.000, 25.000], ["M9", 68.000, 28.500],
     ["M9", 68.000, 32.000], ["M9", 71.500, 18.000], ["M9", 71.500, 21.500],
     ["M9", 71.500, 25.000], ["M9", 71.500, 28.500], ["M9", 71.500, 32.000],
@@ -123,12 +118,7 @@ sources.VSS = [
     ["M9", 78.500, 68.000], ["M9", 78.500, 71.500], ["M9", 78.500, 75.000],
     ["M9", 78.500, 78.500], ["M9", 78.500, 82.000], ["M9", 82.000, 68.000],
     ["M9", 82.000, 71.500], ["M9", 82.000, 75.000], ["M9", 82.000, 78.500],
-    ["M9", 82.000, 82.000], ["M9", 68.000, 118.000], ["M9", 68.000, 121.500],
-    ["M9", 68.000, 125.000], ["M9", 71.500, 118.000], ["M9", 71.500, 121.500],
-    ["M9", 71.500, 125.000], ["M9", 75.000, 118.000], ["M9", 75.000, 121.500],
-    ["M9", 75.000, 125.000], ["M9", 78.500, 118.000], ["M9", 78.500, 121.500],
-    ["M9", 78.500, 125.000], ["M9", 82.000, 118.000], ["M9", 82.000, 121.500],
-    ["M9", 82.000, 125.000], ["M9", 118.000, 18.000], ["M9", 118.000, 21.500],
+    ["M9", 82.000, 82.000], ["M9", 118.000, 18.000], ["M9", 118.000, 21.500],
     ["M9", 118.000, 25.000], ["M9", 118.000, 28.500], ["M9", 118.000, 32.000],
     ["M9", 121.500, 18.000], ["M9", 121.500, 21.500], ["M9", 121.500, 25.000],
     ["M9", 121.500, 28.500], ["M9", 121.500, 32.000], ["M9", 125.000, 18.000],
@@ -145,11 +135,6 @@ sources.VSS = [
     ["M9", 128.500, 71.500], ["M9", 128.500, 75.000], ["M9", 128.500, 78.500],
     ["M9", 128.500, 82.000], ["M9", 132.000, 68.000], ["M9", 132.000, 71.500],
     ["M9", 132.000, 75.000], ["M9", 132.000, 78.500], ["M9", 132.000, 82.000],
-    ["M9", 118.000, 118.000], ["M9", 118.000, 121.500], ["M9", 118.000, 125.000],
-    ["M9", 121.500, 118.000], ["M9", 121.500, 121.500], ["M9", 121.500, 125.000],
-    ["M9", 125.000, 118.000], ["M9", 125.000, 121.500], ["M9", 125.000, 125.000],
-    ["M9", 128.500, 118.000], ["M9", 128.500, 121.500], ["M9", 128.500, 125.000],
-    ["M9", 132.000, 118.000], ["M9", 132.000, 121.500], ["M9", 132.000, 125.000],
     ["M9", 168.000, 18.000], ["M9", 168.000, 21.500], ["M9", 168.000, 25.000],
     ["M9", 168.000, 28.500], ["M9", 168.000, 32.000], ["M9", 171.500, 18.000],
     ["M9", 171.500, 21.500], ["M9", 171.500, 25.000], ["M9", 171.500, 28.500],
@@ -166,12 +151,7 @@ sources.VSS = [
     ["M9", 175.000, 82.000], ["M9", 178.500, 68.000], ["M9", 178.500, 71.500],
     ["M9", 178.500, 75.000], ["M9", 178.500, 78.500], ["M9", 178.500, 82.000],
     ["M9", 182.000, 68.000], ["M9", 182.000, 71.500], ["M9", 182.000, 75.000],
-    ["M9", 182.000, 78.500], ["M9", 182.000, 82.000], ["M9", 168.000, 118.000],
-    ["M9", 168.000, 121.500], ["M9", 168.000, 125.000], ["M9", 171.500, 118.000],
-    ["M9", 171.500, 121.500], ["M9", 171.500, 125.000], ["M9", 175.000, 118.000],
-    ["M9", 175.000, 121.500], ["M9", 175.000, 125.000], ["M9", 178.500, 118.000],
-    ["M9", 178.500, 121.500], ["M9", 178.500, 125.000], ["M9", 182.000, 118.000],
-    ["M9", 182.000, 121.500], ["M9", 182.000, 125.000],
+    ["M9", 182.000, 78.500], ["M9", 182.000, 82.000],
 ]
 sources.VDD = [
     ["M9", 43.000, 43.000], ["M9", 43.000, 46.500], ["M9", 43.000, 50.000],
