@@ -90,10 +90,6 @@ set filter_west  15.0
 set filter_east  81.0
 set acc_east    154.4
 
-# Channels beside a macro are at least 15 um wide, because rows narrower
-# than 14 um get no tap.
-set channel 15.0
-
 proc snap {value pitch} {
     expr {floor($value / $pitch + 1e-6) * $pitch}
 }
@@ -119,7 +115,9 @@ set mid [expr {$margin + $core_height / 2}]
 # midline, so each south macro takes the vertical mirror of its twin.
 # Even buffers face east and odd buffers west, both towards the lane's
 # multipliers; each accumulator and the log face west, towards their
-# logic.
+# logic. The log stands flush with the east edge: with a 15 um channel
+# east of it, the output band's wires crossed over it on M6 alone and
+# global routing overflowed there.
 foreach inst $macros {
     set master [$inst getMaster]
     set width  [expr {[$master getWidth]  / double($dbu)}]
@@ -142,8 +140,10 @@ foreach inst $macros {
         set y [expr {$lane == 0 ? $y1 - $height : $y0}]
         place_at $inst $x $y [expr {$lane == 0 ? "R0" : "MX"}]
     } elseif {[regexp {u_log} $name]} {
-        set x [expr {$x1 - $channel - $width}]
+        set x [expr {$x1 - $width}]
         place_at $inst $x [expr {$mid - $height / 2}] R0
+        set log_y0 [expr {[[$inst getBBox] yMin] / double($dbu)}]
+        set log_y1 [expr {[[$inst getBBox] yMax] / double($dbu)}]
     } else {
         error "floorplan: no place planned for macro $name ($kind)"
     }
@@ -215,8 +215,12 @@ set ring_span "[expr {$x0 + $core_width / 2 - 20.0}]-[expr {$x0 + $core_width / 
 
 set_io_pin_constraint -pin_names [port_names $west_north] -region left:$north_half
 set_io_pin_constraint -pin_names [port_names $west_south] -region left:$south_half
-set_io_pin_constraint -pin_names [port_names $east_north] -region right:$north_half
-set_io_pin_constraint -pin_names [port_names $east_south] -region right:$south_half
+# The east pins keep 5 um clear of the log's span, where the macro
+# closes M1 to M4 up to the edge.
+set east_north_span "[expr {$log_y1 + 5.0}]-[expr {$y1 + $margin}]"
+set east_south_span "0-[expr {$log_y0 - 5.0}]"
+set_io_pin_constraint -pin_names [port_names $east_north] -region right:$east_north_span
+set_io_pin_constraint -pin_names [port_names $east_south] -region right:$east_south_span
 set_io_pin_constraint -pin_names [port_names {ring_in* ring_out* clk_ring rst_ring_n}] -region top:$ring_span
 set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n scan_*}] -region bottom:*
 
