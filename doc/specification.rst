@@ -562,8 +562,8 @@ payload bytes.
 
 The node forwards every byte that is not part of a request to NODE_ID,
 unchanged: a byte sampled at one ``clk_ring`` edge is on ``ring_out`` after
-the next edge. Bytes sampled at the first two edges after ``rst_ring_n``
-rises are ignored. A WRITE or READ header with its
+the next edge. Bytes sampled just after a ring reset are ignored, as
+section 5.13 gives. A WRITE or READ header with its
 own node number, and the seven payload bytes after it, are replaced by idle
 bytes. A control byte that arrives before the seventh payload byte cuts the
 packet short: the partial packet is discarded and the control byte is
@@ -600,9 +600,7 @@ core reset state each cross through a two-stage synchronizer.
   the core takes no request in that time. Without this guard a request
   raised in the last nanosecond of a short core reset, before the ring side
   could see the reset, was seen low by the core, taken, and applied while
-  the ring answered CORE_RESET. Requests are therefore answered CORE_RESET
-  until about 33 ``clk_core`` cycles and 3 ``clk_ring`` cycles after
-  ``rst_core_n`` rises.
+  the ring answered CORE_RESET.
 * The core's response registers (read data and response type) have no
   reset, so a response that the ring side collects just after a core reset
   is the access's own.
@@ -613,6 +611,47 @@ core reset state each cross through a two-stage synchronizer.
   access with its captured copy, so the access is applied or not applied
   but never applied with other data. The ring side leaves reset with
   ``req`` low and raises no request until ``ack`` is low.
+
+**First request after a reset.** Edges are counted at the flip-flops'
+clock pins. Core edge 1 is the first ``clk_core`` edge after ``rst_core_n``
+rises, and ring edge 1 the first ``clk_ring`` edge after ``rst_ring_n``
+rises. After a core reset a request counts from ring edge r, the one that
+samples its last payload byte. The node decides at r + 1 on the core reset
+state that its synchronizer sampled at r - 1. That state falls at core
+edge 34, or at 35 when the release meets core edge 1 in the reset
+synchronizer, and reaches the ring node within one more ``clk_core``
+period, the delay allowed on the crossing. A ring edge from core edge 34
+to core edge 36 may therefore sample either value, and the answer follows
+the table below.
+
+.. table:: First request after a core reset
+
+   ========================== ============== ==================================
+   Ring edge r - 1            Response       Access
+   ========================== ============== ==================================
+   before core edge 34        CORE_RESET     not applied
+   from core edge 34 to 36    either         applied only when answered OK
+   after core edge 36         OK or ADDRESS  applied to the state after reset
+   ========================== ============== ==================================
+
+After a ring reset a request counts from the ring edge that samples its
+header. The ring side ignores the bytes sampled at ring edges 1 and 2, and
+also the one at ring edge 3 when the release meets ring edge 1 in the reset
+synchronizer. The core is not reset, so a request that the node takes is
+answered as usual. The outcome is given in the table below.
+
+.. table:: First request after a ring reset
+
+   ====================== ======================================================
+   Header sampled at      Outcome
+   ====================== ======================================================
+   ring edge 1 or 2       ignored with no response; its payload bytes are
+                          forwarded as stray bytes
+   ring edge 3            ignored or taken
+   ring edge 4 or later   taken and answered
+   ====================== ======================================================
+
+Both tables hold with ``scan_mode`` low.
 
 6 Memories
 ==========
@@ -708,15 +747,18 @@ their units at the target density.
    81.0 to 138.7   FFTs, coefficient bank on the midline, register file and
                    ring node
    138.7 to 154.4  power accumulator macro of each lane and its logic
-   154.4 to east   decision, gain control, status stream, RSSI log macro on the
-                   midline, output registers
+   154.4 to east   decision, gain control, status stream, output registers,
+                   RSSI log macro on the midline against the east edge
    =============== ===============================================================
 
 Samples enter on the west edge, gain and status leave on the east edge, and
 the ring ports, ``clk_ring`` and ``rst_ring_n`` are on the north edge;
-``clk_core``, ``rst_core_n`` and the test ports are on the south edge. Macro
-channels are at least 15 um wide or closed, because rows under 14 um beside
-a macro get no taps. The register file and ring node are left free and
+``clk_core``, ``rst_core_n`` and the test ports are on the south edge. The
+east pins keep 5 um clear of the RSSI log, which closes M1 to M4 up to the
+edge over its 42 um. Macro channels are at least 15 um wide or closed,
+because rows under 14 um beside a macro get no taps; the log's channel to
+the east edge is closed, so that no wire of the output band crosses the
+macro. The register file and ring node are left free and
 settle well below the north edge; held to the north edge on the first
 outline they pulled the coefficient bank off the midline and cost 96.8 ps
 of total negative slack, while the ring ports have 1.8 ns to spare.

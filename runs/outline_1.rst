@@ -40,13 +40,46 @@ outline.
    insertion: clk_core at slow, 10627 pins, mean 277.3, max 304.4
    Design area 12130 um^2 55% utilization.
 
-Global routing ends 8 tracks over the adjusted capacity, on 8 gcell edges
-over the RSSI log macro at x = 160 to 168 um, y = 59 to 73 um, and every
-one of them has free tracks. The macro closes M1 to M4 over its 42 um
-height, so the output band's east-west wires that cross it share M6, which
-also carries the grid's straps every 2.7 um. Taking the M6 and M7
-adjustment from 0.25 to 0.15 left 7 tracks over at the same place, so it
-was not kept. Detailed routing ends with no marker.
+Global routing ended 8 tracks over the adjusted capacity, on 8 gcell
+edges over the RSSI log macro at x = 160 to 168 um, y = 59 to 73 um, and
+every one of them had free tracks. The macro closes M1 to M4 over its
+42 um height, and it stood 15 um from the east edge, so the output band's
+east-west wires to the cells and pins beside it crossed it on M6, which
+also carries the grid's straps every 2.7 um. Three runs followed, each
+judged at global route:
+
+.. list-table:: Global route at the RSSI log
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tracks over
+     - Setup / hold at global route (ps)
+   * - outline_54_route
+     - none
+     - 8
+     - +10.9 / +8.8
+   * - grt_adjust_m6
+     - M6 and M7 adjustment 0.25 to 0.15
+     - 7
+     - +10.5 / +7.7
+   * - east_pins_clear
+     - east pins 5 um clear of the log's span
+     - 1
+     - +12.1 / +7.7
+   * - log_flush
+     - the pins clear, and the log flush with the east edge
+     - 0
+     - +19.4 / +6.7
+
+The adjustment only moved the limit, so it was not kept. With the log
+flush against the east edge its channel is closed, no cell stands east of
+it, and no wire needs to cross it; the tightest gcell is then 91%, beside
+``u_buf_e0``. After detailed placement that layout missed by 80.4 ps, from
+the register file's clip thresholds to the trackers' clip flags, because
+the register file settled further east; the repair after the tree closed
+those paths. Detailed routing ends with no marker (run log_flush_route:
+setup +17.5 ps at SS, hold +6.7 ps at FF on the routed wires).
 
 3 Sign-off groups
 =================

@@ -25,3 +25,7 @@ reset_border_kept,6_detail,SS,-97.1,-33994.2,,,,11652,54% outline; bypass by kit
 outline_54,6_detail,SS,17.1,0.0,,,,11652,54% outline (182.682 x 121.770 um core); bypass by kit cells; flat synthesis (estimate 2 ps short)
 outline_54_route,9_final,SS,9.9,0.0,8.4,8,0,12130,global route 8 tracks over the adjusted capacity over u_log (all with free tracks); detailed route clean; insertion max 304.4 ps
 outline_54_signoff,signoff,SS,25.5,0.0,6.8,,0,12130,sign-off timing and layout groups: 16 pass; goals waited on the bench figures; utilization 54.5%
+grt_adjust_m6,8_global_route,SS,10.5,0.0,7.7,7,,,M6 and M7 adjustment 0.25 to 0.15: 7 tracks over at the same place; not kept
+east_pins_clear,8_global_route,SS,12.1,0.0,7.7,1,,,east pins 5 um clear of the log's span: 1 track over the log
+log_flush,8_global_route,SS,19.4,0.0,6.7,0,,,log flush with the east edge and pins clear of it: no overflow; placed WNS -80.4 ps (register file to trackers) closed after the tree; kept
+log_flush_route,9_final,SS,17.5,0.0,6.7,0,0,12064,detailed route clean; insertion max 315.2 ps mean 279.5 ps
