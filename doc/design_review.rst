@@ -12,7 +12,8 @@ Design review record
 The architecture plan was reviewed against the statement of work before
 design work began, by reviewers with no part in the plan, from three
 angles: normal operation, limits with errors and mode changes, and the
-budgets. A second reading of the plan added cases S1 to S5. Every finding
+budgets. A second reading of the plan added cases S1 to S5, and a review
+of the implemented design at its first sign-off added V1 to V5. Every finding
 below was worked through on a concrete case. The last column names the
 testbench run (``+test=NAME``), own check (``make check-NAME``) or flow
 run that covers it.
@@ -23,7 +24,7 @@ run that covers it.
 The findings are listed with their failing case, severity, the fix taken
 into the specification, and the covering test or run.
 
-.. list-table:: Findings of the plan review
+.. list-table:: Findings of the reviews
    :header-rows: 1
    :widths: 5 38 8 30 19
 
@@ -190,3 +191,52 @@ into the specification, and the covering test or run.
        chain 2 but only 3 dB down on chain 1, which the map still marks
        occupied. Chain 3 stays below the margin and does not vote, and its
        gain follows the one map.
+   * - V1
+     - The floorplan stage found each reset synchronizer's ``scan_mode``
+       mux by a pattern on the cell name, destroyed it and created a
+       smaller twin, so the netlist that synthesis wrote was not the one
+       laid out, and a change of mapping would have broken the stage.
+     - minor
+     - The bypass is built in the synchronizer wrapper from an ``INVx1``
+       and an ``AOI22x1``, which synthesis keeps, and the floorplan stage
+       only checks the reach of each reset pin (run record "Reset bypass",
+       section 5).
+     - Sign-off crossings, equiv and rtl on the routed layout of the plain
+       flow (run outline_54); ``make check-reset``.
+   * - V2
+     - A mutants run left six survivors. A low bit of a twiddle product in
+       the chain 0 FFT changed no status beat of any run, and the other
+       five change no output in any legal use.
+     - minor
+     - A chain 0 pattern whose twiddle products round near their half-way
+       point, with bins just above the accumulator floor; a written argument
+       for each of the other five (Duitama-AGC testbench, section 5).
+     - ``tones``: the two-frame pattern on chain 0.
+   * - V3
+     - The bench took either CORE_RESET or OK for the first request after a
+       core reset, and the specification gave the window only as about 33
+       ``clk_core`` and 3 ``clk_ring`` cycles. With the handshake's guard one
+       cycle short, the ``core_reset``, ``ring_reset`` and ``commit_reset``
+       runs still passed.
+     - minor
+     - The rule is stated in edges of each clock after the release, with the
+       band that the synchronizers leave free (specification 5.13).
+     - ``core_reset``: after 8-edge core resets a WRITE just before the band
+       is refused and not applied, and a READ just after it returns the
+       reset value. ``ring_reset``: headers at ring edges 2 and 4 after a
+       release.
+   * - V4
+     - The README's DRC row gave 0 violations without saying that the deck
+       runs on a sample of the die's windows and that the markers of the
+       rules that stock blocks also break are not judged.
+     - minor
+     - The row gives the windows run and the count of markers not judged.
+     - The whole sign-off run of the release, drc check.
+   * - V5
+     - The README's picture was a routed view in which the macros and the
+       unit regions could not be told apart.
+     - minor
+     - The picture shows the floorplan: macros outlined and named, cells
+       coloured by unit, pins by interface; the routed view stays in
+       ``doc/layout_routed.png``.
+     - ``make picture`` on the routed layout.

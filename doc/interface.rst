@@ -63,7 +63,8 @@ responses inserted in place of the next eight bytes when ready.
 ===================
 
 A WRITE or READ to the block's node number is answered by exactly one
-response packet, OK, ADDRESS or CORE_RESET. The ring may carry only one
+response packet, OK, ADDRESS or CORE_RESET, unless a ring reset cuts it or
+comes just before it (section 4). The ring may carry only one
 outstanding request; a second request that arrives before the first is
 answered is discarded without a response. Register fields and reset values
 are in specification 5.11.
@@ -135,3 +136,40 @@ given in the table below, or the order is stated to be free.
      - The core completes the access with its own copy of address and data,
        so it is applied or not, never with other data. No response is
        sent.
+
+4 First request after a reset
+=============================
+
+A reset of either domain decides how the next request is answered, and the
+rule below holds with ``scan_mode`` low. Core edge 1 is the first
+``clk_core`` edge after ``rst_core_n`` rises, and ring edge 1 the first
+``clk_ring`` edge after ``rst_ring_n`` rises, both at the flip-flops' clock
+pins. After a core reset the answer depends on ring edge r - 1, where r is
+the ring edge that samples the request's last payload byte on ``ring_in``.
+Core edges 34 to 36 form a band in which the synchronizers leave the
+answer free, as given in the table below.
+
+.. table:: First request after a core reset
+
+   ========================== ============== ==================================
+   Ring edge r - 1            Response       Access
+   ========================== ============== ==================================
+   before core edge 34        CORE_RESET     not applied
+   from core edge 34 to 36    either         applied only when answered OK
+   after core edge 36         OK or ADDRESS  applied to the state after reset
+   ========================== ============== ==================================
+
+After a ring reset the outcome depends on the ring edge that samples the
+request's header, as given in the table below. The core keeps its state
+through a ring reset, so a request that is taken sees no reset values.
+
+.. table:: First request after a ring reset
+
+   ====================== ======================================================
+   Header sampled at      Outcome
+   ====================== ======================================================
+   ring edge 1 or 2       ignored with no response; its payload bytes pass as
+                          stray bytes
+   ring edge 3            ignored or taken
+   ring edge 4 or later   taken and answered
+   ====================== ======================================================

@@ -72,6 +72,21 @@ class Signal:
         return i_values, q_values
 
 
+class Pattern:
+    """Random samples on chain 0 and zeros on the others, replayed."""
+
+    def __init__(self, length, amplitude, seed):
+        rng = random.Random(seed)
+        self.i = [rng.randint(-amplitude, amplitude) for _ in range(length)]
+        self.q = [rng.randint(-amplitude, amplitude) for _ in range(length)]
+        self.n = 0
+
+    def next(self):
+        index = self.n % len(self.i)
+        self.n += 1
+        return [self.i[index] & 0xFFF, 0, 0, 0], [self.q[index] & 0xFFF, 0, 0, 0]
+
+
 def tone_set(levels, seed):
     """One chain's tones: {subchannel: dBFS} at subchannel centres, random phases."""
     rng = random.Random(seed)
@@ -524,11 +539,7 @@ def run_core_reset():
     b.read(am.ADDR_MASK)
     b.stream(signal, 16 * 16 * 3)
     final_reads(b, (am.ADDR_GAIN, am.ADDR_STATUS, am.ADDR_CTRL))
-
-    # The bench's first read after its own long core reset completes within
-    # a ring cycle of the CORE_RESET guard, so the drain holds the run's
-    # length at a ring phase where that read is answered OK.
-    b.end(803)
+    b.end(800)
     return b.stim
 
 
@@ -809,6 +820,12 @@ def run_tones():
     b.settle()
     b.periodic(Signal(blocked), 32, 8 * 2 - 1)
     b.quiet_read(am.ADDR_GAIN)
+
+    # A two-frame pattern on chain 0 alone. Its bins sit just above the
+    # accumulator floor, where one LSB of a bin can move the RSSI, and two
+    # of its twiddle products lie within 1/64 LSB of their rounding point,
+    # so the low bits of the FFT's products reach the status beats.
+    b.periodic(Pattern(32, 64, 341), 32, 8 * 2 - 1)
     b.end(800)
     return b.stim
 

@@ -61,6 +61,10 @@ module duitama_agc_tb;
   localparam int          RESET_QUIET_EDGES = 8;
   localparam int          RING_TIMEOUT      = 400;
   localparam int          CLIP_SEARCH_EDGES = 12;
+  localparam int          CORE_BAND_FIRST   = 34;
+  localparam int          CORE_BAND_LAST    = 36;
+  localparam int          RING_BAND_EDGE    = 3;
+  localparam real         PLACE_GUARD_NS    = 0.002;
   localparam int          ERROR_LIMIT       = 20;
 
   // Cycles without smp_valid carry -2048 with every overload bit set, which
@@ -125,6 +129,7 @@ module duitama_agc_tb;
   string       case_dir;
   int          errors;
   real         core_period_ns;
+  real         core_low_ns;
   real         ring_period_ns;
 
   logic [127:0] stim_mem [STIM_WORDS];
@@ -171,15 +176,14 @@ module duitama_agc_tb;
   // The ring clock starts late by a quarter period and a little more, so
   // that its edges do not meet the core edges at the start of the run.
   task automatic start_clocks();
-    real core_low;
     real core_high;
     real ring_half;
-    core_low  = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
-    core_high = core_period_ns - core_low;
-    ring_half = ring_period_ns / 2.0;
+    core_low_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    core_high   = core_period_ns - core_low_ns;
+    ring_half   = ring_period_ns / 2.0;
     fork
       forever begin
-        #(core_low);
+        #(core_low_ns);
         clk_core = 1'b1;
         #(core_high);
         clk_core = 1'b0;
@@ -197,6 +201,10 @@ module duitama_agc_tb;
   endtask
 
   always @(posedge clk_core) if ($realtime > 0.0) core_edge <= core_edge + 1;
+
+  real ring_edge_time;
+
+  always @(posedge clk_ring) ring_edge_time = $realtime;
 
   // ----------------------------------------------------------------------
   // Ring driver, reference node and monitor
@@ -368,10 +376,15 @@ module duitama_agc_tb;
   // Sends one request and waits for its response. The kind is -1 on a time-out.
   task automatic ring_request(input bit write, input logic [13:0] address, input logic [31:0] data,
                               output int kind, output logic [31:0] read_data);
-    int     count_before;
-    longint started;
     while (ring_tx.size() > 0 || node_holds)
       @(negedge clk_ring);
+    send_request(write, address, data, kind, read_data);
+  endtask
+
+  task automatic send_request(input bit write, input logic [13:0] address, input logic [31:0] data,
+                              output int kind, output logic [31:0] read_data);
+    int     count_before;
+    longint started;
     count_before = resp_count;
     started      = ring_slot;
     push_packet(write ? TYPE_WRITE : TYPE_READ, 4'(NODE_ID), address, write ? data : 32'h0);
@@ -1100,6 +1113,7 @@ module duitama_agc_tb;
       end
       "core_reset": begin
         core_reset_ring_check();
+        core_reset_bound_checks();
         core_reset_release_check();
         scan_mode_core_reset_check();
       end
@@ -1268,7 +1282,44 @@ module duitama_agc_tb;
     $display("ring reset checks: %0d of 4 parts in traffic", parts_in_traffic);
     while (!stim_done)
       @(negedge clk_core);
+    ring_reset_bound_checks();
     scan_mode_ring_reset_check();
+  endtask
+
+  // Own WRITEs after 8-slot ring resets, with the header sampled at ring
+  // edge 2 after the release, the last one still in reset, and at edge 4,
+  // the first one after edge 3, which the reset synchronizer leaves free.
+  // With the reset from the next slot on, n idle bytes ahead of the header
+  // put it at ring edge n - 7.
+  task automatic ring_reset_bound_checks();
+    int          kind;
+    logic [31:0] value;
+    reg_write(ADDR_LOG_ADDR, 32'h31);
+
+    // ring edge 2: ignored
+    ring_reset_from  = ring_slot + 1;
+    ring_reset_to    = ring_slot + 9;
+    ring_tx_in_reset = 1'b1;
+    repeat (7 + RING_BAND_EDGE - 1)
+      ring_tx.push_back(IDLE);
+    push_packet(TYPE_WRITE, 4'(NODE_ID), ADDR_LOG_ADDR, 32'h32);
+    wait_ring_sent();
+    wait_ring_slots(12);
+    ring_tx_in_reset = 1'b0;
+    reg_check(ADDR_LOG_ADDR, 32'h31);
+
+    // ring edge 4: taken
+    ring_reset_from  = ring_slot + 1;
+    ring_reset_to    = ring_slot + 9;
+    ring_tx_in_reset = 1'b1;
+    repeat (7 + RING_BAND_EDGE + 1)
+      ring_tx.push_back(IDLE);
+    send_request(1'b1, ADDR_LOG_ADDR, 32'h33, kind, value);
+    ring_tx_in_reset = 1'b0;
+    if (kind != int'(TYPE_OK))
+      report_error($sformatf("write 00a with its header at ring edge %0d after a ring reset: response %0d",
+                             RING_BAND_EDGE + 1, kind));
+    reg_check(ADDR_LOG_ADDR, 32'h33);
   endtask
 
   // An own WRITE cut by a reset after four bytes, with its tail sent in the
@@ -1378,21 +1429,112 @@ module duitama_agc_tb;
     reg_read(ADDR_ID, value, TYPE_CORE_RESET);
     push_packet(TYPE_OK, 4'd7, ADDR_LOG_ADDR, 32'h0000_0044);
     wait_ring_sent();
-    while (core_edge <= core_reset_last)
+    while (core_edge <= core_reset_last + CORE_BAND_LAST)
       @(negedge clk_core);
-
-    // A request sent in the first cycle after the reset completes near the
-    // end of the handshake's guard, so the ring phase decides whether it is
-    // refused; taken, it must see the reset value. The next one is taken.
-    begin
-      int kind;
-      ring_request(1'b0, ADDR_LOG_ADDR, 32'h0, kind, value);
-      if (kind != int'(TYPE_CORE_RESET) && !(kind == int'(TYPE_OK) && value == 32'h0))
-        report_error($sformatf("read 00a after core reset: response %0d, value %08h", kind, value));
-    end
     reg_check(ADDR_LOG_ADDR, 32'h0);
     reg_write(ADDR_LOG_ADDR, 32'h3D);
     reg_check(ADDR_LOG_ADDR, 32'h3D);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // First request after a core reset
+  // ----------------------------------------------------------------------
+
+  // Starts a core reset of `length` edges, at least 8 edges ahead, and
+  // picks the start so that the nearest ring edge before core edge
+  // `edge_n` after the release (after = 0), or after it (after = 1), lies
+  // within one core period of it. Edge n after the release is core edge
+  // core_reset_last + n.
+  task automatic start_core_reset_near(input longint length, input int edge_n, input bit after);
+    real    edge_time;
+    real    steps;
+    real    offset;
+    real    best;
+    longint lead;
+    longint chosen;
+    @(negedge clk_core);
+    best   = 2.0 * ring_period_ns;
+    chosen = 8;
+    for (lead = 8; lead <= 8 + longint'($ceil(ring_period_ns / core_period_ns)); lead++) begin
+      edge_time = $realtime + core_low_ns + real'(lead + length + longint'(edge_n) - 1) * core_period_ns;
+      steps     = (edge_time - ring_edge_time) / ring_period_ns;
+      if (after)
+        offset = ring_edge_time + ($floor(steps + PLACE_GUARD_NS / ring_period_ns) + 1.0) * ring_period_ns - edge_time;
+      else
+        offset = edge_time - ring_edge_time - ($ceil(steps - PLACE_GUARD_NS / ring_period_ns) - 1.0) * ring_period_ns;
+      if (offset < best) begin
+        best   = offset;
+        chosen = lead;
+      end
+    end
+    core_reset_first = core_edge + 1 + chosen;
+    core_reset_last  = core_reset_first + length - 1;
+  endtask
+
+  // Sends an own request whose last payload byte is sampled at ring edge r,
+  // with ring edge r - 1 the last one before core edge `edge_number`
+  // (after = 0) or the first one after it (after = 1). A ring edge within
+  // PLACE_GUARD_NS of the core edge counts as meeting it and is skipped.
+  task automatic placed_request(input bit write, input logic [13:0] address, input logic [31:0] data,
+                                input longint edge_number, input bit after,
+                                output int kind, output logic [31:0] read_data);
+    real    edge_time;
+    real    sampled;
+    real    offset;
+    longint slot;
+    while (ring_tx.size() > 0 || node_holds || resp_collecting)
+      @(negedge clk_ring);
+    @(negedge clk_core);
+    edge_time = $realtime + core_low_ns + real'(edge_number - core_edge - 1) * core_period_ns;
+
+    // Pushed at ring edge s, the header is sampled at s + 1 and the last
+    // payload byte at s + 8, so r - 1 is s + 7.
+    forever begin
+      @(posedge clk_ring);
+      sampled = $realtime + 7.0 * ring_period_ns;
+      if (!after && sampled + ring_period_ns >= edge_time - PLACE_GUARD_NS) begin
+        if (sampled >= edge_time - PLACE_GUARD_NS)
+          report_error($sformatf("no room to place a request before core edge %0d", edge_number - base_edge));
+        break;
+      end
+      if (after && sampled > edge_time + PLACE_GUARD_NS) begin
+        if (sampled - ring_period_ns > edge_time + PLACE_GUARD_NS)
+          report_error($sformatf("no room to place a request after core edge %0d", edge_number - base_edge));
+        break;
+      end
+    end
+    slot   = ring_slot + 8;
+    offset = sampled - edge_time;
+    send_request(write, address, data, kind, read_data);
+    $display("core reset ending at edge %0d: last payload byte at ring slot %0d, ring edge before it %0.3f ns from core edge %0d, response %0d",
+             core_reset_last - base_edge, slot, offset, edge_number - core_reset_last, kind);
+  endtask
+
+  // A request whose ring edge r - 1 comes before core edge 34 after the
+  // release is refused, and one whose r - 1 comes after core edge 36 is
+  // taken. Each bound is tried after an 8-edge reset, the shortest allowed,
+  // with r - 1 less than a core period from the band.
+  task automatic core_reset_bound_checks();
+    int          kind;
+    logic [31:0] value;
+
+    // last ring edge before the band: refused and not applied
+    reg_write(ADDR_LOG_ADDR, 32'h3C);
+    start_core_reset_near(8, CORE_BAND_FIRST, 1'b0);
+    placed_request(1'b1, ADDR_LOG_ADDR, 32'h55, core_reset_last + CORE_BAND_FIRST, 1'b0, kind, value);
+    if (kind != int'(TYPE_CORE_RESET))
+      report_error($sformatf("write 00a before the core reset band: response %0d, expected CORE_RESET", kind));
+    while (core_edge <= core_reset_last + CORE_BAND_LAST)
+      @(negedge clk_core);
+    reg_check(ADDR_LOG_ADDR, 32'h0);
+
+    // first ring edge after the band: taken, with reset values
+    reg_write(ADDR_LOG_ADDR, 32'h3D);
+    start_core_reset_near(8, CORE_BAND_LAST, 1'b1);
+    placed_request(1'b0, ADDR_LOG_ADDR, 32'h0, core_reset_last + CORE_BAND_LAST, 1'b1, kind, value);
+    if (kind != int'(TYPE_OK) || value !== 32'h0)
+      report_error($sformatf("read 00a after the core reset band: response %0d, value %08h, expected OK and 0",
+                             kind, value));
   endtask
 
   // ----------------------------------------------------------------------
