@@ -138,6 +138,26 @@ cts:       $(FLOW_DIR)/7_cts.odb
 route:     $(FLOW_DIR)/9_final.odb
 
 # ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+# Repair of the routed layout in place, in at most ECO_ROUNDS rounds (3)
+# that stop once nothing is left to fix. For a trial on a clean layout,
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) count the endpoints under them
+# as violations.
+$(FLOW_DIR)/10_eco.odb: flow/eco.tcl $(FLOW_DIR)/9_final.odb $(LAYOUT_COMMON)
+	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/10_eco.log)
+
+$(FLOW_DIR)/10_eco.def $(FLOW_DIR)/10_eco.v: $(FLOW_DIR)/10_eco.odb
+
+.PHONY: eco
+eco: $(FLOW_DIR)/10_eco.odb
+
+# The layout after the ECO stage is the final one, for the GDS, the
+# pictures, the views and sign-off.
+FINAL := $(FLOW_DIR)/10_eco
+
+# ----------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------
 
@@ -152,8 +172,8 @@ $(LAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt | $(FLOW_DIR)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	    -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout/</base-path>|' $< > $@
 
-$(GDS): $(FLOW_DIR)/9_final.def $(LAYOUT_TECH)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FLOW_DIR)/9_final.def \
+$(GDS): $(FINAL).def $(LAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL).def \
 	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(LAYOUT_TECH) -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
 	! grep -q "ERROR" $(FLOW_DIR)/gds.log || { grep ERROR $(FLOW_DIR)/gds.log | head; rm -f $@; exit 1; }
@@ -171,18 +191,18 @@ gds: $(GDS)
 # outlines, names and legend over it.
 PICTURE_DIR ?= build/picture
 
-doc/layout.png: flow/picture_floorplan.py $(FLOW_DIR)/9_final.def
+doc/layout.png: flow/picture_floorplan.py $(FINAL).def
 	mkdir -p $(PICTURE_DIR)
-	python3 flow/picture_floorplan.py --def $(FLOW_DIR)/9_final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	python3 flow/picture_floorplan.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --raster $(abspath $(PICTURE_DIR))/cells.ppm --draw $(PICTURE_DIR)/floorplan.mvg \
 	    > $(PICTURE_DIR)/floorplan.log 2>&1 || { tail -20 $(PICTURE_DIR)/floorplan.log; exit 1; }
 	convert mvg:$(PICTURE_DIR)/floorplan.mvg +dither -colors 64 PNG8:$@
 
 # The open layout viewer draws cells only at 0.25 um a pixel or finer, so
 # the routed view is cut to eight colors to stay small.
-doc/layout_routed.png: flow/picture_routed.tcl $(FLOW_DIR)/9_final.def
+doc/layout_routed.png: flow/picture_routed.tcl $(FINAL).def
 	mkdir -p $(PICTURE_DIR)
-	PICTURE_DEF=$(FLOW_DIR)/9_final.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture_routed.tcl > $(PICTURE_DIR)/routed.log 2>&1 || { tail -20 $(PICTURE_DIR)/routed.log; exit 1; }
 	convert $@ -dither None -colors 8 $@
 
@@ -238,10 +258,10 @@ early: $(PLACED_DEF)
 
 # The project's own checks run on the routed layout after the sign-off
 # command, whatever its verdict, and the target fails if either fails.
-FINAL_CHECKS := SCAN_NETLIST=$(FLOW_DIR)/9_final.v RESET_NETLIST=$(FLOW_DIR)/9_final.v \
-                FIGURE_DEF=$(FLOW_DIR)/9_final.def FIGURE_DB=$(FLOW_DIR)/9_final.odb
+FINAL_CHECKS := SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v \
+                FIGURE_DEF=$(FINAL).def FIGURE_DB=$(FINAL).odb
 
-signoff: $(NETLIST) $(FLOW_DIR)/9_final.def $(GDS) picture
+signoff: $(NETLIST) $(FINAL).def $(GDS) picture
 	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
 	    $(MAKE) --no-print-directory checks checks-cases $(FINAL_CHECKS); checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
@@ -394,7 +414,7 @@ check-reset-case:
 
 # Utilization and the SLVT share come from the routed DEF, the insertion
 # delay from the database after the clock tree or a later one.
-FIGURE_DEF ?= $(FLOW_DIR)/9_final.def
+FIGURE_DEF ?= $(FINAL).def
 FIGURE_DB  ?= $(FLOW_DIR)/7_cts.odb
 FIGURE_DIR ?= $(CHECK_DIR)/figures
 

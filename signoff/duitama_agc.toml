@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/duitama_agc.v"
-def   = "build/flow/9_final.def"
+def   = "build/flow/10_eco.def"
 gds   = "build/flow/duitama_agc.gds"
 
 # ----------------------------------------------------------------------
@@ -244,3 +244,17 @@ from     = ["u_regs.core_rdata", "u_regs.core_error"]
 to       = ["u_ring.response_data", "u_ring.response_type"]
 gated_by = ["u_ring.u_sync_ack.q"]
 reason   = "the core holds the read data and response type while ack is high; the ring side takes them when its synchronized ack is seen high"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The committed abstract and timing models must equal those that make
+# views builds from the routed layout; make views-abstracts renews them.
+[[rebuilt]]
+committed = "views/duitama_agc.lef"
+built     = "build/views/duitama_agc.lef"
+
+[[rebuilt]]
+committed = "views/duitama_agc_*.lib"
+built     = "build/views/lib/duitama_agc_*.lib"
