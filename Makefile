@@ -258,11 +258,13 @@ early: $(PLACED_DEF)
 
 # The project's own checks run on the routed layout after the sign-off
 # command, whatever its verdict, and the target fails if either fails.
+# SIGNOFF_ARGS passes options of the command, such as --record or
+# --release.
 FINAL_CHECKS := SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v \
                 FIGURE_DEF=$(FINAL).def FIGURE_DB=$(FINAL).odb
 
 signoff: $(NETLIST) $(FINAL).def $(GDS) picture
-	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
 	    $(MAKE) --no-print-directory checks checks-cases $(FINAL_CHECKS); checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
