@@ -22,8 +22,30 @@ set clock_tree_built 1
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $flow_dir/9_final.odb
+read_db $::env(VIEWS_LAYOUT).odb
 set block [ord::get_db_block]
+
+# The writer's first line names its own build, which would set the
+# committed copies apart after a tool update alone, so the project's note
+# takes its place.
+proc restamp {path open close {insert {}}} {
+    set file [open $path]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    while {[llength $lines] && [string first $open [string trim [lindex $lines 0]]] == 0} {
+        set lines [lrange $lines 1 end]
+    }
+    if {[llength $insert]} {
+        lassign $insert pattern text
+        set at [lsearch -regexp $lines $pattern]
+        if {$at < 0} { error "views: $path has no line matching $pattern" }
+        set lines [linsert $lines $at {*}[split $text \n]]
+    }
+    set file [open $path w]
+    puts $file "$open $::env(VIEWS_NOTE)$close"
+    puts $file [join $lines \n]
+    close $file
+}
 
 # ----------------------------------------------------------------------
 # Abstract and netlist
@@ -34,6 +56,7 @@ if {$step eq "abstract"} {
     # M1 to M7 carry its signals and M8 and M9 its grid. The M9 straps
     # stay open as the supply pins.
     write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+    restamp $views_dir/$top.lef "#" ""
 
     # Fill and tap cells connect to nothing and have no timing view.
     set physical {}
@@ -54,15 +77,56 @@ if {$step eq "abstract"} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# A mode's constraints are written as the timer reads them on the
-# extracted layout, so each port budget names the register that stands
-# at the mean clock arrival, and the file needs no helper script.
+# A mode's constraints are handed off as written in constraints/, with
+# their comments and reasons. Each port budget names the register that
+# the helper picks on the extracted layout, the one nearest the mean
+# clock arrival, so the file needs no helper script. Those registers are
+# leaf pins of the routed netlist.
 if {$step eq "constraints"} {
-    set mode $::env(VIEWS_MODE)
+    set mode   $::env(VIEWS_MODE)
+    set source $::env(SDC_[string toupper $mode])
     read_spef $views_dir/spef/${top}_SS.spef
-    read_sdc $::env(SDC_[string toupper $mode])
+    read_sdc $source
     set_propagated_clock [all_clocks]
-    write_sdc $views_dir/sdc/$mode.sdc
+
+    set file [open $source]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+
+    set edges {}
+    set handed {}
+    foreach line $lines {
+        if {[regexp {^\s*source\s} $line]} continue
+        if {$line eq "" && [lindex $handed end] eq ""} continue
+        if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
+            set words [set ::$name]
+            if {![dict exists $words -reference_pin]} {
+                error "views: $clock has no reference register, so its tree is not built"
+            }
+            set pin [get_full_name [dict get $words -reference_pin]]
+            lappend handed "# Budgets of $clock count from its arrival at $pin."
+            dict set edges "{*}\$$name" "-clock $clock -reference_pin \[get_pins {$pin}\]"
+            continue
+        }
+        set line [string map $edges $line]
+        if {[regexp {at_mean_arrival|mean_clock_arrival} $line]} {
+            error "views: $source: no plain form for: $line"
+        }
+        lappend handed $line
+        if {[llength $handed] == 3} {
+            lappend handed "# Written by make views from $source for the routed layout. Do not edit."
+        }
+    }
+    lappend handed "" \
+        "# ----------------------------------------------------------------------" \
+        "# Clock trees" \
+        "# ----------------------------------------------------------------------" \
+        "" \
+        "set_propagated_clock \[all_clocks\]"
+
+    set file [open $views_dir/sdc/$mode.sdc w]
+    puts $file [join $handed \n]
+    close $file
 }
 
 # ----------------------------------------------------------------------
@@ -75,6 +139,7 @@ if {$step eq "constraints"} {
 if {$step eq "timing"} {
     set corner [lindex $corners 0]
     set spef   $views_dir/spef/${top}_$view.spef
+    set model  $views_dir/lib/${top}_$view.lib
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     read_spef -corner $corner $spef
@@ -84,5 +149,25 @@ if {$step eq "timing"} {
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
     report_corner_slacks $corners
-    write_timing_model -corner $corner -library_name ${top}_$view $views_dir/lib/${top}_$view.lib
+    write_timing_model -corner $corner -library_name ${top}_$view $model
+
+    # The writer gives no operating conditions. The model takes those of
+    # the kit's library at its corner, so that the chip's timer can match
+    # it to its own corner.
+    set kit  [open [lindex $::env(LIB_[string toupper $corner]) 0] rb]
+    set text [read $kit]
+    close $kit
+    if {[string range $text 0 1] eq "\x1f\x8b"} { set text [zlib gunzip $text] }
+    if {![regexp {operating_conditions\s*\(\s*"?([\w.]+)"?\s*\)\s*\{([^\}]*)\}} $text -> condition body]} {
+        error "views: the kit's $corner library gives no operating conditions"
+    }
+    set group "  operating_conditions ($condition) \{"
+    foreach attribute {process temperature voltage} {
+        if {![regexp "$attribute\\s*:\\s*(\[-0-9.eE+\]+)" $body -> value]} {
+            error "views: the kit's conditions $condition give no $attribute"
+        }
+        append group "\n    $attribute : $value;"
+    }
+    append group "\n  \}\n  default_operating_conditions : $condition;"
+    restamp $model "/*" " */" [list {^\s*lu_table_template} $group]
 }
