@@ -1,16 +1,16 @@
 name,figure,value
 duitama_agc,bench_clip_cycles,4
 duitama_agc,bench_frame_cycles,48
-duitama_agc,cell_area_um2,10415.3
-duitama_agc,core_area_um2,23444.6
-duitama_agc,die_area_um2,24124.4
+duitama_agc,cell_area_um2,10477.5
+duitama_agc,core_area_um2,22245.2
+duitama_agc,die_area_um2,22907.5
 duitama_agc,excepted_endpoints,344
 duitama_agc,exceptions,17
-duitama_agc,hold_slack_ns,0.007291
+duitama_agc,hold_slack_ns,0.00705
 duitama_agc,max_delays_ns,0.889
 duitama_agc,period_ns,0.889
-duitama_agc,power_mw,83.3118
-duitama_agc,setup_slack_ns,0.016947
-duitama_agc,synth_cells,62779
+duitama_agc,power_mw,83.7595
+duitama_agc,setup_slack_ns,0.02878
+duitama_agc,synth_cells,62468
 duitama_agc,timed_endpoints,44515
-duitama_agc,wire_length_um,368089
+duitama_agc,wire_length_um,358951
