@@ -18,20 +18,21 @@ the ring's own clock and reset, which enter from the north.
 
 The block is flat, with about 62,000 cells and seven SRAM macros of the
 kit, and routes its signals on M1 to M7. M8 and M9 carry its power grid,
-which the chip feeds from its bump array on M9. The whole sign-off run on
-the frozen layout, recorded in ``runs/signoff.csv``, measured the figures
-below.
+which the chip feeds from its bump array on M9. The figures of these notes
+come from the whole sign-off run of release 1.0 (run whole_2, recorded in
+``runs/signoff.csv`` and ``runs/signoff_2.rst``) unless another run is
+named.
 
-.. table:: Size of the routed block (recorded sign-off run)
+.. table:: Size of the routed block (run whole_2)
 
    ======================== =====================
    Figure                   Value
    ======================== =====================
-   Die                      189.70 x 127.17 um
-   Core                     187.54 x 125.01 um
-   Logic cells              62,477
-   Placed instances         69,068
-   Utilization              51.2%
+   Die                      184.842 x 123.930 um
+   Core                     182.682 x 121.770 um
+   Logic cells              62,277
+   Placed instances         69,469
+   Utilization              54.2%
    ======================== =====================
 
 The outline of a later build is the one in its abstract LEF, and the view
@@ -40,11 +41,15 @@ check of section 2 holds the LEF to that layout's die.
 2 Hand-off views
 ================
 
-``make views`` copies the routed layout (``9_final.odb``, ``.def``, ``.v``
-and the GDS from ``build/flow``) to ``build/views/input`` and builds every
-view from that copy, so a later layout run cannot change a view while it is
-being written. Each timing corner is written in a session of its own, with
-only that corner's libraries loaded. The views are listed below.
+``make views`` copies the final layout (``10_eco.odb``, ``.def``, ``.v``
+and the GDS from ``build/flow``) to ``build/views/input`` as it stands, and
+builds every view from that copy, so a later layout run cannot change a
+view while it is being written. Each timing corner is written in a session
+of its own, with only that corner's libraries loaded. The abstract and the
+three timing models are also committed in ``views/`` (``make
+views-abstracts``), each with a first line saying that it is generated,
+and every whole sign-off run holds them equal to the views just built. The
+views are listed below.
 
 .. table:: Views in ``build/views``
 
@@ -58,14 +63,14 @@ only that corner's libraries loaded. The views are listed below.
                                   on every layer that the block uses (M1 to M9)
    ``duitama_agc.v``              routed netlist without fill and tap cells, which have
                                   no logic and no timing view
-   ``lib/duitama_agc_SS.lib``     timing model at SS 0.63 V 100 C
-   ``lib/duitama_agc_TT.lib``     timing model at TT
-   ``lib/duitama_agc_FF.lib``     timing model at FF
+   ``lib/duitama_agc_SS.lib``     timing model at SS (``PVT_0P63V_100C``)
+   ``lib/duitama_agc_TT.lib``     timing model at TT (``PVT_0P7V_25C``)
+   ``lib/duitama_agc_FF.lib``     timing model at FF (``PVT_0P77V_0C``)
    ``spef/duitama_agc_SS.spef``   parasitics for SS, extracted with the kit's rules
    ``spef/duitama_agc_TT.spef``   parasitics for TT
    ``spef/duitama_agc_FF.spef``   parasitics for FF
-   ``sdc/func.sdc``               functional constraints as the timer read them on the
-                                  extracted layout
+   ``sdc/func.sdc``               functional constraints, with their reasons, as the
+                                  parent reads them
    ``sdc/shift.sdc``              scan shift constraints, likewise
    ============================== =========================================================
 
@@ -73,27 +78,37 @@ The kit has one set of extraction rules, so the three SPEF files hold the
 same wires. The timing models are written from the functional constraints
 without their ``set_driving_cell`` lines, so that the chip's own driver is
 counted once, at the chip. They carry the block's clock tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so the chip's
-tree can be balanced on them. The 5% derates of the constraints (10% on
-the macros) were in force when the models were written. The models time
-the functional mode, with ``scan_en`` and ``scan_mode`` held at 0, and the
-shift mode has no model.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (section 3), so
+the chip's tree can be balanced on them. Their setup and hold arcs include
+the 5% derates of the constraints, but their clock-to-output arcs do not,
+so the chip must apply the cell derates of 1.05 (late) and 0.95 (early) to
+the models, as the comparison below does. The models time the functional
+mode, with ``scan_en`` and ``scan_mode`` held at 0, and the shift mode has
+no model.
 
-In the written constraints every port budget names one register clock pin
+Each mode's SDC is the project's own constraint file with its comments and
+reasons, in which every port budget names one register clock pin
 (``-reference_pin``), the one nearest the mean clock arrival, so the files
 need no helper script. They name leaf pins of the flat netlist, so they
 serve timing of the netlist with its SPEF, not of the model.
 
-``make check-views`` checks the views against the layout they came from.
-The abstract's size must equal the die of the routed DEF, every port of
-the netlist must be a LEF pin of the same direction on its planned edge,
-VDD and VSS must be supply pins on M9, and M1 to M7 must be closed over the
-die. Each timing model must read back in the timer with every port in its
-direction, ``clk_core`` and ``clk_ring`` as clock pins, and an arc between
-every sample, gain, status and ring port and its clock. The netlist must
-link against the kit's cells and the macros' views. ``make
-check-views-case`` runs the same check on an abstract without the
-``sts_ready`` pin and passes only when the check fails there.
+``make check-views`` checks the views against the layout and constraints
+they came from, in one session for each mode, 284 items a mode. The
+netlist must link and hold the same cells as the routed DEF; the abstract
+must have the die's size, every port as a pin on its planned edge with the
+layer and shapes of the routed DEF, VDD and VSS as the M9 straps, and M1 to
+M7 closed over the die; each model must carry its corner's conditions,
+every port in its direction and width, the clock-tree arcs and exactly the
+planned arcs of each interface, with every delay ordered SS above TT above
+FF; each SDC must read back with its clocks, budgets and exceptions.
+``make check-views-case`` passes only when that check fails on an abstract
+without ``sts_ready``, on an FF model that carries the SS delays, and on an
+SS model without the ``sts_ready`` setup arc. ``make compare-views`` times
+setup, hold and clock-to-output of nine ports of every interface from each
+model and from the layout with its SPEF, corner by corner, and passes a
+figure when the model is at most 1 ps optimistic and 5 ps pessimistic
+(``runs/views_1.rst``); it fails on an FF model that carries the SS
+delays. All 54 figures passed on the final layout (run whole_2).
 
 3 Clocks
 ========
@@ -103,21 +118,32 @@ tree inside the block from its port. The table gives the mean arrival of
 the rising edge at the block's registers, which is where the port budgets
 count from (section 5).
 
-.. table:: Clocks and their mean arrival at the registers (recorded sign-off run)
+.. table:: Clocks and their mean arrival at the registers (run whole_2)
 
    ========== ===== ========== ======== ======== ========
    Clock      Edge  Period     SS       TT       FF
    ========== ===== ========== ======== ======== ========
-   clk_core   south 0.889 ns   240.8 ps 175.6 ps 139.4 ps
-   clk_ring   north 4.0 ns     150.1 ps 108.8 ps 86.3 ps
+   clk_core   south 0.889 ns   245.1 ps 178.1 ps 140.5 ps
+   clk_ring   north 4.0 ns     159.0 ps 115.3 ps 90.9 ps
    ========== ===== ========== ======== ======== ========
 
 The limit on the latest ``clk_core`` arrival at any register or macro
 clock pin is 350 ps at SS, the figure that the decimators and the receiver
-are built to. The latest arrival on the routed layout is 318 ps and the
-mean 272 ps (``make check-insertion``). In the recorded sign-off run the
-clock skew was 41.6 ps, the port registers lay within 10.6 ps of the mean,
-and the clock slew at TT was 40.2 ps.
+are built to. The latest arrival on the routed layout is 320 ps and the
+mean 277 ps (``make check-insertion``, run whole_2). Sign-off measured a
+clock skew of 26.2 ps, the port registers within 14.7 ps of the mean, and
+a clock slew of 35.1 ps at TT. The timing models give the clock tree as
+below, at the rising edge with a sharp input; the parent must balance its
+own tree against the latency that the models give.
+
+.. table:: Clock-tree arcs of the timing models (ps)
+
+   ========== =============== =============== ===============
+   Clock      SS min / max    TT min / max    FF min / max
+   ========== =============== =============== ===============
+   clk_core   193.1 / 254.7   145.4 / 189.2   117.8 / 153.3
+   clk_ring   125.8 / 134.0   95.1 / 101.1    77.4 / 82.9
+   ========== =============== =============== ===============
 
 4 Resets
 ========
@@ -139,14 +165,16 @@ Duitama-AGC block specification, section 2.3.
 
 Both clocks must run while a reset is asserted. The wire from each reset
 port to its synchronizer is bounded to 889 ps and has no hold check, so
-the chip may release a reset at any phase of the clock. In
-the recorded sign-off run the recovery slack at the synchronizers was at
-least +688 ps at SS.
+the chip may release a reset at any phase of the clock.
 
 A reset of one domain leaves the other running. After ``rst_core_n``
-rises, the ring node answers every register request with CORE_RESET for
-about 33 ``clk_core`` cycles and 3 ``clk_ring`` cycles. Requests sent after
-that are executed.
+rises, the ring node answers a register request with CORE_RESET when the
+ring edge before the one that takes its last byte comes before core edge
+34 of the release, and executes it when that edge comes after core edge
+36. After ``rst_ring_n`` rises, a request whose header is sampled by ring
+edge 2 is ignored, and one from ring edge 4 on is taken. The exact rule,
+with the edges between in which the answer is free, is given in the
+Duitama-AGC interface behaviour, section 4.
 
 5 Ports
 =======
@@ -176,8 +204,9 @@ capturing registers against it. Every input was timed with a
 
 The budget is the largest external delay. The least is 0 on every port,
 so the chip must hold each input until the block's mean clock arrival. The
-hold margin of the whole block is +7.3 ps at FF in the recorded sign-off
-run.
+hold margin of the whole block is +7.1 ps at FF (run whole_2). Flat timing
+at a chip can read hold inside a block a few ps worse than the block
+alone, so the chip should confirm it with the netlist and SPEF.
 
 Every output comes from a flip-flop and every input goes straight into
 one, except ``sts_ready``, which drives the load enable of the status
@@ -189,7 +218,9 @@ half.
 ================
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on
-M5 on the north and south edges. Their edges are given below.
+M5 on the north and south edges. Their edges are given below. The RSSI log
+macro stands against the east edge of the core over y = 40.8 to 82.8 um,
+so the east pins keep 5 um clear of that span.
 
 .. table:: Pin edges
 
@@ -220,7 +251,8 @@ the M9 straps under each pad cross the M8 straps, are listed in
    VSS sites          at (25 + 50 i, 25 + 50 j) um from the block's origin
    VDD sites          at (50 + 50 i, 50 + 50 j) um, 25 um from the VSS sites on both axes
    Pad                16 um square on M9, centred on the site
-   Sites over the die 12 for VSS and 6 for VDD (``runs/ir_drop_1.rst``)
+   Sites over the die 8 for VSS and 6 for VDD, counted where the site's
+                      centre lies over the core
    ================== ==================================================================
 
 The block must therefore be placed with its origin on the chip's bump
@@ -230,13 +262,15 @@ The static drop within the block is limited to 3% of 0.7 V per rail at TT
 with the workload's activity, from the bump pads down to the cells
 (specification, section 8.4). This is the block's share only: its own drop
 adds to the chip's drop from the supply to the pads, so the chip must
-budget its grid and bumps to leave the block this share. In the recorded
-sign-off run the block drew 83.3 mW at TT with the workload, 57.8 mW of it
-counted in the macros, and its own drop was 2.33% on VDD (16.3 mV) and
-2.27% on VSS (``runs/ir_drop_2.rst``). The macro figure adds the
+budget its grid and bumps to leave the block this share. In run whole_2
+the block drew 83.8 mW at TT with the workload, 57.8 mW of it counted in
+the macros, and its own drop was 2.26% on VDD (15.8 mV, at ``u_buf_e1``)
+and 2.33% on VSS (16.3 mV, at ``u_acc0``). The macro figure adds the
 specification's macro power to what the macros' Liberty views already
-draw, so it is above the 17.5 mW that the specification assumes; with the
-specification's figure alone the drop is 1.09% on VDD and 0.76% on VSS.
+draw, so it is above the 17.5 mW that the specification assumes. With the
+specification's figure alone and the same cell power, the flow's own drop
+analysis gives 1.17% on VDD and 1.10% on VSS (run ir_54, ``make ir-drop
+IR_STAGE=10_eco`` with the sign-off power table).
 
 7 Scan
 ======
@@ -258,8 +292,8 @@ reset pin drives its domain's reset directly.
    8              clk_ring   156     true
    ============== ========== ======= =========
 
-The lengths are those that the stitch printed for the layout of the views
-(the stage log of global placement), and the scan shift check
+The lengths are those that the stitch printed for the final layout (the
+stage log of global placement), and the scan shift check
 (``make check-scan``) shifted a pattern through every chain with these
 lengths. Each scan flip-flop passes on its inverted output, so a chain of
 odd length inverts. In the functional mode the scan ports are idle, with
@@ -312,12 +346,10 @@ models, are estimates.
 11 Not checked
 ==============
 
-The views have not been read into a chip-level design. The timing models
-have not been compared with flat timing of the netlist and its SPEF, and
-the timer warned that they leave out the exceptions named with ``-to``
-(the clock-domain crossing bounds), which lie inside the block. The views
-come from the layout that ``build/flow`` held when they were built, which
-has had no whole sign-off run of its own. The figures of these notes come
-from the runs named beside them, on earlier layouts of the same RTL. No
-capture mode of scan is constrained or checked. The static drop of the
+The views have not been read into a chip-level design, and the timing
+models were compared with the layout's own timing at nine ports, not at
+every port. The timer warned that the models leave out the exceptions
+named with ``-to`` (the clock-domain crossing bounds), which lie inside the
+block. No capture mode of scan is constrained or checked. The macro
+figures are estimates, as section 10 says, and the static drop of the
 block stands over its share, as section 6 says.

@@ -803,7 +803,13 @@ the decision unit.
 10 RTL freeze
 =============
 
-The RTL is frozen at commit ``8ec6f31``, the last change to ``rtl/``, with
-TAPS = 5. The outline of section 8.1 is derived from that RTL. From the
-freeze on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL is frozen at commit ``8ec6f31`` with TAPS = 5. The outline of
+section 8.1 is derived from that RTL. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. One change followed, at commit ``effc527``: each reset
+synchronizer builds its scan bypass from an ``INVx1`` and an ``AOI22x1``
+of the kit, because synthesis mapped the written mux with a consensus term
+that passed the reset pin in the functional mode, and the floorplan stage
+had rebuilt that cell (review finding V1, run record "Reset bypass"). The
+change leaves the function as it was, and the synthesized area with it
+(10,353.0 against 10,352.4 um2).

@@ -2,9 +2,9 @@
 .. reset_bypass.rst    Reset pins cut at the synchronizer bypass
 .. ----------------------------------------------------------------------
 
-====================================
+========================================
 Reset bypass: case analysis on scan_mode
-====================================
+========================================
 
 1 Design
 ========
