@@ -213,8 +213,8 @@ picture: doc/layout.png doc/layout_routed.png
 # Floorplan check
 # ----------------------------------------------------------------------
 
-# CI holds the global placement to the plan; after detailed placement the
-# same check takes PLACED_DEF=$(FLOW_DIR)/6_detail.def.
+# CI checks the global placement against the floorplan. After detailed
+# placement the same check takes PLACED_DEF=$(FLOW_DIR)/6_detail.def.
 PLACED_DEF ?= $(FLOW_DIR)/4_global.def
 
 .PHONY: check-floorplan check-floorplan-case
@@ -573,7 +573,7 @@ views-abstracts: check-views
 # Setup, hold and clock-to-output of a few ports of each interface, from
 # each model alone and from the routed layout with its SPEF, corner by
 # corner. Both sides take the constraints that the models were written
-# from, in their handed-off form, which needs no helper script.
+# from, in their handed-off form, which sources no other script.
 COMPARE_DIR := $(VIEWS_DIR)/compare
 
 $(COMPARE_DIR)/model.sdc: $(VIEW_SDC_FUNC)

@@ -9,20 +9,20 @@ Design review record
 1 Scope
 =======
 
-The architecture plan was reviewed against the statement of work before
-design work began, by reviewers with no part in the plan, from three
-angles: normal operation, limits with errors and mode changes, and the
-budgets. A second reading of the plan added cases S1 to S5, and a review
-of the implemented design at its first sign-off added V1 to V5. Every finding
-below was worked through on a concrete case. The last column names the
-testbench run (``+test=NAME``), own check (``make check-NAME``) or flow
-run that covers it.
+The architecture was reviewed independently against the statement of work
+before design work began, for normal operation, for limits with errors and
+mode changes, and for the budgets. A second reading of the
+architecture added cases S1 to S5, and a review of the implemented design
+at its first sign-off added V1 to V5. Every finding below was worked
+through on a concrete case.
 
 2 Findings
 ==========
 
-The findings are listed with their failing case, severity, the fix taken
-into the specification, and the covering test or run.
+The findings are listed below with their failing case, severity, the fix
+taken into the specification, and the covering test or run. The last
+column names the testbench run (``+test=NAME``), project check (``make
+check-NAME``) or flow run.
 
 .. list-table:: Findings of the reviews
    :header-rows: 1
@@ -104,8 +104,9 @@ into the specification, and the covering test or run.
      - serious
      - Grid widened over the filter band, at least two M5 straps across
        each macro, drop analysed on the floorplan database.
-     - Drop analysis on the placed and routed databases (``runs/ir_drop_1.rst``,
-       ``runs/ir_drop_2.rst``); sign-off ir check, 2.33% on VDD.
+     - Drop analysis on the placed and routed databases (run records
+       "IR drop 1" and "IR drop 2"), and the sign-off ir check at 2.33% on
+       VDD.
    * - R10
      - TAPS did not scale the multipliers; at TAPS = 4 the same 16
        multipliers finish a frame in 32 cycles.

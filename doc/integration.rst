@@ -89,7 +89,7 @@ no model.
 Each mode's SDC is the project's own constraint file with its comments and
 reasons, in which every port budget names one register clock pin
 (``-reference_pin``), the one nearest the mean clock arrival, so the files
-need no helper script. They name leaf pins of the flat netlist, so they
+source no other script. They name leaf pins of the flat netlist, so they
 serve timing of the netlist with its SPEF, not of the model.
 
 ``make check-views`` checks the views against the layout and constraints
@@ -100,15 +100,15 @@ layer and shapes of the routed DEF, VDD and VSS as the M9 straps, and M1 to
 M7 closed over the die; each model must carry its corner's conditions,
 every port in its direction and width, the clock-tree arcs and exactly the
 planned arcs of each interface, with every delay ordered SS above TT above
-FF; each SDC must read back with its clocks, budgets and exceptions.
+FF. Each SDC must read back with its clocks, budgets and exceptions.
 ``make check-views-case`` passes only when that check fails on an abstract
 without ``sts_ready``, on an FF model that carries the SS delays, and on an
 SS model without the ``sts_ready`` setup arc. ``make compare-views`` times
 setup, hold and clock-to-output of nine ports of every interface from each
 model and from the layout with its SPEF, corner by corner, and passes a
 figure when the model is at most 1 ps optimistic and 5 ps pessimistic
-(``runs/views_1.rst``); it fails on an FF model that carries the SS
-delays. All 54 figures passed on the final layout (run whole_2).
+(run record "Views 1", section 4). It fails on an FF model that carries
+the SS delays. All 54 figures passed on the final layout (run whole_2).
 
 3 Clocks
 ========
@@ -133,8 +133,8 @@ are built to. The latest arrival on the routed layout is 320 ps and the
 mean 277 ps (``make check-insertion``, run whole_2). Sign-off measured a
 clock skew of 26.2 ps, the port registers within 14.7 ps of the mean, and
 a clock slew of 35.1 ps at TT. The timing models give the clock tree as
-below, at the rising edge with a sharp input; the parent must balance its
-own tree against the latency that the models give.
+below, at the rising edge with a sharp input. The parent must balance its
+tree against the latency that the models give.
 
 .. table:: Clock-tree arcs of the timing models (ps)
 
@@ -150,7 +150,8 @@ own tree against the latency that the models give.
 
 Each clock has its own reset input, asserted low, which may be asserted at
 any time. The behaviour of each domain in reset is given in the
-Duitama-AGC block specification, section 2.3.
+Duitama-AGC block specification, section 2.3. The timing of each reset is
+given below.
 
 .. table:: Resets
 
@@ -280,7 +281,7 @@ nine scan chains. Each chain stays in one clock domain. Shift runs at
 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` high and both
 resets held high, and the tester has 3 ns of the 10 ns period on each
 side. ``scan_mode`` bypasses the reset synchronizers, so in test mode each
-reset pin drives its domain's reset directly.
+reset pin drives its domain's reset directly. The chains are listed below.
 
 .. table:: Scan chains
 
@@ -328,12 +329,11 @@ cycles, which is 375 Msps against 320 Msps in service. When a frame slot
 ends and no new frame is complete, the engine runs one bubble slot of 48
 cycles, and a frame that completes during it waits for its end. A bubble
 slot therefore costs a frame of slack. A stream at exactly 375 Msps never
-wins that frame back, so it must start one frame ahead: the
-first frame of a stream from idle is sent faster (the testbench sends it
-at one sample a cycle), so that the next frame is always complete when a
-slot ends. At 320 Msps the engine is faster than the stream and wins a
-lost frame back. The overrun rule
-is given in the specification, section 5.3.
+wins that frame back, so it must start one frame ahead. The first frame of
+a stream from idle is sent faster (the testbench sends it at one sample a
+cycle), so that the next frame is always complete when a slot ends. At
+320 Msps the engine is faster than the stream and wins a lost frame back.
+The overrun rule is given in the specification, section 5.3.
 
 10 Macro timing
 ===============

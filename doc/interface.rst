@@ -12,15 +12,15 @@ Duitama-AGC interface behaviour
 The block sits between the receive decimators and the baseband receiver.
 All sample, gain and status ports are synchronous to ``clk_core`` and all
 ring ports to ``clk_ring``. Widths, bit positions and port budgets are
-given in section 3 of the specification; the arithmetic behind every
-value is in its section 5.
+given in the Duitama-AGC block specification, section 3, and the
+arithmetic behind every value in its section 5.
 
 1.1 Samples
 -----------
 
 A sample of all four chains is taken at every ``clk_core`` edge at which
 ``smp_valid`` is high. There is no backpressure. Sixteen valid samples make
-a frame; the block processes one frame of every chain each 16 C cycles
+a frame. The block processes one frame of every chain each 16 C cycles
 (48 at TAPS = 6), so a mean rate of one valid every three cycles is
 sustained indefinitely, and bursts at one valid a cycle are absorbed up to
 the overrun rule of specification 5.3. A frame that would overwrite
@@ -47,8 +47,8 @@ and ``sts_ready`` are both high. While ``sts_valid`` is high and
 in any cycle, and may be high while ``sts_valid`` is low. Each logged
 window gives 16 beats in subchannel order 0 to 15, all carrying that
 window's occupancy map. Windows are delivered in the order they closed.
-Up to 16 windows are held; a window that closes while 16 are held is lost
-whole and STATUS.log_drop is set.
+Up to 16 windows are held. A window that closes while 16 are held is lost
+whole, and STATUS.log_drop is set.
 
 1.4 Ring
 --------
@@ -65,7 +65,7 @@ responses inserted in place of the next eight bytes when ready.
 A WRITE or READ to the block's node number is answered by exactly one
 response packet, OK, ADDRESS or CORE_RESET, unless a ring reset cuts it or
 comes just before it (section 4). The ring may carry only one
-outstanding request; a second request that arrives before the first is
+outstanding request. A second request that arrives before the first is
 answered is discarded without a response. Register fields and reset values
 are in specification 5.11.
 

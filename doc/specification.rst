@@ -56,6 +56,8 @@ The two clocks are asynchronous to each other.
 2.2 Modes
 ---------
 
+The block has two modes, set by ``scan_en`` and ``scan_mode``.
+
 .. table:: Modes
 
    ======= ========== =========== =========================================
@@ -67,7 +69,7 @@ The two clocks are asynchronous to each other.
 
 Every flip-flop except the reset synchronizers is a scan flip-flop on one
 of nine chains (eight on ``clk_core``, one on ``clk_ring``). The chains are
-inserted after synthesis; the RTL declares ``scan_in`` and ``scan_out`` and
+inserted after synthesis. The RTL declares ``scan_in`` and ``scan_out`` and
 drives ``scan_out`` low.
 
 2.3 Resets
@@ -88,7 +90,8 @@ registers. Every
 clock gate is forced open while its domain's synchronized reset is
 asserted, so gated registers take their reset values.
 
-A reset of one domain leaves the other running.
+A reset of one domain leaves the other running. The behaviour at the ports
+while one domain is in reset is given below.
 
 .. table:: Behaviour while one domain is in reset
 
@@ -115,7 +118,7 @@ The handshake against either reset is given in section 5.13.
 
 Chain c occupies bits ``[12c+11:12c]`` of ``smp_i`` and ``smp_q``, bit c of
 ``smp_ovl``, bits ``[7c+6:7c]`` of ``gain_code`` and bits ``[8c+7:8c]`` of
-``sts_rssi``.
+``sts_rssi``. The ports are listed below.
 
 .. table:: Ports
 
@@ -192,9 +195,10 @@ one three-input add, the enable and the clip override.
 
 A sample clips its chain when ``smp_valid`` is high and the chain's
 ``smp_ovl`` bit is set, or ``abs(I) >= T``, or ``abs(Q) >= T``, with T the
-TRACK.threshold setting (12 bits, unsigned; ``abs(-2048)`` is 2048). A clip forces p to full scale
-(0xFFFFFF) in place of the update and raises the chain's clip flag for one
-cycle.
+TRACK.threshold setting (12 bits, unsigned, with ``abs(-2048)`` taken as
+2048). A clip forces p to full scale (0xFFFFFF) in place of the update and
+raises the chain's clip flag for one cycle. The registers of the tracker
+path are loaded at the edges below.
 
 .. table:: Tracker timing for a sample captured at n
 
@@ -219,7 +223,7 @@ Valid samples are grouped into frames of 16, counted from reset. Each chain
 pair shares two ``fakeregfile_64x64`` buffers: chains 0 and 1 use
 ``u_buf_e0`` (even frames) and ``u_buf_o0`` (odd frames), chains 2 and 3
 use ``u_buf_e1`` and ``u_buf_o1``. A word holds one sample of both chains
-of the pair.
+of the pair, laid out as below.
 
 .. table:: Delay-line word
 
@@ -252,7 +256,7 @@ reads one word from each buffer of each pair: taps t = 2j and t = 2j + 1 of
 frame f, that is frames f - 2j and f - 2j - 1, word 15 - b of each. Taps at
 or beyond TAPS are not read and count as zero. A real slot starts at the
 first edge S at which frame f is complete at an earlier edge and the
-previous slot has ended; its reads are issued at edges S to S + 16 C - 1.
+previous slot has ended. Its reads are issued at edges S to S + 16 C - 1.
 When a real slot ends and no frame is complete, the engine runs one bubble
 slot of zeros, which pushes the last frame's bins out of the FFTs, and then
 stops. A frame that becomes complete during a bubble slot starts when that
@@ -340,6 +344,7 @@ belongs to subchannel k = (8 - q) mod 16, whose centre lies at
 Each lane has one ``fakeregfile_32x46`` (``u_acc0`` for chains 0 and 1,
 ``u_acc1`` for chains 2 and 3). The second chain's bin is taken one cycle
 after the first, so a macro sees at most one read-modify-write a cycle.
+Each word holds the fields below.
 
 .. table:: Accumulator word (address 16 x chain-in-pair + k)
 
@@ -453,8 +458,8 @@ gain, filter history included.
 **Writes.** A GAIN write sets one chain's code directly (no limits).
 
 **Same cycle.** For one chain in one edge, a backoff wins over a GAIN
-write, which wins over a window update; the losers are discarded (the
-write is still acknowledged OK). Different chains are independent.
+write, which wins over a window update. The losers are discarded, but the
+write is still acknowledged OK. Different chains are independent.
 
 ``gain_code`` and ``gain_strobe`` are registered together. ``gain_strobe``
 is high for the one cycle after every edge at which any code changed.
@@ -491,7 +496,7 @@ written is never issued, because the write wins the port.
 Registers are 32 bits, in the ``clk_core`` domain, at 14-bit word
 addresses. Unlisted bits read zero. An access to an unlisted address, or a
 write to a read-only register, is answered with the error response
-ADDRESS and changes nothing.
+ADDRESS and changes nothing. The registers are listed below.
 
 .. table:: Registers
 
@@ -529,7 +534,7 @@ completes in the cycle after the core takes it.
 The ring carries bytes. A byte with bit 7 set is a control byte: 0x80 is
 idle, and any other is a header {1, type[2:0], node[3:0]}. A byte with bit
 7 clear is a payload byte of seven bits. Every packet is a header and seven
-payload bytes.
+payload bytes, in the order below.
 
 .. table:: Packet bytes
 
@@ -545,6 +550,8 @@ payload bytes.
    6      data [13:7]
    7      data [6:0]
    ====== ===================================
+
+The type field of a header takes the values below.
 
 .. table:: Packet types
 
@@ -582,9 +589,9 @@ one is discarded.
 
 A request crosses from ``clk_ring`` to ``clk_core`` by a four-phase
 handshake. The ring side holds the address, write flag and write data
-stable while it raises ``req``; the core holds the read data and response
-type stable while it raises ``ack``. ``req``, ``ack`` and the synchronized
-core reset state each cross through a two-stage synchronizer.
+stable while it raises ``req``, and the core holds the read data and
+response type stable while it raises ``ack``. ``req``, ``ack`` and the
+synchronized core reset state each cross through a two-stage synchronizer.
 
 * The ring side raises ``req`` only while its synchronized ``ack`` is low
   and its synchronized core reset state is deasserted. It lowers ``req``
@@ -660,7 +667,8 @@ The seven macros are the kit's, clocked by ``clk_core``, each behind its
 own wrapper. The project's behavioral models follow the macros' Liberty and
 LEF pins. Only typical timing views exist, so macro timing carries a 10%
 derate and its figures are estimates. Read data appears 218 ps after the
-clock edge, so every read is registered before any logic.
+clock edge, so every read is registered before any logic. The macros are
+listed below.
 
 .. table:: Memories
 
@@ -677,8 +685,8 @@ The register files have a write port (``wclk``, ``wen_in``, ``waddr_in``,
 ``raddr_in``, ``rdata_out``). A read returns the word as it was before any
 write at the same edge. The delay lines never read a word in the cycle it
 is written (a frame is read only once complete), and the accumulators never
-read and write one word in one cycle (the same word recurs once a frame);
-assertions in the wrappers show both. The single-port log (``clk``,
+read and write one word in one cycle (the same word recurs once a frame).
+Assertions in the wrappers check both. The single-port log (``clk``,
 ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``, ``rd_out``) reads or writes
 in one cycle, never both.
 
@@ -687,7 +695,7 @@ in one cycle, never both.
 
 The reference model reproduces the following edges exactly. They are
 given for a sample captured at edge n, and for a window whose last frame
-starts its real slot at edge S; C is the number of cycles a branch.
+starts its real slot at edge S, with C cycles a branch.
 
 .. table:: Latencies
 
@@ -724,8 +732,8 @@ which gives a core of 451 rows by 3,383 sites, 182.682 x 121.770 um
 (22,245.2 um2), on the placement grid, and with the 1.08 um margin a die of
 184.842 x 123.930 um (22,907.5 um2). The outline is fixed at RTL freeze.
 The first outline, 187.542 x 125.010 um, came from the scan netlist with
-15% growth for repair and the clock tree; the routed layout grew 8.4%, so
-it was 5% too large and is replaced by this one.
+15% growth for repair and the clock tree. The routed layout grew 8.4%, so
+that outline was 5% too large and is replaced by this one.
 
 8.2 Regions and pins
 --------------------
@@ -733,7 +741,7 @@ it was 5% too large and is replaced by this one.
 The core is split into two lanes, chains 0 and 1 in the north half and
 chains 2 and 3 in the south half, mirrored about the horizontal midline.
 Data flows west to east in both. The regions are cut by the cell area of
-their units at the target density.
+their units at the target density, as listed below.
 
 .. table:: Regions, west to east
 
@@ -752,22 +760,22 @@ their units at the target density.
    =============== ===============================================================
 
 Samples enter on the west edge, gain and status leave on the east edge, and
-the ring ports, ``clk_ring`` and ``rst_ring_n`` are on the north edge;
+the ring ports, ``clk_ring`` and ``rst_ring_n`` are on the north edge.
 ``clk_core``, ``rst_core_n`` and the test ports are on the south edge. The
 east pins keep 5 um clear of the RSSI log, which closes M1 to M4 up to the
 edge over its 42 um. Macro channels are at least 15 um wide or closed,
-because rows under 14 um beside a macro get no taps; the log's channel to
+because rows under 14 um beside a macro get no taps. The log's channel to
 the east edge is closed, so that no wire of the output band crosses the
-macro. The register file and ring node are left free and
-settle well below the north edge; held to the north edge on the first
-outline they pulled the coefficient bank off the midline and cost 96.8 ps
-of total negative slack, while the ring ports have 1.8 ns to spare.
+macro. The register file and ring node are left free and settle well below
+the north edge. Held to the north edge on the first outline, they pulled
+the coefficient bank off the midline and cost 96.8 ps of total negative
+slack, while the ring ports have 1.8 ns to spare.
 
 8.3 Clocking
 ------------
 
 ``clk_core`` enters at the south edge and drives one tree to every
-register, clock gate and macro; ``clk_ring`` has its own tree. The tree and
+register, clock gate and macro, and ``clk_ring`` has its own tree. The tree and
 the clock gates are built from LVT cells, because an RVT tree on this
 outline comes to about 380 ps against the insertion limit of 350 ps at SS.
 Setup is met at SS, 0.63 V, 100 C with 25 ps uncertainty on ``clk_core``
@@ -779,7 +787,7 @@ across levels.
 8.4 Power
 ---------
 
-Signals are routed on M1 to M7; M8 and M9 carry power only. The grid has
+Signals are routed on M1 to M7, and M8 and M9 carry power only. The grid has
 rails on M1 and M2, straps on M5 (0.216 um wide, 2.7 um pitch), M6
 (2.7 um) and M7 (10.8 um, halved over the filter band), five 2 um straps
 on M8 and M9 under each bump site, and a 2 um VDD strap on M8 and M9

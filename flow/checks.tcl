@@ -2,7 +2,7 @@
 # checks.tcl    Stage checks that stop the flow
 # ----------------------------------------------------------------------
 
-# Every data pin and output port is timed in the functional mode.
+# Untimed endpoints
 proc check_constrained {report} {
     check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
     set text [string trim [read [set file [open $report]]]][close $file]
@@ -12,8 +12,7 @@ proc check_constrained {report} {
     }
 }
 
-# Every macro is placed and fixed inside the core, on the manufacturing
-# grid, and clear of every other macro.
+# Macro placement
 proc check_macros {} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
@@ -43,8 +42,7 @@ proc check_macros {} {
     }
 }
 
-# Every supply pin of every instance is on its net, and each net is one
-# connected grid.
+# Supply connections
 proc check_supplies {} {
     set block [ord::get_db_block]
     set open 0
@@ -65,9 +63,8 @@ proc check_supplies {} {
     }
 }
 
-# Each reset pin reaches only the clear and set pins of its synchronizer
-# in the functional mode. A path that case analysis ends inside the logic
-# reaches no state and does not count.
+# Reset reach beyond the synchronizers. A path that case analysis ends
+# inside the logic reaches no state and does not count.
 proc check_reset_reach {ports} {
     set block [ord::get_db_block]
     set stray 0
@@ -87,9 +84,8 @@ proc check_reset_reach {ports} {
     }
 }
 
-# Mean and latest arrival of a clock's rising edge at its register and
-# macro clock pins at one corner, and their spread. A limit above 0
-# stops the flow where the latest arrival passes it.
+# Clock insertion at one corner. A limit above 0 stops the flow where
+# the latest arrival passes it.
 proc report_insertion {clock corner limit} {
     set pins [all_registers -clock $clock -rise_clock $clock -clock_pins]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -121,7 +117,7 @@ proc report_insertion {clock corner limit} {
     }
 }
 
-# Worst setup and hold slack and total negative setup slack at each corner
+# Slack at each corner
 proc report_corner_slacks {corners} {
     foreach corner $corners {
         foreach delay {max min} {

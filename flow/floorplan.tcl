@@ -29,17 +29,8 @@ check_reset_reach {rst_core_n rst_ring_n}
 # Outline
 # ----------------------------------------------------------------------
 
-# The core holds the routed cells, taps and macros of the frozen RTL at
-# 54% utilization, 1.5 times as wide as it is tall:
-#
-#   cells and taps, routed  10,523.3 um2  (run signoff_pass)
-#   macros                   1,491.7 um2  (4 x 234.1, 2 x 102.1, 351.1)
-#   routed area             12,015.0 um2
-#   core at 54%             22,250.0 um2  = 182.68 x 121.79 um at 1.5:1
-#
-# The core is fixed at 3,383 sites by 451 rows (182.682 x 121.770 um,
-# 54.0% on that area), so later netlists do not move the macros, pins or
-# grid.
+# The core is fixed at 3,383 sites by 451 rows (54% of the frozen RTL's
+# routed area), so later netlists do not move the macros, pins or grid.
 set site_width  0.054
 set row_height  0.270
 set core_width  [expr {3383 * $site_width}]

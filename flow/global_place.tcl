@@ -60,16 +60,10 @@ proc hold_band {name pattern x0 x1} {
     puts "global_place: $registers registers and $cells cells of their cones held to $name"
 }
 
-# Left free, the placer drew the sample registers and the trackers up to
-# 70 um in, to the middle of the filter band, because the sample inputs
-# have over 500 ps to spare, and the lane multipliers took the band. The
-# gain codes, which are both the gain ports' registers and the state of
-# gain control, were drawn 52 um in from the east edge in the same way.
-# Each band takes the units of its region in the floorplan. The ring node
-# and the register file are left free: held to the middle of the north
-# edge, they drew the coefficient bank off the midline and the slack after
-# detailed placement fell from 38.6 to -57.1 ps, while the ring ports have
-# 1.8 ns to spare.
+# Without the bands the placer drew the port registers deep into the
+# core, because the sample inputs have over 500 ps to spare. The ring node
+# and the register file are left free, because held to the north edge they
+# drew the coefficient bank off the midline.
 set core_width [expr {[$core dx] / double($dbu)}]
 hold_band input_band  {^u_(band|trk\d|dlc)\.} 0.0 15.0
 hold_band output_band {^u_(dec|gain|sts)\.} 154.4 $core_width

@@ -23,7 +23,7 @@ if {[info exists ::corners]} {
     }
 }
 
-# Reads a stage's database with its constraints and wire values.
+# Stage database and constraints
 proc open_stage {name} {
     read_db $::flow_dir/$name.odb
     read_sdc $::env(SDC_FUNC)

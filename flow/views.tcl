@@ -78,10 +78,9 @@ if {$step eq "abstract"} {
 # ----------------------------------------------------------------------
 
 # A mode's constraints are handed off as written in constraints/, with
-# their comments and reasons. Each port budget names the register that
-# the helper picks on the extracted layout, the one nearest the mean
-# clock arrival, so the file needs no helper script. Those registers are
-# leaf pins of the routed netlist.
+# their comments and reasons. Each port budget names the register nearest
+# the mean clock arrival on the extracted layout, so the file needs no
+# sourced script. Those registers are leaf pins of the routed netlist.
 if {$step eq "constraints"} {
     set mode   $::env(VIEWS_MODE)
     set source $::env(SDC_[string toupper $mode])

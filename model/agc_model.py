@@ -14,9 +14,9 @@ from arith import to_quarter_db
 # Pipeline latencies
 # ----------------------------------------------------------------------
 # Edges counted from the start S of the real slot of a window's last frame.
-# A and U are set by the RTL pipeline; integration measures them and edits
-# these two lines. The other offsets are estimates that the vector
-# generator varies, so the expected files never depend on them.
+# A and U are measured on the RTL pipeline and must follow it. The other
+# offsets are estimates that the vector generator varies, so the expected
+# files never depend on them.
 
 TAPS               = 5      # taps per branch, as the top level's default
 LATENCY_A          = 17     # first bin at the accumulator, after one slot

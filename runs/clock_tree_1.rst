@@ -13,7 +13,7 @@ The tree stage (``flow/cts.tcl``) starts from the detailed placement of the
 reset-bypass netlist. ``clk_core`` enters at the south edge and gets one
 tree of ``BUFx12_ASAP7_75t_L`` to 10,607 sinks, with the 238 clock gates
 (``ICGx2``, all LVT) inside it and their branches balanced against the
-free ones; ``clk_ring`` gets a tree of its own to 158 registers. Clock
+free ones. ``clk_ring`` gets a tree of its own to 158 registers. Clock
 wires are estimated on M5 (19 ohm/um against the kit's 51 ohm/um blend),
 and the skew bound is 30 ps. The seven macros' clock pins are taken off
 before the tree, so the tree builder does not give them a tree of their
@@ -33,7 +33,7 @@ On the register leaf nearest to each macro, a macro shares a leaf with up
 to 64 registers and takes the leaf's longest wire, so ``u_buf_o0`` was
 clocked last of all pins (347.8 ps), 3 ps inside the limit. On the net one
 level above the nearest leaf, the macros loaded the trunk with wires up to
-63 um long, which slowed the leaves on those nets: the latest register came
+63 um long, which slowed the leaves on those nets. The latest register came
 to 360.0 ps and setup to -21.8 ps. Each macro now gets a leaf buffer of its
 own, a copy of the nearest leaf's buffer placed beside it and driven from
 that leaf's parent, so the macro is clocked with its registers and carries

@@ -106,7 +106,8 @@ rounds, and a whole round 8.3 to 11.4 s.
 ``signoff run --only slack,electrical`` on the layout before the stage and
 on each trial's ``10_eco.def`` passed every item of both checks, in four
 to six minutes a run. The routing check (``--only routing``) found no
-open, short or rule violation in either trial's layout.
+open, short or rule violation in either trial's layout. The sign-off
+slacks are listed below.
 
 .. list-table:: Sign-off slack, functional mode (ps)
    :header-rows: 1

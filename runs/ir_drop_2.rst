@@ -12,8 +12,8 @@ IR drop 2: macro stacks and top straps
 The whole sign-off of the first routed layout (``build/signoff_whole2``)
 failed its static drop check at 5.29% on VDD (at ``u_buf_e1``) and 3.57% on
 VSS (at ``u_acc1``), against the specification's 3%. Sign-off counts
-83.5 mW with the workload, 57.8 mW of it in the macros: it adds the
-limits' macro power (17.5 mW in all) to the 1.345 pJ per clock edge that
+83.5 mW with the workload, 57.8 mW of it in the macros, because it adds
+the limits' macro power (17.5 mW in all) to the 1.345 pJ per clock edge that
 the macros' Liberty views already draw. Each 64x64 buffer then takes
 9.2 mW, each 32x46 accumulator 8.2 mW and the log 4.7 mW.
 
@@ -88,7 +88,8 @@ one before.
 The feed points stay under the pads: 260 for VSS (12 sites) and 150 for
 VDD (6 sites), now in ``signoff/duitama_agc.toml``. Counting the six VDD
 sites on the south and west edges as well (204 points) gave the same
-worst figure after step 2, since the worst node had left those edges.
+worst figure after step 2, since the worst node had left those edges. The
+worst drop after each step is listed below.
 
 .. list-table:: Worst static drop on the routed layout (VDD / VSS, %)
    :header-rows: 1
@@ -131,8 +132,8 @@ The worst nodes are still the macros (``u_acc1`` on both rails,
 ``u_buf_e1`` at 2.23% on VDD), and the worst cell reads 1.77% on VDD.
 With the specification's macro power (17.5 mW, 43.0 mW in all) the same
 layout reads 1.09% on VDD and 0.76% on VSS by ``flow/ir_drop.tcl``. The
-VDD straps between the pads take M8 and M9 tracks only, the wider M5 and
-the denser M6 take about 7% and 12% more of those layers' tracks. The
+VDD straps between the pads take M8 and M9 tracks only, while the wider M5
+and the denser M6 take about 7% and 12% more of those layers' tracks. The
 first global routes then overflowed 4,262 tracks on 2,844 gcell edges, and
 the router's rounds left 3. Detailed routing closed with no marker, with
 setup at +9.6 ps (SS) and hold at +7.3 ps (FF) in the flow's report.

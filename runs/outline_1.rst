@@ -17,7 +17,7 @@ a die of 184.842 x 123.930 um (22,907.5 um2, against the goal of at most
 22,950 um2). The regions of the specification, section 8.2, are re-cut by
 cell area at the measured growth, and the filter band's extra M7 straps
 follow its new east edge. The netlist is that of the reset bypass built
-from kit cells (``runs/reset_bypass.rst``, section 5).
+from kit cells (run record "Reset bypass", section 5).
 
 2 Placement and route
 =====================
@@ -74,10 +74,10 @@ judged at global route:
 
 The adjustment only moved the limit, so it was not kept. With the log
 flush against the east edge its channel is closed, no cell stands east of
-it, and no wire needs to cross it; the tightest gcell is then 91%, beside
+it, and no wire needs to cross it. The tightest gcell is then 91%, beside
 ``u_buf_e0``. After detailed placement that layout missed by 80.4 ps, from
 the register file's clip thresholds to the trackers' clip flags, because
-the register file settled further east; the repair after the tree closed
+the register file settled further east. The repair after the tree closed
 those paths. Detailed routing ends with no marker (run log_flush_route:
 setup +17.5 ps at SS, hold +6.7 ps at FF on the routed wires).
 
@@ -87,8 +87,9 @@ setup +17.5 ps at SS, hold +6.7 ps at FF on the routed wires).
 ``signoff run --only`` with the timing, layout and logic groups (crossings,
 equiv, rtl, structure, placement, macros, grid, routing, parasitics,
 corners, slack, clocks, electrical, sdc, constrained, exceptions) passed
-every one of them; goals waited on the bench's figures, which that run
-left out.
+every one of them. The goals check waited on the bench's figures, which
+that run left out. The sign-off figures of the two outlines are compared
+below.
 
 .. list-table:: Closure on the two outlines, sign-off figures
    :header-rows: 1
@@ -127,7 +128,7 @@ left out.
 4 Not checked
 =============
 
-Drop, DRC, LVS, power and the benches were not part of this run; the whole
-run that follows covers them. The bit-slice placement of the multiplier
-arrays was not tried: the coefficient broadcast is the worst path, but it
-closes with 25 ps to spare at sign-off.
+Drop, DRC, LVS, power and the benches were not part of this run. The
+whole run that follows covers them. The bit-slice placement of the
+multiplier arrays was not tried, because the coefficient broadcast, though
+the worst path, closes with 25 ps to spare at sign-off.

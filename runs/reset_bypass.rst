@@ -32,7 +32,7 @@ logic of the flops:
 
 The term C passes ``rst_n`` whatever the select, so case analysis cannot
 cut it. Keeping the synchronizer as a module with its ports was tried
-first: the mux stayed one cell, but synthesis built the same consensus
+first. The mux stayed one cell, but synthesis built the same consensus
 form inside it (``OA222x2``), and the pin still reached every flop. No
 synthesis setting tried (area goal, rebuilt choices, unknown handling,
 barred 222 cells) dropped the term.
@@ -47,7 +47,8 @@ becomes ``OA22x2`` with the two select terms), which leaves the function
 unchanged, and ``check_reset_reach`` stops the flow if either reset pin
 still reaches a register, macro or port beyond its synchronizer. The check
 was seen to fail on the netlist before the fix (``rst_core_n reaches
-u_fft2.u_im_tie$_SDFF_PP0_/D`` and 10,795 more).
+u_fft2.u_im_tie$_SDFF_PP0_/D`` and 10,795 more). The reset paths and the
+placement are compared below.
 
 .. list-table:: Reset paths and placement, before and after
    :header-rows: 1
@@ -83,7 +84,7 @@ after the clock tree closed it (+8.5 ps).
 ``make equiv``, which proves the netlist of global placement (with the
 changed mux) equal to the RTL, was not run on this netlist. The RTL would
 be cleaner with the bypass mux as a kit cell instance inside the
-synchronizer wrapper, which synthesis keeps as written; that change
+synchronizer wrapper, which synthesis keeps as written. That change
 belongs to the RTL.
 
 5 Kit cells in the wrapper
@@ -103,7 +104,8 @@ module, so every synchronous reset path looked 236 ps late. Synthesis then
 relaxed the whole clock (its estimate 300 ps short, against 130 ps before),
 and the layout after detailed placement missed by 97.1 ps in the FFTs'
 rounding logic. Flat synthesis lets case analysis cut the ``A2`` arc of
-the ``AOI22x1``, and the estimate came to 2 ps short.
+the ``AOI22x1``, and the estimate came to 2 ps short. Both syntheses are
+compared below.
 
 .. list-table:: Reset bypass by kit cells, on the 54% outline
    :header-rows: 1

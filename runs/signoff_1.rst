@@ -37,17 +37,17 @@ caught 26 of 30. The register handshake's synchronizers and held payloads
 were listed under ``[[crossing]]``. The reset finding came from synthesis,
 which builds each reset synchronizer's scan bypass as a mux with a
 redundant consensus term that passes the reset pin whatever the select
-(``runs/reset_bypass.rst``).
+(run record "Reset bypass").
 
 The first routed run (``signoff_whole2``) passed slack at SS, TT and FF in
 both modes, clocks, DRC and LVS, and failed on 84 ports without a buffer
 and on static drop (5.29% on VDD, 3.57% on VSS). Port buffers went into
-the tree stage, and the grid was widened in three steps
-(``runs/ir_drop_2.rst``).
+the tree stage, and the grid was widened in three steps (run record
+"IR drop 2").
 
 The run on the frozen layout (``signoff_final``) passed 28 checks and
-failed only the record, because ``runs/signoff.csv`` had no figures yet;
-it wrote them with ``--record``.
+failed only the record, because ``runs/signoff.csv`` had no figures yet.
+The run wrote them with ``--record``.
 
 .. code-block:: text
 

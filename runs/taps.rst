@@ -6,6 +6,9 @@
 Trial synthesis by tap count
 =================================
 
+1 Runs
+======
+
 The design was synthesized at each tap count that the specification
 accepts, with the RTL unchanged and the parameter given to synthesis. The
 commands were run from the project's root:
@@ -53,10 +56,13 @@ repair.
      - 1,439
      - -134.4
 
+2 Findings
+==========
+
 Each tap adds 256 coefficient registers (eight coefficients in two banks of
-16 bits), and about 1,100 cells from five to six taps, against the plan's
-580. The multipliers and the lanes are the same at every count
-(772 lane registers), as the plan states. At four taps the frame shortens
+16 bits), and about 1,100 cells from five to six taps, against 580 planned. The
+multipliers and the lanes are the same at every count (772 lane
+registers), as planned. At four taps the frame shortens
 to 32 cycles and the decision unit holds 358 more registers, so four taps
 come out larger than five. The three counts lie within 1.8% of one
 another, and all are about 25% above the planned 50,000 cells, so the tap

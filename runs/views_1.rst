@@ -20,8 +20,8 @@ layout it came from, ``make compare-views`` compares the models with the
 layout's own timing, and ``make views-abstracts`` copies the checked
 abstract and models to ``views/`` for committing.
 
-This run took the routed layout of the recorded sign-off run
-(``runs/signoff_1.rst``, the same ``9_final.def`` and GDS) from a copy
+This run took the routed layout of the recorded sign-off run (run record
+"Sign-off 1", the same ``9_final.def`` and GDS) from a copy
 outside ``build/flow``, while the layout is rebuilt on the new outline.
 Every target was run with the same arguments, as below.
 
@@ -44,8 +44,8 @@ stops the target.
 
 The constraints were written by ``write_sdc`` as about 700 lines, one
 port bit each, without the comments and reasons of ``constraints/``.
-Each mode is now handed off as written there, with the helper script's
-line dropped and each port budget's reference register written out, for
+Each mode is now handed off as written there, with its ``source`` line
+dropped and each port budget's reference register written out, for
 example ``-clock clk_core -reference_pin [get_pins {u_gain.g_chain[3].event_last[11]$_SDFFE_PP0P_/CLK}]``.
 
 The models carried no operating conditions, and their first line named
@@ -284,8 +284,8 @@ optimism is 0.16 ps (the hold of ``smp_valid`` and ``smp_i[0]`` at SS).
 Every gap is under 1 ps except the hold of ``sts_ready``, where the model
 asks 1.95 to 3.44 ps more than the layout needs. Its worst path in the
 layout ends at ``u_sts.sts_valid``. The gap is pessimistic, and its cause
-was not traced. ``make compare-views-case`` runs the FF comparison on a model that
-carries the SS delays, and all 18 of its figures fail.
+was not traced. ``make compare-views-case`` runs the FF comparison on a
+model that carries the SS delays, and all 18 of its figures fail.
 
 The models hold the derates of the constraints in their setup and hold,
 but not in their clock-to-output arcs. In a first comparison without

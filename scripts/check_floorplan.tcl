@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------
 # check_floorplan.tcl    Placed layout against the floorplan and scan plan
 # ----------------------------------------------------------------------
-# Run by openroad with CHECK_DEF naming the placed DEF and the kit's LEF
-# lists in the environment.
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------
 # figure_insertion.tcl    clk_core insertion delay and skew at SS
 # ----------------------------------------------------------------------
-# Run by the layout tool with FIGURE_DB (a database or a DEF), FIGURE_LIMIT
-# (ps), FIGURE_SPEF (optional) and the flow's library lists in the
-# environment.
 
 set_thread_count $::env(THREADS)
 

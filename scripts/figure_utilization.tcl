@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------
 # figure_utilization.tcl    Core utilization of a placed or routed DEF
 # ----------------------------------------------------------------------
-# Run by the layout tool with FIGURE_DEF, FIGURE_MIN and FIGURE_MAX
-# (percent) and the kit's LEF lists in the environment.
 
 if {[catch {
     foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
