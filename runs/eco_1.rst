@@ -154,8 +154,22 @@ moved the worst endpoint by 0.1 ps. The gate now counts violations.
 
 The fallback for a detailed route that stops on a pin without access
 (``DRT-1231``), which destroys the wires of the neighbours of the changed
-cells and routes again, never ran. The stage has not run on the new
-outline. Its own wiring check finds nets without any wire, not a net
+cells and routes again, never ran. Its own wiring check finds nets without any wire, not a net
 whose wire misses a pin. The netlists of the trials were not proved
-equal to the synthesized one, nor was the scan shift run on them, and
-the GDS, picture and views still read ``9_final``.
+equal to the synthesized one, nor was the scan shift run on them.
+
+5 On the 54% outline
+====================
+
+The GDS, pictures, views and sign-off now read the stage's output
+(``10_eco``). On the routed layout of the 54% outline the stage found
+nothing under its margins and ran no round, so ``10_eco.def`` equals
+``9_final.def``. Its own extraction read the figures below, and sign-off
+read hold at FF 4 ps better (run whole_1).
+
+.. code-block:: text
+
+   eco: before   setup_slow     0 under   0.0 ps, worst    19.7 ps, tns      0.0 ps
+   eco: before   hold_slow      0 under   0.0 ps, worst    16.6 ps, tns      0.0 ps
+   eco: before   hold_fast      0 under   0.0 ps, worst     3.0 ps, tns      0.0 ps
+   eco: before   max_slew       0 over the limit
