@@ -31,3 +31,5 @@ log_flush,8_global_route,SS,19.4,0.0,6.7,0,,,log flush with the east edge and pi
 log_flush_route,9_final,SS,17.5,0.0,6.7,0,0,12064,detailed route clean; insertion max 315.2 ps mean 279.5 ps
 whole_1,signoff,SS,28.8,0.0,7.1,0,0,12064,whole sign-off of a clean checkout (commit a3c357d) with --record: 27 pass; rebuilt failed with no committed views; ir 2.26% VDD 2.33% VSS at 83.8 mW; own checks pass
 ir_54,10_eco,TT,,,,,,12064,make ir-drop with the whole run's power table: 1.17% VDD 1.10% VSS with the specification's macro power; 2.32% 2.41% with sign-off's
+whole_2,signoff,SS,28.8,0.0,7.1,0,0,12064,whole sign-off of a clean checkout (commit fc59f2a): SIGNOFF PASS 29 checks; own checks and view checks pass; figures equal the record
+release_1,signoff,SS,28.8,0.0,7.1,0,0,12064,release bars on the whole_2 build: SIGNOFF PASS 29 checks with nothing open
