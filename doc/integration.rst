@@ -19,9 +19,9 @@ the ring's own clock and reset, which enter from the north.
 The block is flat, with about 62,000 cells and seven SRAM macros of the
 kit, and routes its signals on M1 to M7. M8 and M9 carry its power grid,
 which the chip feeds from its bump array on M9. The figures of these notes
-come from the whole sign-off run of release 1.0 (run whole_2, recorded in
-``runs/signoff.csv`` and ``runs/signoff_2.rst``) unless another run is
-named.
+come from the whole sign-off run of release 1.0 (run whole_2, at commit
+``fc59f2a``, recorded in ``runs/signoff.csv`` and ``runs/signoff_2.rst``)
+unless another run is named.
 
 .. table:: Size of the routed block (run whole_2)
 
@@ -219,9 +219,16 @@ half.
 ================
 
 Signal pins lie on the die edge, on M4 on the west and east edges and on
-M5 on the north and south edges. Their edges are given below. The RSSI log
-macro stands against the east edge of the core over y = 40.8 to 82.8 um,
-so the east pins keep 5 um clear of that span.
+M5 on the north and south edges, at least two tracks apart and at least
+5 um from each corner. Their exact positions are those of the abstract
+LEF. Their edges are given below. The RSSI log macro stands against the
+east edge of the core over y = 40.8 to 82.8 um, so the east pins keep 5 um
+clear of that span.
+
+The abstract closes M1 to M9 over the whole die, apart from the pins, so
+the parent routes no wire across the block and places nothing inside it.
+The block needs no keep-out beyond its die, and the 1.08 um margin
+between die and core holds no cell.
 
 .. table:: Pin edges
 
@@ -236,9 +243,12 @@ so the east pins keep 5 um clear of that span.
           ``scan_out``
    ====== ==========================================================================
 
-The supply pins VDD and VSS are the block's M9 straps, which run the
-height of the die in groups under every column of their net's bump sites.
-The abstract LEF gives their shapes. The grid expects the chip's bump
+The block's grid has rails on M1 and M2, straps on M5 and M6 every
+2.7 um, M7 straps every 10.8 um (5.4 um over the filter band), and on M8
+and M9 five 2 um straps of each net under every bump site, with a VDD
+strap midway between two sites. The supply pins VDD and VSS are the M9
+straps, which run the height of the die in groups under every column of
+their net's bump sites. The abstract LEF gives their shapes. The grid expects the chip's bump
 array above it, as listed below. The feed points that sign-off uses, where
 the M9 straps under each pad cross the M8 straps, are listed in
 ``signoff/duitama_agc.toml`` under ``[power]``.
