@@ -17,8 +17,8 @@ the release bars of the sign-off command
 passed on the same build with nothing open. The tag ``v1.0`` marks the
 commit that adds this note and the records of those runs
 (``runs/signoff_2.rst``). The commits after ``fc59f2a`` change only run
-records, the README and this note, and no source, script or view of the
-design.
+records, the README, the integration notes and this note, and no source,
+script or view of the design.
 
 2 Deliverables
 ==============
