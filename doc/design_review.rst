@@ -13,8 +13,8 @@ The architecture was reviewed independently against the statement of work
 before design work began, for normal operation, for limits with errors and
 mode changes, and for the budgets. A second reading of the
 architecture added cases S1 to S5, and a review of the implemented design
-at its first sign-off added V1 to V5. Every finding below was worked
-through on a concrete case.
+at its first sign-off added V1 to V5. A review of release 1.0 added V6 to
+V8. Every finding below was worked through on a concrete case.
 
 2 Findings
 ==========
@@ -22,7 +22,7 @@ through on a concrete case.
 The findings are listed below with their failing case, severity, the fix
 taken into the specification, and the covering test or run. The last
 column names the testbench run (``+test=NAME``), project check (``make
-check-NAME``) or flow run.
+check-NAME``), flow run, query of the layout or sign-off configuration.
 
 .. list-table:: Findings of the reviews
    :header-rows: 1
@@ -241,3 +241,38 @@ check-NAME``) or flow run.
        coloured by unit, pins by interface; the routed view stays in
        ``doc/layout_routed.png``.
      - ``make picture`` on the routed layout.
+   * - V6
+     - The specification gave the clock tree and the clock gates as LVT
+       (section 8.3), but 13 of the 238 gates in the final netlist of
+       release 1.0 are RVT (seven ``ICGx8DC``, three ``ICGx6p67DC``, two
+       ``ICGx5p33DC`` and one ``ICGx2``). The repair after the clock tree
+       may resize a gate to any flavour. The worst setup path at SS
+       launches behind the RVT gate ``u_rot1.u_cg_operand`` and captures
+       behind an LVT gate, so its two clocks track differently across
+       corners.
+     - minor
+     - Documents corrected for releases 1.0 and 1.1 (specification 8.3,
+       integration notes section 3, release note section 4). The scripts
+       of release 1.0 are unchanged.
+     - The query of the final netlist in specification 8.3, 13 RVT of 238
+       in release 1.0. The ECO's run record (``runs/eco_gain_limit.rst``)
+       states the count for release 1.1.
+   * - V7
+     - The release note said that a tag ``v1.0`` marks the release, but the
+       repository holds no tag.
+     - minor
+     - Releases are named by commit in the release note and the README
+       (release 1.0 is ``fc59f2a``).
+     - ``git tag`` lists no tag, and the release note names the commit.
+   * - V8
+     - A GAIN write of release 1.0 loads its code with no limits, so it is
+       the one path that can put a code outside LIMIT.gmin to LIMIT.gmax on
+       ``gain_code``, where the RF front end's gain table is not
+       calibrated.
+     - serious
+     - Functional ECO ``gain_limit`` for release 1.1. A GAIN write loads
+       min(max(code, gmin), gmax), as the window update does
+       (specification 5.9, 5.11). The RTL of release 1.0 stays as it is,
+       and the build applies the patch to a copy.
+     - The ``registers`` run of the ECO's patched testbench, and the ECO's
+       sign-off configuration ``signoff/duitama_agc_gain_limit.toml``.

@@ -145,6 +145,40 @@ tree against the latency that the models give.
    clk_ring   125.8 / 134.0   95.1 / 101.1    77.4 / 82.9
    ========== =============== =============== ===============
 
+The tree buffers are LVT cells (``BUFx12``). Every clock gate is an
+``ICGx2`` LVT cell up to detailed placement, and the timing repair after
+the tree may resize a gate to any size and to RVT. In the final layout of
+release 1.0 it left 13 of the 238 gates RVT, counted by the query given in
+the specification, section 8.3. The gates are listed below by cell.
+
+.. table:: Clock gates of the final layout by cell (release 1.0)
+
+   ============== ===== =====
+   Cell           LVT   RVT
+   ============== ===== =====
+   ICGx2          2     1
+   ICGx3          2     0
+   ICGx4          8     0
+   ICGx4DC        1     0
+   ICGx5          1     0
+   ICGx5p33DC     19    2
+   ICGx6p67DC     17    3
+   ICGx8DC        175   7
+   All            225   13
+   ============== ===== =====
+
+An RVT gate is slower than an LVT gate and slows more from FF to SS, so two
+registers behind gates of different flavours see their clocks move apart
+from corner to corner. The worst setup path at SS, from
+``u_rot1.in_cos[10]`` to ``u_rot1.re_high[24]`` with +28.8 ps (run
+whole_2), launches behind the RVT gate ``u_rot1.u_cg_operand`` and captures
+behind the LVT gate ``u_rot1.u_cg_product``. The block's figures at SS, TT
+and FF time every gate as it stands, with all flavours at the same corner,
+so they hold at the kit's corners. A chip that times the block with RVT and
+LVT cells at different corners, or with a variation between flavours of its
+own, should time this path from the netlist and SPEF, because it keeps only
+28.8 ps of setup slack at SS in the block's own timing.
+
 4 Resets
 ========
 
@@ -358,8 +392,9 @@ models, are estimates.
 
 The views have not been read into a chip-level design, and the timing
 models were compared with the layout's own timing at nine ports, not at
-every port. The timer warned that the models leave out the exceptions
+every port. No timing was run with RVT and LVT cells at different corners
+(section 3). The timer warned that the models leave out the exceptions
 named with ``-to`` (the clock-domain crossing bounds), which lie inside the
-block. No capture mode of scan is constrained or checked. The macro
-figures are estimates, as section 10 says, and the static drop of the
-block stands over its share, as section 6 says.
+block. No capture mode of scan is constrained or checked. The macro figures
+are estimates, as section 10 says, and the static drop of the block stands
+over its share, as section 6 says.

@@ -37,6 +37,22 @@ its ``smp_ovl`` bit set, or above the over-range threshold, driven before
 edge n changes that chain's code at edge n + 3, so it is seen on the pins
 four cycles after the sample was on the pins.
 
+Software sets a chain's code with a GAIN write, which the two releases
+treat as follows.
+
+* Release 1.0: the written code is loaded as it is.
+* Release 1.1 and later: the written code is limited to LIMIT.gmin and
+  LIMIT.gmax as they stand when the write acts, with gmax winning when
+  gmin > gmax, so no write puts a code outside LIMIT on ``gain_code``.
+  Software that needs a code outside that range widens LIMIT first.
+
+In both releases the write is answered OK and is a gain event of its
+chain, which holds the chain's window updates until a clean window
+(specification 5.9). A write that loads the code already held makes no
+``gain_strobe``. A LIMIT write moves no code already set, and a GAIN read
+returns the codes as held. The ports and the timing of ``gain_code`` and
+``gain_strobe`` are the same in both releases.
+
 1.3 Status
 ----------
 
@@ -91,7 +107,11 @@ given in the table below, or the order is stated to be free.
      - clip backoff, GAIN write and window update at one edge
      - Backoff is applied; the write and the update are discarded. The
        write is still answered OK. Between a GAIN write and a window
-       update, the write is applied.
+       update, the write is applied (limited to LIMIT from release 1.1).
+   * - Gain code of one chain
+     - LIMIT write, then GAIN write
+     - The LIMIT write moves no code. Release 1.0 loads the written code.
+       Release 1.1 and later limit it by the new gmin and gmax.
    * - Gain code of one chain
      - window update of a window that is not clean under the latest gain
        event

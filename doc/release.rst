@@ -9,16 +9,17 @@ Duitama-AGC release 1.0
 1 Release
 =========
 
-Release 1.0 of ``duitama_agc`` is the design at commit ``fc59f2a``. It
-was built from one clean checkout of that commit by one ``make signoff``
-(run whole_2), which gave SIGNOFF PASS and passed every project check, and
-the release bars of the sign-off command
+Release 1.0 of ``duitama_agc`` is the design at commit ``fc59f2a``. It was
+built from one clean checkout of that commit by one ``make signoff`` (run
+whole_2), which gave SIGNOFF PASS and passed every project check, and the
+release bars of the sign-off command
 (``signoff run signoff/duitama_agc.toml --release``, run release_1) then
-passed on the same build with nothing open. The tag ``v1.0`` marks the
-commit that adds this note and the records of those runs
-(``runs/signoff_2.rst``). The commits after ``fc59f2a`` change only run
-records, the README, the integration notes and this note, and no source,
-script or view of the design.
+passed on the same build with nothing open. The release is named by that
+commit, and the repository holds no tag for it. This note and the records
+of those runs (``runs/signoff_2.rst``) were added after that commit. The
+commits between ``fc59f2a`` and this note changed only run records, the
+README, the integration notes and this note, and no source, script or view
+of the design.
 
 2 Deliverables
 ==============
@@ -92,6 +93,17 @@ The following limitations apply to release 1.0:
 * Five mutants of the sign-off sample survive. Each is argued equivalent
   in the testbench notes, section 5.
 * The ring node's number is a parameter (default 1), fixed in these views.
+* Of the 238 clock gates, 13 are RVT (seven ``ICGx8DC``, three
+  ``ICGx6p67DC``, two ``ICGx5p33DC`` and one ``ICGx2``), although the
+  block specification, section 8.3, said that every gate is LVT. Every
+  gate is an ``ICGx2`` LVT cell up to detailed placement. The timing
+  repair after the clock tree may resize a gate to any size and flavour,
+  and these 13 came out RVT. The worst setup path at SS
+  (``u_rot1.in_cos[10]`` to ``u_rot1.re_high[24]``, +28.8 ps) launches
+  behind the RVT gate ``u_rot1.u_cg_operand`` and captures behind an LVT
+  gate, so its two clocks track differently from corner to corner. The
+  sign-off figures include the gates as they stand. The scripts of
+  release 1.0 are unchanged, and the specification now gives the count.
 
 5 Not checked
 =============

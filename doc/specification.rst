@@ -455,7 +455,24 @@ and waits for the next clean one, so a chain is held after every gain
 change and every clip until a window has been measured wholly at the new
 gain, filter history included.
 
-**Writes.** A GAIN write sets one chain's code directly (no limits).
+**Writes.** A GAIN write loads one chain's code, and the rule depends on
+the release.
+
+* Release 1.0: the write loads the written code directly, with no limits.
+* Release 1.1 and later: the write loads
+  min(max(written code, gmin), gmax), with gmin and gmax the LIMIT fields
+  as they stand when the write acts, so gmax wins when gmin > gmax, as in
+  the window update. Software that needs a code outside that range widens
+  LIMIT first.
+
+The RF front end's gain table is calibrated only from LIMIT.gmin to
+LIMIT.gmax, and in release 1.0 the GAIN write was the one path that could
+put a code outside LIMIT on the gain pins. In both releases the write is a
+gain event of its chain and is answered OK. A write that loads the code the
+chain already holds changes nothing on ``gain_code`` and raises no
+``gain_strobe``, but it is still a gain event. A LIMIT write moves no code
+that is already set. A GAIN read returns the code the chain holds, which
+from release 1.1 is the limited one.
 
 **Same cycle.** For one chain in one edge, a backoff wins over a GAIN
 write, which wins over a window update. The losers are discarded, but the
@@ -513,10 +530,14 @@ ADDRESS and changes nothing. The registers are listed below.
    0x006      WINDOW       RW    [3:0] w (4; written values below 2 are stored as 2 and
                                  above 10 as 10), [10:8] smoothing a (2), [23:16] margin
                                  in 0.25 dB (80), [31:24] target in 0.25 dB (120)
-   0x007      LIMIT        RW    [6:0] gmin (0), [14:8] gmax (127), [24:16] wbceil (252)
+   0x007      LIMIT        RW    [6:0] gmin (0), [14:8] gmax (127), [24:16] wbceil (252).
+                                 From release 1.1, gmin and gmax also limit GAIN writes.
+                                 A write moves no code already set.
    0x008      MASK         RW    [15:0] subchannels excluded from the decision (0)
    0x009      GAIN         RW    read: code of chain c in [8c+6:8c]; write: [6:0] code,
-                                 [9:8] chain
+                                 [9:8] chain. Release 1.0 loads the written code, and
+                                 release 1.1 and later load it limited to LIMIT
+                                 (section 5.9).
    0x00A      LOG_ADDR     RW    [7:0] log word address (0)
    0x00B      LOG_DATA     RO    log word at LOG_ADDR
    0x00C-00F  PWR0-PWR3    RO    [23:0] tracker state p of chain 0 to 3
@@ -775,9 +796,19 @@ slack, while the ring ports have 1.8 ns to spare.
 ------------
 
 ``clk_core`` enters at the south edge and drives one tree to every
-register, clock gate and macro, and ``clk_ring`` has its own tree. The tree and
-the clock gates are built from LVT cells, because an RVT tree on this
-outline comes to about 380 ps against the insertion limit of 350 ps at SS.
+register, clock gate and macro, and ``clk_ring`` has its own tree. The tree
+buffers are LVT cells, because an RVT tree on this outline comes to about
+380 ps against the insertion limit of 350 ps at SS. Every clock gate is an
+``ICGx2`` LVT cell up to detailed placement. The timing repair that
+follows the tree may resize a gate to any size and to RVT, and in the
+final layout of release 1.0 it left 13 of the 238 gates RVT (seven
+``ICGx8DC``, three ``ICGx6p67DC``, two ``ICGx5p33DC`` and one ``ICGx2``).
+The count is taken from the final netlist as follows.
+
+::
+
+   grep -oE "^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]+" build/flow/10_eco.v | sort | uniq -c
+
 Setup is met at SS, 0.63 V, 100 C with 25 ps uncertainty on ``clk_core``
 and 100 ps on ``clk_ring``, hold at SS and FF with 8 ps, and 5% derates on
 cells and wires (10% on the macros). SLVT cells are at most 25% of all
@@ -821,3 +852,8 @@ that passed the reset pin in the functional mode, and the floorplan stage
 had rebuilt that cell (review finding V1, run record "Reset bypass"). The
 change leaves the function as it was, and the synthesized area with it
 (10,353.0 against 10,352.4 um2).
+
+Release 1.1 adds one functional change, the limit on GAIN writes of
+section 5.9 (review finding V8), as an ECO on the layout of release 1.0.
+The RTL of release 1.0 stays as it is, and the build applies the change as
+a patch to a copy.
