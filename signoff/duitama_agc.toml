@@ -2,248 +2,13 @@
 # duitama_agc.toml    Sign-off configuration of duitama_agc
 # ----------------------------------------------------------------------
 
-include = "signoff/duitama_agc.limits.toml"
+include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/synth/duitama_agc.v"
 def   = "build/flow/10_eco.def"
 gds   = "build/flow/duitama_agc.gds"
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------
-# Ports beyond the specification's
-# ----------------------------------------------------------------------
-
-# Scan ports idle in the functional mode with 30% of the clk_core period
-# on each side; clocks and resets come from the same drivers as the data.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.267]
-output_ns = [0.0, 0.267]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name   = "clk_*"
-modes  = ["func"]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name   = "rst_*"
-modes  = ["func"]
-driver = "BUFx4_ASAP7_75t_R"
-
-# The tester drives and samples every port with 30% of the 10 ns shift
-# period on each side.
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.v"]
-
-[[macro]]
-name  = "fakeregfile_32x46"
-model = ["rtl/models/fakeregfile_32x46.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["rtl/models/fakeram7_256x32.v"]
-
-# ----------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------
-
-# Feed points of the bump array on M9: one site per rail every 50 um,
-# VSS at 25 um from the die origin and VDD 25 um further on both axes,
-# each a 16 um pad over five straps of its net in each direction. A point
-# sits where each of those M9 straps crosses each M8 strap under the pad.
-# Sites whose centre lies beyond the core (VDD on the south and west
-# edges) are shared with the neighbouring blocks and are left out. The
-# points are written by the static drop script of the flow.
-[power]
-sources.VSS = [
-    ["M9", 18.000, 18.000], ["M9", 18.000, 21.500], ["M9", 18.000, 25.000],
-    ["M9", 18.000, 28.500], ["M9", 18.000, 32.000], ["M9", 21.500, 18.000],
-    ["M9", 21.500, 21.500], ["M9", 21.500, 25.000], ["M9", 21.500, 28.500],
-    ["M9", 21.500, 32.000], ["M9", 25.000, 18.000], ["M9", 25.000, 21.500],
-    ["M9", 25.000, 25.000], ["M9", 25.000, 28.500], ["M9", 25.000, 32.000],
-    ["M9", 28.500, 18.000], ["M9", 28.500, 21.500], ["M9", 28.500, 25.000],
-    ["M9", 28.500, 28.500], ["M9", 28.500, 32.000], ["M9", 32.000, 18.000],
-    ["M9", 32.000, 21.500], ["M9", 32.000, 25.000], ["M9", 32.000, 28.500],
-    ["M9", 32.000, 32.000], ["M9", 18.000, 68.000], ["M9", 18.000, 71.500],
-    ["M9", 18.000, 75.000], ["M9", 18.000, 78.500], ["M9", 18.000, 82.000],
-    ["M9", 21.500, 68.000], ["M9", 21.500, 71.500], ["M9", 21.500, 75.000],
-    ["M9", 21.500, 78.500], ["M9", 21.500, 82.000], ["M9", 25.000, 68.000],
-    ["M9", 25.000, 71.500], ["M9", 25.000, 75.000], ["M9", 25.000, 78.500],
-    ["M9", 25.000, 82.000], ["M9", 28.500, 68.000], ["M9", 28.500, 71.500],
-    ["M9", 28.500, 75.000], ["M9", 28.500, 78.500], ["M9", 28.500, 82.000],
-    ["M9", 32.000, 68.000], ["M9", 32.000, 71.500], ["M9", 32.000, 75.000],
-    ["M9", 32.000, 78.500], ["M9", 32.000, 82.000], ["M9", 68.000, 18.000],
-    ["M9", 68.000, 21.500], ["M9", 68.000, 25.000], ["M9", 68.000, 28.500],
-    ["M9", 68.000, 32.000], ["M9", 71.500, 18.000], ["M9", 71.500, 21.500],
-    ["M9", 71.500, 25.000], ["M9", 71.500, 28.500], ["M9", 71.500, 32.000],
-    ["M9", 75.000, 18.000], ["M9", 75.000, 21.500], ["M9", 75.000, 25.000],
-    ["M9", 75.000, 28.500], ["M9", 75.000, 32.000], ["M9", 78.500, 18.000],
-    ["M9", 78.500, 21.500], ["M9", 78.500, 25.000], ["M9", 78.500, 28.500],
-    ["M9", 78.500, 32.000], ["M9", 82.000, 18.000], ["M9", 82.000, 21.500],
-    ["M9", 82.000, 25.000], ["M9", 82.000, 28.500], ["M9", 82.000, 32.000],
-    ["M9", 68.000, 68.000], ["M9", 68.000, 71.500], ["M9", 68.000, 75.000],
-    ["M9", 68.000, 78.500], ["M9", 68.000, 82.000], ["M9", 71.500, 68.000],
-    ["M9", 71.500, 71.500], ["M9", 71.500, 75.000], ["M9", 71.500, 78.500],
-    ["M9", 71.500, 82.000], ["M9", 75.000, 68.000], ["M9", 75.000, 71.500],
-    ["M9", 75.000, 75.000], ["M9", 75.000, 78.500], ["M9", 75.000, 82.000],
-    ["M9", 78.500, 68.000], ["M9", 78.500, 71.500], ["M9", 78.500, 75.000],
-    ["M9", 78.500, 78.500], ["M9", 78.500, 82.000], ["M9", 82.000, 68.000],
-    ["M9", 82.000, 71.500], ["M9", 82.000, 75.000], ["M9", 82.000, 78.500],
-    ["M9", 82.000, 82.000], ["M9", 118.000, 18.000], ["M9", 118.000, 21.500],
-    ["M9", 118.000, 25.000], ["M9", 118.000, 28.500], ["M9", 118.000, 32.000],
-    ["M9", 121.500, 18.000], ["M9", 121.500, 21.500], ["M9", 121.500, 25.000],
-    ["M9", 121.500, 28.500], ["M9", 121.500, 32.000], ["M9", 125.000, 18.000],
-    ["M9", 125.000, 21.500], ["M9", 125.000, 25.000], ["M9", 125.000, 28.500],
-    ["M9", 125.000, 32.000], ["M9", 128.500, 18.000], ["M9", 128.500, 21.500],
-    ["M9", 128.500, 25.000], ["M9", 128.500, 28.500], ["M9", 128.500, 32.000],
-    ["M9", 132.000, 18.000], ["M9", 132.000, 21.500], ["M9", 132.000, 25.000],
-    ["M9", 132.000, 28.500], ["M9", 132.000, 32.000], ["M9", 118.000, 68.000],
-    ["M9", 118.000, 71.500], ["M9", 118.000, 75.000], ["M9", 118.000, 78.500],
-    ["M9", 118.000, 82.000], ["M9", 121.500, 68.000], ["M9", 121.500, 71.500],
-    ["M9", 121.500, 75.000], ["M9", 121.500, 78.500], ["M9", 121.500, 82.000],
-    ["M9", 125.000, 68.000], ["M9", 125.000, 71.500], ["M9", 125.000, 75.000],
-    ["M9", 125.000, 78.500], ["M9", 125.000, 82.000], ["M9", 128.500, 68.000],
-    ["M9", 128.500, 71.500], ["M9", 128.500, 75.000], ["M9", 128.500, 78.500],
-    ["M9", 128.500, 82.000], ["M9", 132.000, 68.000], ["M9", 132.000, 71.500],
-    ["M9", 132.000, 75.000], ["M9", 132.000, 78.500], ["M9", 132.000, 82.000],
-    ["M9", 168.000, 18.000], ["M9", 168.000, 21.500], ["M9", 168.000, 25.000],
-    ["M9", 168.000, 28.500], ["M9", 168.000, 32.000], ["M9", 171.500, 18.000],
-    ["M9", 171.500, 21.500], ["M9", 171.500, 25.000], ["M9", 171.500, 28.500],
-    ["M9", 171.500, 32.000], ["M9", 175.000, 18.000], ["M9", 175.000, 21.500],
-    ["M9", 175.000, 25.000], ["M9", 175.000, 28.500], ["M9", 175.000, 32.000],
-    ["M9", 178.500, 18.000], ["M9", 178.500, 21.500], ["M9", 178.500, 25.000],
-    ["M9", 178.500, 28.500], ["M9", 178.500, 32.000], ["M9", 182.000, 18.000],
-    ["M9", 182.000, 21.500], ["M9", 182.000, 25.000], ["M9", 182.000, 28.500],
-    ["M9", 182.000, 32.000], ["M9", 168.000, 68.000], ["M9", 168.000, 71.500],
-    ["M9", 168.000, 75.000], ["M9", 168.000, 78.500], ["M9", 168.000, 82.000],
-    ["M9", 171.500, 68.000], ["M9", 171.500, 71.500], ["M9", 171.500, 75.000],
-    ["M9", 171.500, 78.500], ["M9", 171.500, 82.000], ["M9", 175.000, 68.000],
-    ["M9", 175.000, 71.500], ["M9", 175.000, 75.000], ["M9", 175.000, 78.500],
-    ["M9", 175.000, 82.000], ["M9", 178.500, 68.000], ["M9", 178.500, 71.500],
-    ["M9", 178.500, 75.000], ["M9", 178.500, 78.500], ["M9", 178.500, 82.000],
-    ["M9", 182.000, 68.000], ["M9", 182.000, 71.500], ["M9", 182.000, 75.000],
-    ["M9", 182.000, 78.500], ["M9", 182.000, 82.000],
-]
-sources.VDD = [
-    ["M9", 43.000, 43.000], ["M9", 43.000, 46.500], ["M9", 43.000, 50.000],
-    ["M9", 43.000, 53.500], ["M9", 43.000, 57.000], ["M9", 46.500, 43.000],
-    ["M9", 46.500, 46.500], ["M9", 46.500, 50.000], ["M9", 46.500, 53.500],
-    ["M9", 46.500, 57.000], ["M9", 50.000, 43.000], ["M9", 50.000, 46.500],
-    ["M9", 50.000, 50.000], ["M9", 50.000, 53.500], ["M9", 50.000, 57.000],
-    ["M9", 53.500, 43.000], ["M9", 53.500, 46.500], ["M9", 53.500, 50.000],
-    ["M9", 53.500, 53.500], ["M9", 53.500, 57.000], ["M9", 57.000, 43.000],
-    ["M9", 57.000, 46.500], ["M9", 57.000, 50.000], ["M9", 57.000, 53.500],
-    ["M9", 57.000, 57.000], ["M9", 43.000, 93.000], ["M9", 43.000, 96.500],
-    ["M9", 43.000, 100.000], ["M9", 43.000, 103.500], ["M9", 43.000, 107.000],
-    ["M9", 46.500, 93.000], ["M9", 46.500, 96.500], ["M9", 46.500, 100.000],
-    ["M9", 46.500, 103.500], ["M9", 46.500, 107.000], ["M9", 50.000, 93.000],
-    ["M9", 50.000, 96.500], ["M9", 50.000, 100.000], ["M9", 50.000, 103.500],
-    ["M9", 50.000, 107.000], ["M9", 53.500, 93.000], ["M9", 53.500, 96.500],
-    ["M9", 53.500, 100.000], ["M9", 53.500, 103.500], ["M9", 53.500, 107.000],
-    ["M9", 57.000, 93.000], ["M9", 57.000, 96.500], ["M9", 57.000, 100.000],
-    ["M9", 57.000, 103.500], ["M9", 57.000, 107.000], ["M9", 93.000, 43.000],
-    ["M9", 93.000, 46.500], ["M9", 93.000, 50.000], ["M9", 93.000, 53.500],
-    ["M9", 93.000, 57.000], ["M9", 96.500, 43.000], ["M9", 96.500, 46.500],
-    ["M9", 96.500, 50.000], ["M9", 96.500, 53.500], ["M9", 96.500, 57.000],
-    ["M9", 100.000, 43.000], ["M9", 100.000, 46.500], ["M9", 100.000, 50.000],
-    ["M9", 100.000, 53.500], ["M9", 100.000, 57.000], ["M9", 103.500, 43.000],
-    ["M9", 103.500, 46.500], ["M9", 103.500, 50.000], ["M9", 103.500, 53.500],
-    ["M9", 103.500, 57.000], ["M9", 107.000, 43.000], ["M9", 107.000, 46.500],
-    ["M9", 107.000, 50.000], ["M9", 107.000, 53.500], ["M9", 107.000, 57.000],
-    ["M9", 93.000, 93.000], ["M9", 93.000, 96.500], ["M9", 93.000, 100.000],
-    ["M9", 93.000, 103.500], ["M9", 93.000, 107.000], ["M9", 96.500, 93.000],
-    ["M9", 96.500, 96.500], ["M9", 96.500, 100.000], ["M9", 96.500, 103.500],
-    ["M9", 96.500, 107.000], ["M9", 100.000, 93.000], ["M9", 100.000, 96.500],
-    ["M9", 100.000, 100.000], ["M9", 100.000, 103.500], ["M9", 100.000, 107.000],
-    ["M9", 103.500, 93.000], ["M9", 103.500, 96.500], ["M9", 103.500, 100.000],
-    ["M9", 103.500, 103.500], ["M9", 103.500, 107.000], ["M9", 107.000, 93.000],
-    ["M9", 107.000, 96.500], ["M9", 107.000, 100.000], ["M9", 107.000, 103.500],
-    ["M9", 107.000, 107.000], ["M9", 143.000, 43.000], ["M9", 143.000, 46.500],
-    ["M9", 143.000, 50.000], ["M9", 143.000, 53.500], ["M9", 143.000, 57.000],
-    ["M9", 146.500, 43.000], ["M9", 146.500, 46.500], ["M9", 146.500, 50.000],
-    ["M9", 146.500, 53.500], ["M9", 146.500, 57.000], ["M9", 150.000, 43.000],
-    ["M9", 150.000, 46.500], ["M9", 150.000, 50.000], ["M9", 150.000, 53.500],
-    ["M9", 150.000, 57.000], ["M9", 153.500, 43.000], ["M9", 153.500, 46.500],
-    ["M9", 153.500, 50.000], ["M9", 153.500, 53.500], ["M9", 153.500, 57.000],
-    ["M9", 157.000, 43.000], ["M9", 157.000, 46.500], ["M9", 157.000, 50.000],
-    ["M9", 157.000, 53.500], ["M9", 157.000, 57.000], ["M9", 143.000, 93.000],
-    ["M9", 143.000, 96.500], ["M9", 143.000, 100.000], ["M9", 143.000, 103.500],
-    ["M9", 143.000, 107.000], ["M9", 146.500, 93.000], ["M9", 146.500, 96.500],
-    ["M9", 146.500, 100.000], ["M9", 146.500, 103.500], ["M9", 146.500, 107.000],
-    ["M9", 150.000, 93.000], ["M9", 150.000, 96.500], ["M9", 150.000, 100.000],
-    ["M9", 150.000, 103.500], ["M9", 150.000, 107.000], ["M9", 153.500, 93.000],
-    ["M9", 153.500, 96.500], ["M9", 153.500, 100.000], ["M9", 153.500, 103.500],
-    ["M9", 153.500, 107.000], ["M9", 157.000, 93.000], ["M9", 157.000, 96.500],
-    ["M9", 157.000, 100.000], ["M9", 157.000, 103.500], ["M9", 157.000, 107.000],
-]
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops replace the plain flops after the floorplan and the chains are stitched by placement"
-
-# ----------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["func"]
-reason = "asynchronous resets, each released through a two-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.ring_req", "u_regs.core_ack", "u_regs.core_reset_state"]
-reason = "the register request, its acknowledge and the core reset state each cross through two flops of the receiving clock"
-
-[[crossing]]
-scheme   = "qualified"
-from     = ["u_ring.ring_write", "u_ring.ring_addr", "u_ring.ring_wdata"]
-to       = ["u_regs.cap_write", "u_regs.cap_addr", "u_regs.cap_data"]
-gated_by = ["u_regs.u_sync_req.q"]
-reason   = "the ring side holds the request payload while req is high; the core copies it in the cycle its synchronized req is first seen high"
-
-[[crossing]]
-scheme   = "qualified"
-from     = ["u_regs.core_rdata", "u_regs.core_error"]
-to       = ["u_ring.response_data", "u_ring.response_type"]
-gated_by = ["u_ring.u_sync_ack.q"]
-reason   = "the core holds the read data and response type while ack is high; the ring side takes them when its synchronized ack is seen high"
 
 # ----------------------------------------------------------------------
 # Hand-off views
