@@ -172,11 +172,16 @@ $(LAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt | $(FLOW_DIR)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	    -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout/</base-path>|' $< > $@
 
+# $(call stream_gds,DEF,GDS,LOG)
+define stream_gds
+GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(1) \
+    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(LAYOUT_TECH) -rd out_file=$(2) \
+    -r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
+! grep -q "ERROR" $(3) || { grep ERROR $(3) | head; rm -f $(2); exit 1; }
+endef
+
 $(GDS): $(FINAL).def $(LAYOUT_TECH)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(FINAL).def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(LAYOUT_TECH) -rd out_file=$@ \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
-	! grep -q "ERROR" $(FLOW_DIR)/gds.log || { grep ERROR $(FLOW_DIR)/gds.log | head; rm -f $@; exit 1; }
+	$(call stream_gds,$(FINAL).def,$@,$(FLOW_DIR)/gds.log)
 
 .PHONY: gds
 gds: $(GDS)
@@ -191,20 +196,30 @@ gds: $(GDS)
 # outlines, names and legend over it.
 PICTURE_DIR ?= build/picture
 
+# $(call draw_floorplan,DEF,PNG,FOLDER)
+define draw_floorplan
+mkdir -p $(3)
+python3 flow/picture_floorplan.py --def $(1) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+    --raster $(abspath $(3))/cells.ppm --draw $(3)/floorplan.mvg \
+    > $(3)/floorplan.log 2>&1 || { tail -20 $(3)/floorplan.log; exit 1; }
+convert mvg:$(3)/floorplan.mvg +dither -colors 64 PNG8:$(2)
+endef
+
 doc/layout.png: flow/picture_floorplan.py $(FINAL).def
-	mkdir -p $(PICTURE_DIR)
-	python3 flow/picture_floorplan.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    --raster $(abspath $(PICTURE_DIR))/cells.ppm --draw $(PICTURE_DIR)/floorplan.mvg \
-	    > $(PICTURE_DIR)/floorplan.log 2>&1 || { tail -20 $(PICTURE_DIR)/floorplan.log; exit 1; }
-	convert mvg:$(PICTURE_DIR)/floorplan.mvg +dither -colors 64 PNG8:$@
+	$(call draw_floorplan,$(FINAL).def,$@,$(PICTURE_DIR))
 
 # The open layout viewer draws cells only at 0.25 um a pixel or finer, so
 # the routed view is cut to eight colors to stay small.
+# $(call draw_routed,DEF,PNG,FOLDER)
+define draw_routed
+mkdir -p $(3)
+PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
+    openroad -exit -no_init flow/picture_routed.tcl > $(3)/routed.log 2>&1 || { tail -20 $(3)/routed.log; exit 1; }
+convert $(2) -dither None -colors 8 $(2)
+endef
+
 doc/layout_routed.png: flow/picture_routed.tcl $(FINAL).def
-	mkdir -p $(PICTURE_DIR)
-	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init flow/picture_routed.tcl > $(PICTURE_DIR)/routed.log 2>&1 || { tail -20 $(PICTURE_DIR)/routed.log; exit 1; }
-	convert $@ -dither None -colors 8 $@
+	$(call draw_routed,$(FINAL).def,$@,$(PICTURE_DIR))
 
 .PHONY: picture
 picture: doc/layout.png doc/layout_routed.png
