@@ -267,7 +267,7 @@ SIGNOFF_CONFIG := signoff/duitama_agc.toml
 # its folder where another run's must stay.
 SIGNOFF_OUT ?=
 
-.PHONY: early signoff
+.PHONY: early signoff signoff-base
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
@@ -280,17 +280,24 @@ early: $(PLACED_DEF)
 FINAL_CHECKS := SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v \
                 FIGURE_DEF=$(FINAL).def FIGURE_DB=$(FINAL).odb
 
-signoff: $(NETLIST) $(FINAL).def $(GDS) picture views
+signoff-base: $(NETLIST) $(FINAL).def $(GDS) picture views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
 	    $(MAKE) --no-print-directory checks checks-cases views-checks $(FINAL_CHECKS); checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# Release 1.0 and then every ECO on it, each signed off whatever the
+# verdict of the one before
+signoff:
+	$(MAKE) --no-print-directory signoff-base; base=$$?; \
+	    $(MAKE) --no-print-directory signoff-gain-limit; gain_limit=$$?; \
+	    [ $$base -eq 0 ] && [ $$gain_limit -eq 0 ]
 
 # ----------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------
 
 .PHONY: ci ci-signoff ci-flow
-ci-signoff:
+ci-signoff: ci-signoff-gain-limit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 # The flow through global placement stops on an untimed endpoint, a
@@ -627,3 +634,9 @@ compare-views-case: $(COMPARE_DIR)/layout_FF.txt $(VIEW_LIB_FF) $(VIEW_LIB_SS)
 	cp $(COMPARE_DIR)/layout_FF.txt $(VIEWS_CASE_DIR)/compare/
 	$(call compare_side,model,FF,$(VIEWS_CASE_DIR)/compare/$(DESIGN_TOP)_FF.lib,$(VIEWS_CASE_DIR)/compare)
 	$(call expect_failure,$(call compare_table,FF,$(VIEWS_CASE_DIR)/compare),$(VIEWS_CASE_DIR)/compare/table.log,^FAIL  FF/,1)
+
+# ----------------------------------------------------------------------
+# ECOs
+# ----------------------------------------------------------------------
+
+include eco/gain_limit/gain_limit.mk
