@@ -14,3 +14,18 @@ duitama_agc,setup_slack_ns,0.02878
 duitama_agc,synth_cells,62468
 duitama_agc,timed_endpoints,44515
 duitama_agc,wire_length_um,358951
+duitama_agc_gain_limit,bench_clip_cycles,4
+duitama_agc_gain_limit,bench_frame_cycles,48
+duitama_agc_gain_limit,cell_area_um2,10488.8
+duitama_agc_gain_limit,core_area_um2,22245.2
+duitama_agc_gain_limit,die_area_um2,22907.5
+duitama_agc_gain_limit,excepted_endpoints,344
+duitama_agc_gain_limit,exceptions,17
+duitama_agc_gain_limit,hold_slack_ns,0.006817
+duitama_agc_gain_limit,max_delays_ns,0.889
+duitama_agc_gain_limit,period_ns,0.889
+duitama_agc_gain_limit,power_mw,83.7597
+duitama_agc_gain_limit,setup_slack_ns,0.02878
+duitama_agc_gain_limit,synth_cells,62926
+duitama_agc_gain_limit,timed_endpoints,44515
+duitama_agc_gain_limit,wire_length_um,359426
