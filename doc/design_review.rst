@@ -255,8 +255,8 @@ check-NAME``), flow run, query of the layout or sign-off configuration.
        integration notes section 3, release note section 4). The scripts
        of release 1.0 are unchanged.
      - The query of the final netlist in specification 8.3, 13 RVT of 238
-       in release 1.0. The ECO's run record (``runs/eco_gain_limit.rst``)
-       states the count for release 1.1.
+       in release 1.0. The run record "ECO gain_limit: GAIN writes held to
+       LIMIT" gives the same count for release 1.1.
    * - V7
      - The release note said that a tag ``v1.0`` marks the release, but the
        repository holds no tag.

@@ -398,3 +398,24 @@ named with ``-to`` (the clock-domain crossing bounds), which lie inside the
 block. No capture mode of scan is constrained or checked. The macro figures
 are estimates, as section 10 says, and the static drop of the block stands
 over its share, as section 6 says.
+
+12 Release 1.1
+==============
+
+Release 1.1 changes one register rule and nothing at the pins. A GAIN
+write loads its code held to LIMIT, min(max(written code, gmin), gmax),
+where release 1.0 loaded the written code (specification 5.9 and 5.11).
+The ports, their timing budgets, the reset rule, the scan chains and the
+pins' shapes and positions are those of release 1.0. Software that set a
+code outside LIMIT by a GAIN write must widen LIMIT first.
+
+The layout of release 1.1 is the one of release 1.0 with 113 cells added
+in free sites between the register file and the gain control, one
+inverter removed and 161 nets routed again. No cell moved, and the clock
+tree, including the 13 RVT clock gates of section 3, is unchanged. The
+views of release 1.1 stand in ``views/gain_limit/``. Their LEF equals the
+one of release 1.0 apart from its header line, and their timing models
+lie within 1% or 0.5 ps of those of release 1.0 at TT and FF, while the SS
+model differs in one table group. The figures of sections 3 and 6 hold for
+release 1.1 with one exception: hold at FF inside the block has 6.8 ps of
+margin, against 7.1 ps (run whole_3).

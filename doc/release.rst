@@ -1,10 +1,13 @@
 .. ----------------------------------------------------------------------
-.. release.rst    Release note of Duitama-AGC 1.0
+.. release.rst    Release notes of Duitama-AGC 1.0 and 1.1
 .. ----------------------------------------------------------------------
 
-================================
-Duitama-AGC release 1.0
-================================
+======================================
+Duitama-AGC releases 1.0 and 1.1
+======================================
+
+Sections 1 to 5 describe release 1.0, and section 6 release 1.1, which
+changes one register rule by an ECO on the layout of release 1.0.
 
 1 Release
 =========
@@ -112,3 +115,95 @@ The views have not been read into a chip-level design. The timing models
 were compared with the layout at nine ports, not at every port, and cover
 only the functional mode. No capture mode of scan is constrained or
 checked. The DRC deck sampled the die, as section 3 says.
+
+6 Release 1.1
+=============
+
+6.1 Change
+----------
+
+From release 1.1 a GAIN write loads its code held to LIMIT,
+min(max(written code, gmin), gmax), so that no write puts a code outside
+LIMIT on ``gain_code`` (specification 5.9 and 5.11, interface notes
+section 1.2). Nothing changes at the pins. The rule was found in a review
+of release 1.0 (design review record, finding V8).
+
+6.2 Build
+---------
+
+Release 1.1 is the design at commit ``657b365``. It is a functional ECO
+on the routed layout of release 1.0, whose RTL, bench and scripts stand
+unchanged in the repository, so that ``make`` still rebuilds and signs
+off release 1.0. The RTL, reference model, vector and bench changes are
+the patches in ``eco/gain_limit/``, which the build applies to a copy in
+``build/gain_limit/src``. ``flow/eco_gain_limit.tcl`` adds the limit to
+the routed database of release 1.0 with 113 LVT cells placed in free
+sites, moves 93 pins to the limited code, removes one inverter that fed
+only those pins, and routes the 161 changed nets again. No placed cell
+moved and none was resized. The timing repair stage then found nothing to
+repair. The run record "ECO gain_limit: GAIN writes held to LIMIT" gives
+the details.
+
+One clean checkout of that commit and one ``make signoff`` (run whole_3)
+rebuilt release 1.0 and the ECO, and gave SIGNOFF PASS for both sign-off
+configurations, ``signoff/duitama_agc.toml`` and
+``signoff/duitama_agc_gain_limit.toml``, with every project check passing
+on each layout. The release bars on the ECO's configuration then passed
+on the same build with nothing open (run release_2). The ECO's
+configuration holds the layout to the one of release 1.0 in its frozen
+table (ports, pins, pin order, outline, clock tree and placement) and to
+its own targets: no cell moved, and at most twice the estimated 113 cells
+and 155 nets.
+
+6.3 Deliverables
+----------------
+
+The views of release 1.1 are built by ``make gain-limit-views`` from the
+ECO's layout, and the abstract LEF and the Liberty models stand in
+``views/gain_limit/``. The LEF equals the one of release 1.0 apart from its
+header line. The TT and FF models lie within sign-off's rebuilt tolerance
+of those of release 1.0 (1% or 0.5 ps), and the SS model differs from
+1.0's in one table group. GDS, netlist, SPEF and SDC are built as for
+release 1.0.
+
+6.4 Figures
+-----------
+
+Each target of the specification is given below for both releases, from
+run whole_3.
+
+.. table:: Targets and results of releases 1.0 and 1.1
+
+   ==================================== ====================== ============================ ============================
+   Target                               Limit                  Release 1.0                  Release 1.1
+   ==================================== ====================== ============================ ============================
+   ``clk_core`` setup, SS / TT / FF     slack >= 0 at 889 ps   +28.8 / +203.3 / +269.9 ps   +28.8 / +201.9 / +269.6 ps
+   Hold, SS / TT / FF, both modes       slack >= 0             +18.7 / +11.3 / +7.1 ps      +18.7 / +11.3 / +6.8 ps
+   Shift setup at 100 MHz, SS           slack >= 0             +686.7 ps                    +686.7 ps
+   ``clk_core`` insertion delay, SS     350 ps                 320 ps latest, 277 ps mean   320 ps latest, 277 ps mean
+   Clock skew, SS                       none set               26.2 ps                      26.2 ps
+   SLVT share                           25%                    0%                           0%
+   Utilization                          54%                    54.2%                        54.3%
+   Die area                             22,950 um2             22,907.5 um2                 22,907.5 um2
+   Static IR drop, TT, VDD / VSS        3%                     2.26% / 2.33%                2.26% / 2.33%
+   DRC                                  stock block's classes  0 violations                 0 violations
+   LVS                                  clean                  clean                        clean
+   Cycles per frame                     48                     48                           48
+   Clip to backoff                      7 cycles               4 cycles                     4 cycles
+   ==================================== ====================== ============================ ============================
+
+6.5 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 4) apply to release 1.1, and the
+clock gates are the same 238, 13 of them RVT. In addition:
+
+* Hold at FF has 6.8 ps of margin, 0.2 ps less than in release 1.0, on
+  the path from ``scan_in[3]``, whose net the ECO did not reroute. The
+  cause of the difference was not traced.
+* The limit logic's worst path, from ``u_regs.cfg_gmin`` through the
+  strobe compare, has 44 ps of setup slack at SS in the flow's timing,
+  against 64 ps for the paths from the limits before the ECO.
+* The bench places the write in the edge of a window update by its own
+  timing, since the specification leaves the crossing's latency free.
+

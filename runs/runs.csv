@@ -33,3 +33,13 @@ whole_1,signoff,SS,28.8,0.0,7.1,0,0,12064,whole sign-off of a clean checkout (co
 ir_54,10_eco,TT,,,,,,12064,make ir-drop with the whole run's power table: 1.17% VDD 1.10% VSS with the specification's macro power; 2.32% 2.41% with sign-off's
 whole_2,signoff,SS,28.8,0.0,7.1,0,0,12064,whole sign-off of a clean checkout (commit fc59f2a): SIGNOFF PASS 29 checks; own checks and view checks pass; figures equal the record
 release_1,signoff,SS,28.8,0.0,7.1,0,0,12064,release bars on the whole_2 build: SIGNOFF PASS 29 checks with nothing open
+gain_limit_1,11_gain_limit,SS,-70.3,,3.0,,0,12075,ECO edit with RVT cells and the old inverters driven again: write code paths -31.4 ps and limit paths -70.3 ps at SS after routing
+gain_limit_2,11_gain_limit,SS,19.7,0.0,3.0,,0,12075,LVT cells and loads moved past inverters that fed the gain control alone: write +102.5 ps; limits +33.6 ps on the window update path slowed by XNOR loads on QN
+gain_limit_3,11_gain_limit,SS,19.7,0.0,3.0,,0,12075,XNOR inputs from the true values: write +91.4 ps; limits +31.4 ps through INVx1 register inverters with five loads
+gain_limit_4,11_gain_limit,SS,19.7,0.0,3.0,,0,12075,register inverters INVx2: write +106.5 ps; limits +44.3 ps; the repair stage finds nothing (kept)
+gain_limit_frozen,signoff,,,,,,,,frozen check of gain_limit_2 stopped: the netlist reader refused a cell and a net of one name; new nets get the suffix _y
+gain_limit_trial,signoff,SS,28.8,0.0,6.8,0,0,12075,ECO configuration on gain_limit_4 before the final bench patch: 30 checks pass; record fails with no recorded figures
+gain_limit_record,signoff,SS,28.8,0.0,6.8,0,0,12075,ECO configuration with --record on gain_limit_4: SIGNOFF PASS 30 checks; cells added 113 removed 1 moved 0 resized 0; nets rerouted 161; own checks and view checks pass
+whole_3,signoff,SS,28.8,0.0,7.1,0,0,12064,make signoff of a clean checkout (commit 657b365) for release 1.0: SIGNOFF PASS 30 checks with the lock; own checks and view checks pass; figures equal the record
+whole_3_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,12075,same run for the ECO of release 1.1: SIGNOFF PASS 31 checks with frozen and record; cells added 113 removed 1 moved 0; nets rerouted 161; own checks and view checks pass
+release_2,signoff,SS,28.8,0.0,6.8,0,0,12075,release bars of the ECO configuration on the whole_3 build: SIGNOFF PASS 31 checks with nothing open
