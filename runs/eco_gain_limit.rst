@@ -138,6 +138,16 @@ on the ECO's configuration then passed on the same build (run release_2).
 The ECO's figures were recorded once before, by run gain_limit_record on
 the same layout.
 
+The verdicts and the frozen and goal items of run whole_3 read::
+
+   SIGNOFF PASS duitama_agc: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS duitama_agc_gain_limit: 31 passed; not applicable: antenna, levels, faults
+   frozen  ports, pins, pin_order, outline, clock_tree, placement: 0 changes
+   frozen  listed: 0 frozen.except names that match no change
+   goals   cells_moved 0 (at most 0)
+   goals   cells_added 113 (at most 226)
+   goals   nets_rerouted 161 (at most 310)
+
 .. table:: Sign-off figures of the ECO (run whole_3)
 
    ===================================== ======================= =======================
