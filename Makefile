@@ -19,10 +19,18 @@ include model/model.mk
 # Behavioral macro models serve simulation only; synthesis takes the macros
 # from their Liberty views.
 RTL_MODELS := $(wildcard rtl/models/*)
-RTL_FILES  ?= $(filter-out $(RTL_MODELS),$(wildcard rtl/*.sv rtl/*/*.sv))
+SOURCE_RTL := $(filter-out $(RTL_MODELS),$(wildcard rtl/*.sv rtl/*/*.sv))
 
-SDC_FUNC   := constraints/func.sdc
-SDC_SHIFT  := constraints/shift.sdc
+# ----------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------
+
+# Each speed grade keeps its settings in one file: the RTL it builds, its
+# constraints, flavor policy, clock cells, build folders, sign-off
+# configuration and figure bands. 1125 builds releases 1.0 and 1.1, 1250
+# the 1.25 GHz grade of release 1.2 (make GRADE=1250 TARGET).
+GRADE ?= 1125
+include grades/$(GRADE).mk
 
 # ----------------------------------------------------------------------
 # Kit
@@ -34,9 +42,7 @@ export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
-# RVT first and LVT where timing needs it; SLVT stays out until a run
-# shows a path that LVT cannot close.
-VT_FLAVORS := RVT LVT
+# The grade's flavors (VT_FLAVORS), the first of them for the flops
 VT_TAG_RVT := R
 VT_TAG_LVT := L
 VT_TAG_SLVT := SL
@@ -56,11 +62,15 @@ TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS  := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
 
 # Small cells of the kit crowd pin access, DFFHQx4 has no scan twin, and
-# scan flops come in by the swap after the floorplan.
-DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
-DONT_USE_PNR   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+# scan flops come in by the swap after the floorplan. The grade adds the
+# cells that its flavor policy keeps out.
+DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* $(GRADE_DONT_USE_SYNTH)
+DONT_USE_PNR   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* $(GRADE_DONT_USE_PNR)
 
-export DESIGN_TOP THREADS RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR
+# Fillers of every flavor, since each flavor's implant needs its own
+export FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
+
+export DESIGN_TOP THREADS RTL_FILES SDC_FUNC SDC_SHIFT PLATFORM_DIR GRADE
 export MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE_SYNTH DONT_USE_PNR
 export LIB_SLOW := $(call kit_libs,SS)
 export LIB_FAST := $(call kit_libs,FF)
@@ -74,8 +84,7 @@ export LIB_TYPICAL := $(call kit_libs,TT)
 TAPS ?=
 export TAPS
 
-export SYNTH_DIR := build/synth
-export FLOW_DIR  := build/flow
+export SYNTH_DIR FLOW_DIR
 NETLIST          := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export NETLIST
 
@@ -138,6 +147,23 @@ cts:       $(FLOW_DIR)/7_cts.odb
 route:     $(FLOW_DIR)/9_final.odb
 
 # ----------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------
+
+# Setup slack at SS by path class of one stage, as the specification's
+# 1.25 GHz grade sorts it: make path-classes CLASSES_STAGE=6_detail, with
+# CLASSES_PROPAGATED=1 after the tree, CLASSES_WIRES=global_routing after
+# global routing and CLASSES_WIRES=extracted on the final stage. The
+# report reads the stage as it stands and never starts the flow.
+CLASSES_STAGE ?= 6_detail
+
+.PHONY: path-classes
+path-classes: | $(FLOW_DIR)/$(CLASSES_STAGE).odb
+	export CLASSES_STAGE=$(CLASSES_STAGE); \
+	    $(call run_layout,scripts/path_classes.tcl,$(FLOW_DIR)/classes_$(CLASSES_STAGE).log)
+	sed -n '/^CLASSES/,$$p' $(FLOW_DIR)/classes_$(CLASSES_STAGE).log
+
+# ----------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------
 
@@ -194,7 +220,6 @@ gds: $(GDS)
 # no pictures and its database is its own. The floorplan script writes a
 # raster of the cells colored by unit and an ImageMagick drawing of the
 # outlines, names and legend over it.
-PICTURE_DIR ?= build/picture
 
 # $(call draw_floorplan,DEF,PNG,FOLDER)
 define draw_floorplan
@@ -205,7 +230,7 @@ python3 flow/picture_floorplan.py --def $(1) --lef $(TECH_LEF) $(CELL_LEFS) $(MA
 convert mvg:$(3)/floorplan.mvg +dither -colors 64 PNG8:$(2)
 endef
 
-doc/layout.png: flow/picture_floorplan.py $(FINAL).def
+$(PICTURE_FLOORPLAN): flow/picture_floorplan.py $(FINAL).def
 	$(call draw_floorplan,$(FINAL).def,$@,$(PICTURE_DIR))
 
 # The open layout viewer draws cells only at 0.25 um a pixel or finer, so
@@ -218,11 +243,11 @@ PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
 convert $(2) -dither None -colors 8 $(2)
 endef
 
-doc/layout_routed.png: flow/picture_routed.tcl $(FINAL).def
+$(PICTURE_ROUTED): flow/picture_routed.tcl $(FINAL).def
 	$(call draw_routed,$(FINAL).def,$@,$(PICTURE_DIR))
 
 .PHONY: picture
-picture: doc/layout.png doc/layout_routed.png
+picture: $(PICTURE_FLOORPLAN) $(PICTURE_ROUTED)
 
 # ----------------------------------------------------------------------
 # Floorplan check
@@ -261,8 +286,6 @@ equiv: $(FLOW_DIR)/4_global.odb
 # Sign-off
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/duitama_agc.toml
-
 # A whole run takes tens of minutes and up to 36 GB; SIGNOFF_OUT names
 # its folder where another run's must stay.
 SIGNOFF_OUT ?=
@@ -280,25 +303,32 @@ early: $(PLACED_DEF)
 FINAL_CHECKS := SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v \
                 FIGURE_DEF=$(FINAL).def FIGURE_DB=$(FINAL).odb
 
-signoff-base: $(NETLIST) $(FINAL).def $(GDS) picture views
+signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
 	    $(MAKE) --no-print-directory checks checks-cases views-checks $(FINAL_CHECKS); checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
-# Release 1.0 and then every ECO on it, each signed off whatever the
-# verdict of the one before
+# Release 1.0, every ECO on it and the 1.25 GHz grade, each signed off
+# whatever the verdict of the one before
 signoff:
 	$(MAKE) --no-print-directory signoff-base; base=$$?; \
 	    $(MAKE) --no-print-directory signoff-gain-limit; gain_limit=$$?; \
-	    [ $$base -eq 0 ] && [ $$gain_limit -eq 0 ]
+	    $(MAKE) --no-print-directory GRADE=1250 signoff-base; grade=$$?; \
+	    [ $$base -eq 0 ] && [ $$gain_limit -eq 0 ] && [ $$grade -eq 0 ]
 
 # ----------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------
 
-.PHONY: ci ci-signoff ci-flow
+.PHONY: ci ci-signoff ci-flow ci-signoff-grade
 ci-signoff: ci-signoff-gain-limit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
+	$(MAKE) --no-print-directory GRADE=1250 ci-signoff-grade
+
+# A grade that builds release 1.1's function unchanged differs from it
+# only in its design description.
+ci-signoff-grade: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_ci_$(GRADE)
 
 # The flow through global placement stops on an untimed endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply.
@@ -333,11 +363,9 @@ ir-drop: $(FLOW_DIR)/$(IR_STAGE).odb flow/ir_drop.tcl
 # Scan shift, four-state reset and the figures that sign-off does not
 # measure. Each check has a -case target that runs it on a bad input and
 # passes only when the check fails there as it should.
-CHECK_DIR := build/checks
+# CHECK_DIR and the utilization band are the grade's.
 
 # Limits of the specification, in percent and ps
-UTILIZATION_MIN   := 53.0
-UTILIZATION_MAX   := 55.0
 SLVT_LIMIT        := 25
 INSERTION_LIMIT   := 350
 
@@ -370,9 +398,10 @@ $(1) > $(2) 2>&1; status=$$?; grep -E '^(FIGURE|FAIL) ' $(2); \
     echo "$@: the bad input failed as it should"
 endef
 
+# A grade that holds its clock flavor also counts its clock cells.
 .PHONY: checks checks-cases
-checks:       check-scan check-reset check-figures
-checks-cases: check-scan-case check-reset-case check-figures-case
+checks:       check-scan check-reset check-figures $(if $(CLOCK_VT_KEEP),check-clock-flavour)
+checks-cases: check-scan-case check-reset-case check-figures-case $(if $(CLOCK_VT_KEEP),check-clock-flavour-case)
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -478,11 +507,42 @@ check-figures-case: $(FIGURE_DEF) $(FLOW_DIR)/6_detail.odb
 	$(call expect_failure,$(MAKE) --no-print-directory check-insertion FIGURE_DB=$(FLOW_DIR)/6_detail.odb FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/insertion_check.log,^FAIL  insertion_delay: .* above the limit,1)
 
 # ----------------------------------------------------------------------
+# Clock flavor
+# ----------------------------------------------------------------------
+
+# Every clock gate and tree cell of the layout must be of the grade's
+# clock flavor (CLOCK_VT). The bad case is the same layout with one clock
+# gate and the root buffer of clk_core swapped to RVT.
+CLOCK_CASE_DIR := $(CHECK_DIR)/clock_flavour_case
+
+.PHONY: check-clock-flavour check-clock-flavour-case
+check-clock-flavour: $(FIGURE_DB)
+	mkdir -p $(FIGURE_DIR)
+	export FIGURE_DB=$(FIGURE_DB) CLOCK_VT=$(CLOCK_VT); \
+	    $(call run_figure,scripts/check_clock_flavour.tcl,$(FIGURE_DIR)/clock_flavour.log)
+
+check-clock-flavour-case: $(FIGURE_DB)
+	mkdir -p $(CLOCK_CASE_DIR)
+	BAD_DB_IN=$(FIGURE_DB) BAD_DB_OUT=$(CLOCK_CASE_DIR)/swapped.odb \
+	    $(LAYOUT) -exit -no_init tests/cases/clock_flavour_swap.tcl > $(CLOCK_CASE_DIR)/swap.log 2>&1 || { tail -20 $(CLOCK_CASE_DIR)/swap.log; exit 1; }
+	$(call expect_failure,$(MAKE) --no-print-directory check-clock-flavour FIGURE_DB=$(CLOCK_CASE_DIR)/swapped.odb FIGURE_DIR=$(CLOCK_CASE_DIR),$(CLOCK_CASE_DIR)/check.log,^FAIL  clock_flavour: ,2)
+
+# In a grade that holds its clock flavor, the flow stops ahead of the GDS
+# on a final layout with any other clock cell.
+ifneq ($(CLOCK_VT_KEEP),)
+$(FLOW_DIR)/clock_flavour.ok: $(FINAL).odb scripts/check_clock_flavour.tcl
+	export FIGURE_DB=$(FINAL).odb CLOCK_VT=$(CLOCK_VT); \
+	    $(call run_figure,scripts/check_clock_flavour.tcl,$(FLOW_DIR)/clock_flavour.log)
+	touch $@
+
+$(GDS): $(FLOW_DIR)/clock_flavour.ok
+endif
+
+# ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
 
 # Views of another layout: make views VIEWS_DIR=DIR FLOW_DIR=DIR FINAL=DIR/NAME
-VIEWS_DIR     := build/views
 VIEWS_INPUT   := $(VIEWS_DIR)/input
 VIEW_CORNERS  := SS TT FF
 VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(corner).lib)
@@ -493,8 +553,9 @@ VIEWS         := $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW
 ROUTED_FILES  := $(FINAL).odb $(FINAL).def $(FINAL).v $(GDS)
 VIEWS_LAYOUT  := $(VIEWS_INPUT)/$(notdir $(FINAL))
 
-# Committed abstracts carry this note in place of the writer's stamp.
-export VIEWS_NOTE := Generated by make views from the routed layout and copied to views/ by make views-abstracts. Do not edit.
+# Committed abstracts carry the grade's note (VIEWS_NOTE) in place of the
+# writer's stamp.
+export VIEWS_NOTE
 
 # The views start no layout stage. They take a copy of the routed layout
 # as it stands, renewed only where a file has changed, so that a layout
@@ -581,8 +642,6 @@ check-views-case: $(VIEWS)
 # The abstract and the three timing models are committed for the chip's
 # integration, and sign-off holds them equal to the views just built
 # ([[rebuilt]]). Only checked views are copied.
-ABSTRACTS_DIR := views
-
 .PHONY: views-abstracts
 views-abstracts: check-views
 	mkdir -p $(ABSTRACTS_DIR)
@@ -640,3 +699,19 @@ compare-views-case: $(COMPARE_DIR)/layout_FF.txt $(VIEW_LIB_FF) $(VIEW_LIB_SS)
 # ----------------------------------------------------------------------
 
 include eco/gain_limit/gain_limit.mk
+
+# ----------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------
+
+# A grade that builds the function of another design description takes
+# a copy of it with its own period and constraints.
+ifneq ($(GRADE_FUNCTION),)
+$(GRADE_DESIGN): $(GRADE_FUNCTION) $(SDC_FUNC) scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $(GRADE_FUNCTION) --clock clk_core=$(GRADE_PERIOD_NS) --sdc $(SDC_FUNC) > $@.new
+	mv $@.new $@
+endif
+
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)

@@ -14,11 +14,13 @@ set db    [ord::get_db]
 # Clock cells
 # ----------------------------------------------------------------------
 
-# The tree and the clock gates are LVT, because an RVT tree with its
-# gates comes to about 380 ps on this outline, over the 350 ps limit.
+# The tree and the clock gates take the grade's clock flavor (CLOCK_VT,
+# LVT in both grades), because an RVT tree with its gates comes to about
+# 380 ps on this outline, over the 350 ps limit.
+set clock_vt $::env(CLOCK_VT)
 foreach inst [$block getInsts] {
-    if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|SL)$} [[$inst getMaster] getName] -> gate]} {
-        $inst swapMaster [$db findMaster ${gate}_ASAP7_75t_L]
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> gate flavor] && $flavor ne $clock_vt} {
+        $inst swapMaster [$db findMaster ${gate}_ASAP7_75t_$clock_vt]
     }
 }
 
@@ -66,7 +68,7 @@ foreach inst [$block getInsts] {
 
 # The skew bound keeps the port registers within 30 ps of the mean
 # arrival, which the port budgets count from.
-set tree_buffer BUFx12_ASAP7_75t_L
+set tree_buffer BUFx12_ASAP7_75t_$clock_vt
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 30
 report_cts -out_file $flow_dir/7_cts.rpt
 
@@ -141,6 +143,30 @@ dict for {key iterms} $macro_leaves {
     global_connect
     puts [format "cts: %s clocked by %s off the parent of %s, %.1f um from its pins" [$inst getName] $name \
               [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------
+# Clock cells held
+# ----------------------------------------------------------------------
+
+# Where the grade holds the clock flavor (CLOCK_VT_KEEP), every cell that
+# drives a clock net from here on, tree buffers and clock gates, is kept
+# from the repairs, which would otherwise resize it among all flavors.
+# Clock gates of other flavors are also out of the repairs' choice by the
+# grade's list of cells not to use.
+if {$::env(CLOCK_VT_KEEP) ne ""} {
+    set held 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "cts: $held clock cells held from the repairs"
 }
 
 # ----------------------------------------------------------------------

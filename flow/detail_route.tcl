@@ -22,7 +22,7 @@ puts "antenna: [check_antennas -report_file $flow_dir/9_antenna.rpt] nets over t
 # ----------------------------------------------------------------------
 
 # Each flavor's rows take fillers of the same implant.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 

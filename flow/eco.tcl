@@ -228,7 +228,7 @@ set found [report_violations before]
 # Rounds
 # ----------------------------------------------------------------------
 
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers $::env(FILL_CELLS)
 set round 0
 while {[violation_count $found] && $round < $rounds} {
     incr round

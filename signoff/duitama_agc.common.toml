@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------
 
 # Modes, ports, macros, power sources, scan and crossings are those of
-# release 1.0, and every ECO of it signs off with the same.
+# release 1.0. Every ECO of it and every speed grade signs off with the
+# same; each configuration names its constraint folder ([vars]
+# constraints) and the functional budget of its scan ports.
 
 # ----------------------------------------------------------------------
 # Modes
@@ -11,26 +13,17 @@
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["$constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["$constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Ports beyond the specification's
 # ----------------------------------------------------------------------
 
-# Scan ports idle in the functional mode with 30% of the clk_core period
-# on each side; clocks and resets come from the same drivers as the data.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.267]
-output_ns = [0.0, 0.267]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
+# Clocks and resets come from the same drivers as the data.
 [[timing.port]]
 name   = "clk_*"
 modes  = ["func"]

@@ -5,6 +5,19 @@
 include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
 design  = "design.json"
 
+[vars]
+constraints = "constraints"
+
+# Scan ports idle in the functional mode with 30% of the clk_core period
+# on each side.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.267]
+output_ns = [0.0, 0.267]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 [files]
 synth = "build/synth/duitama_agc.v"
 def   = "build/flow/10_eco.def"

@@ -7,6 +7,19 @@ include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
 # The patched copy of the RTL, model, vectors and bench
 design = "build/gain_limit/src/design.json"
 
+[vars]
+constraints = "constraints"
+
+# Scan ports idle in the functional mode with 30% of the clk_core period
+# on each side.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.267]
+output_ns = [0.0, 0.267]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 [files]
 synth = "build/gain_limit/synth/duitama_agc.v"
 def   = "build/gain_limit/flow/10_eco.def"

@@ -10,7 +10,7 @@ GAIN_LIMIT_DIR     := build/gain_limit
 GAIN_LIMIT_SRC     := $(GAIN_LIMIT_DIR)/src
 GAIN_LIMIT_PATCHES := $(addprefix eco/gain_limit/,rtl.patch model.patch bench.patch)
 GAIN_LIMIT_DESIGN  := $(GAIN_LIMIT_SRC)/design.json
-GAIN_LIMIT_RTL     := $(addprefix $(GAIN_LIMIT_SRC)/,$(RTL_FILES))
+GAIN_LIMIT_RTL     := $(addprefix $(GAIN_LIMIT_SRC)/,$(SOURCE_RTL))
 GAIN_LIMIT_SYNTH   := $(GAIN_LIMIT_DIR)/synth
 GAIN_LIMIT_NETLIST := $(GAIN_LIMIT_SYNTH)/$(DESIGN_TOP).v
 GAIN_LIMIT_FLOW    := $(GAIN_LIMIT_DIR)/flow
@@ -19,20 +19,24 @@ GAIN_LIMIT_GDS     := $(GAIN_LIMIT_FLOW)/$(DESIGN_TOP).gds
 GAIN_LIMIT_VIEWS   := $(GAIN_LIMIT_DIR)/views
 GAIN_LIMIT_CONFIG  := signoff/duitama_agc_gain_limit.toml
 
-GAIN_LIMIT_SOURCES := design.json $(RTL_FILES) $(RTL_MODELS) $(wildcard tb/* tb/cells/* tests/cases/* model/*)
+GAIN_LIMIT_SOURCES := design.json $(SOURCE_RTL) $(RTL_MODELS) $(wildcard tb/* tb/cells/* tests/cases/* model/*)
 
 # ----------------------------------------------------------------------
 # Patched copy
 # ----------------------------------------------------------------------
 
+# The copy is made in a folder of its own and then only files whose
+# content changed are written over, so that a new test case or script
+# elsewhere in the sources leaves the copy's RTL, and every build from
+# it, as they are.
 $(GAIN_LIMIT_DESIGN): $(GAIN_LIMIT_PATCHES) $(GAIN_LIMIT_SOURCES) scripts/eco_design.py
-	rm -rf $(GAIN_LIMIT_SRC)
-	mkdir -p $(GAIN_LIMIT_SRC)
-	cp -r rtl model tb tests $(GAIN_LIMIT_SRC)/
-	for patch in $(GAIN_LIMIT_PATCHES); do \
-	    patch -s -p1 --forward --no-backup-if-mismatch -r - -d $(GAIN_LIMIT_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; done
-	python3 scripts/eco_design.py design.json $(GAIN_LIMIT_SRC) > $@.new
-	mv $@.new $@
+	mkdir -p $(GAIN_LIMIT_DIR)
+	staging=$$(mktemp -d $(GAIN_LIMIT_DIR)/src.XXXXXX) && \
+	    cp -r rtl model tb tests $$staging/ && \
+	    for patch in $(GAIN_LIMIT_PATCHES); do \
+	        patch -s -p1 --forward --no-backup-if-mismatch -r - -d $$staging < $$patch || { echo "$$patch does not apply"; rm -rf $$staging; exit 1; }; done && \
+	    python3 scripts/eco_design.py design.json $(GAIN_LIMIT_SRC) > $$staging/design.json && \
+	    mkdir -p $(GAIN_LIMIT_SRC) && rsync -rc --delete $$staging/ $(GAIN_LIMIT_SRC)/ && rm -rf $$staging
 
 $(GAIN_LIMIT_RTL): $(GAIN_LIMIT_DESIGN)
 
