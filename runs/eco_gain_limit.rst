@@ -187,8 +187,9 @@ The worst hold path at FF moved from ``u_fft3.out_im[8]`` to
 ``u_fft3.product1_low[10]`` (+6.82 ps), and the worst setup path at TT,
 from ``sts_ready``, read 1.4 ps less. Neither path's nets were rerouted,
 and the flow's own timing of the ``scan_in[3]`` path is the same in both
-layouts (+4.81 ps). The cause was not traced. In the clock gates the ECO
-changes nothing: 13 of the 238 are RVT in both layouts (query of
+layouts (+4.81 ps). The change comes from the reference register of the
+input delays, not from the path, as section 7 shows. In the clock gates
+the ECO changes nothing: 13 of the 238 are RVT in both layouts (query of
 specification 8.3 on ``build/gain_limit/flow/10_eco.v``).
 
 The views of the ECO's layout passed the view check (284 items in each
@@ -243,7 +244,97 @@ reaches only 25 of 30 over all modules, with survivors in
 ``agc_power_acc`` and ``agc_decision``, outside the change. They are not
 answered here.
 
-7 Not checked
+7 Hold at FF on scan_in[3]
+==========================
+
+The path from ``scan_in[3]`` through ``rebuffer6114`` to the SI pin of
+``u_fft3.product1_low[10]`` is the same in both layouts, and so is its
+capture clock. The SDCs count every input delay from
+``at_mean_arrival clk_core``, which in each corner's timing run takes as
+reference pin the register whose clock arrival, midway between early and
+late, is nearest the mean of the 10,607 clk_core registers. At FF and at
+TT four registers lie within 1 fs of that mean. The new and rerouted nets
+of the edit run beside the gated clocks of ``u_regs.u_cg_ctrl``,
+``u_regs.u_cg_limit``, ``u_regs.u_cg_mask`` and ``u_acc0.u_cg_value``,
+whose wiring is unchanged, and raise their capacitance by up to 0.37 fF.
+This delays 300 registers by up to 0.38 ps at FF and moves the mean by
+0.42 fs at FF and 0.64 fs at TT, which is enough to change the nearest
+register at every corner. The new reference registers have the same
+midpoint to within 1 fs but a wider spread between early and late arrival.
+Every clk_core input path therefore starts 0.295 ps earlier for hold at
+FF, and 1.44 ps later for setup and 1.44 ps earlier for hold at TT. The
+clk_ring ports keep their reference and their slack, and at SS the change
+stays under 0.02 ps. The flow's own timing starts the input at 129.3 ps in
+both layouts.
+
+The path's figures in sign-off's timing are given below (ps). The FF
+figures are the same in the func and shift modes, and the func setup path
+from ``sts_ready`` to ``u_sts.sts_rssi[24]`` at TT is added for
+comparison.
+
+.. table:: scan_in[3] to u_fft3.product1_low[10], sign-off timing
+
+   ================================== ========================= ===========================
+   Figure                             Release 1.0               Release 1.1 (ECO)
+   ================================== ========================= ===========================
+   reference register, FF             u_fft0.delay3_re[1][17]   u_coef.g_word[36].shadow[2]
+   its arrival, midpoint / early, FF  140.510 / 130.0           140.511 / 129.7
+   mean clock arrival, FF             140.5102                  140.5106
+   port, rebuffer6114, SI wire, FF    7.1 / 23.8 / 6.6          7.1 / 23.8 / 6.6
+   data arrival, FF                   167.5                     167.2
+   clock arrival at capture CLK, FF   147.6                     147.6
+   required time, FF                  160.4                     160.4
+   hold slack, FF                     +7.112                    +6.817
+   reference register, TT             u_rot0.product_re[7]      u_trk2.power[1]
+   its arrival, midpoint / late, TT   178.120 / 191.0           178.121 / 192.5
+   sts_ready setup slack, TT          +203.325                  +201.881
+   ================================== ========================= ===========================
+
+The worst hold path of release 1.0 (``u_fft3.out_im[8]`` to
+``u_fft2.out_re[3]``) stays at +7.050 ps in both, so the ECO's worst hold
+at FF is the port path above.
+
+The nets were compared in sign-off's own extraction, which is one SPEF
+for all corners. The data nets and the seven nets of the capture clock,
+from ``clk_core`` to ``clknet_leaf_1__011288_``, have equal total and
+coupling capacitance and resistance in both. In both DEFs their wiring is
+equal, and so are their neighbours within 0.5 um on the same or an
+adjacent layer (10 nets for ``scan_in[3]`` and 248 for ``net6114``), none
+of them rerouted or added. The nearest ECO wire lies 34 um from
+``net6114`` and 8.5 um from ``clknet_0_clk_core``, the net after the root
+buffer. Of the 769 clock nets, 20 differ in capacitance and none in wiring
+or resistance. The four largest are listed below (fF).
+
+.. table:: Clock nets whose extraction differs
+
+   ================== =================== ================ ===================
+   Net                Driver              Total, 1.0 / 1.1 Coupling, 1.0 / 1.1
+   ================== =================== ================ ===================
+   ``_011362_``       u_regs.u_cg_ctrl    3.616 / 3.983    1.384 / 1.785
+   ``_011146_``       u_regs.u_cg_limit   4.589 / 4.835    1.087 / 1.317
+   ``_011361_``       u_regs.u_cg_mask    2.814 / 3.039    0.851 / 1.101
+   ``_011242_``       u_acc0.u_cg_value   8.371 / 8.524    1.623 / 1.802
+   ================== =================== ================ ===================
+
+The other 16 differ by less than 0.05 fF. Most of the added coupling is
+to nets of the new cells (``eco_limit.w1_y``, ``eco_limit.w3_y``,
+``eco_limit.crossed_y``) and to rerouted nets (``net902``, ``_000062_``).
+The change is a property of the reference choice, and any edit near a
+clock net can move the port figures by as much again.
+
+The figures come from two runs of the slack check, one after the other,
+on the built layouts::
+
+   signoff run signoff/duitama_agc.toml --only slack --out build/h_hold/base -j 4
+   signoff run signoff/duitama_agc_gain_limit.toml --only slack --out build/h_hold/eco -j 4
+
+Both ended with the slack check passed and hold_slack_ns 0.00705 and
+0.006817. The paths were read from ``timing/func/FF/hold.rpt`` and
+``timing/func/TT/setup.rpt``, the reference and register arrivals from
+the ``reference`` and ``sink`` lines of ``sta.tsv``, and the nets from
+``parasitics/FF.spef`` of each folder and from the two ``10_eco.def``.
+
+8 Not checked
 =============
 
 The window-update case rests on the bench's own placement of the write,
