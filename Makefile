@@ -66,6 +66,7 @@ CELL_LEFS  := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT
 # cells that its flavor policy keeps out.
 DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* $(GRADE_DONT_USE_SYNTH)
 DONT_USE_PNR   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* $(GRADE_DONT_USE_PNR)
+export DONT_USE_EARLY EARLY_UNTIL
 
 # Fillers of every flavor, since each flavor's implant needs its own
 export FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))

@@ -23,10 +23,15 @@ if {[info exists ::corners]} {
     }
 }
 
-# Stage database and constraints
+# Stage database and constraints. Cells listed in DONT_USE_EARLY stay out
+# of every stage that reads a database before EARLY_UNTIL (a stage
+# number).
 proc open_stage {name} {
     read_db $::flow_dir/$name.odb
     read_sdc $::env(SDC_FUNC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_PNR)
+    if {$::env(DONT_USE_EARLY) ne "" && [scan $name %d] < $::env(EARLY_UNTIL)} {
+        set_dont_use $::env(DONT_USE_EARLY)
+    }
 }

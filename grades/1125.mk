@@ -15,6 +15,8 @@ SDC_SHIFT := constraints/shift.sdc
 VT_FLAVORS := RVT LVT
 GRADE_DONT_USE_SYNTH :=
 GRADE_DONT_USE_PNR   :=
+DONT_USE_EARLY       :=
+EARLY_UNTIL          := 0
 
 # Clock cells: the flow makes the clock gates and tree buffers LVT before
 # the tree, and the repairs behind it may resize them among all flavors.

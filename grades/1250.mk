@@ -11,12 +11,15 @@ SDC_FUNC  := constraints/1250/func.sdc
 SDC_SHIFT := constraints/1250/shift.sdc
 
 # Flavor policy (specification, 1.25 GHz grade): synthesis maps to RVT
-# and LVT as in the 1.125 GHz grade, RVT first for the flops. The layout
-# repairs may also take SLVT for data cells, where a path misses. Clock
-# gates of other flavors than CLOCK_VT are out of every repair's choice.
+# and LVT as in the 1.125 GHz grade, RVT first for the flops, and so does
+# the repair after global placement. The repairs from the clock tree on
+# may also take SLVT for data cells, where a path misses. Clock gates of
+# other flavors than CLOCK_VT are out of every repair's choice.
 VT_FLAVORS := RVT LVT SLVT
 GRADE_DONT_USE_SYNTH := *_ASAP7_75t_SL
 GRADE_DONT_USE_PNR   := ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+DONT_USE_EARLY       := *_ASAP7_75t_SL
+EARLY_UNTIL          := 6
 
 # Clock cells: the clock gates and tree buffers are LVT, and every
 # repair stage keeps them so.
