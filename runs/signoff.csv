@@ -14,6 +14,21 @@ duitama_agc,setup_slack_ns,0.02878
 duitama_agc,synth_cells,62468
 duitama_agc,timed_endpoints,44515
 duitama_agc,wire_length_um,358951
+duitama_agc_1250,bench_clip_cycles,4
+duitama_agc_1250,bench_frame_cycles,48
+duitama_agc_1250,cell_area_um2,10669.3
+duitama_agc_1250,core_area_um2,22245.2
+duitama_agc_1250,die_area_um2,22907.5
+duitama_agc_1250,excepted_endpoints,344
+duitama_agc_1250,exceptions,17
+duitama_agc_1250,hold_slack_ns,0.006181
+duitama_agc_1250,max_delays_ns,0.8
+duitama_agc_1250,period_ns,0.8
+duitama_agc_1250,power_mw,93.5457
+duitama_agc_1250,setup_slack_ns,0.023981
+duitama_agc_1250,synth_cells,64823
+duitama_agc_1250,timed_endpoints,44515
+duitama_agc_1250,wire_length_um,362256
 duitama_agc_gain_limit,bench_clip_cycles,4
 duitama_agc_gain_limit,bench_frame_cycles,48
 duitama_agc_gain_limit,cell_area_um2,10488.8
