@@ -35,8 +35,9 @@ $(GAIN_LIMIT_DESIGN): $(GAIN_LIMIT_PATCHES) $(GAIN_LIMIT_SOURCES) scripts/eco_de
 	    cp -r rtl model tb tests $$staging/ && \
 	    for patch in $(GAIN_LIMIT_PATCHES); do \
 	        patch -s -p1 --forward --no-backup-if-mismatch -r - -d $$staging < $$patch || { echo "$$patch does not apply"; rm -rf $$staging; exit 1; }; done && \
-	    python3 scripts/eco_design.py design.json $(GAIN_LIMIT_SRC) > $$staging/design.json && \
-	    mkdir -p $(GAIN_LIMIT_SRC) && rsync -rc --delete $$staging/ $(GAIN_LIMIT_SRC)/ && rm -rf $$staging
+	    mkdir -p $(GAIN_LIMIT_SRC) && rsync -rc --delete --exclude design.json $$staging/ $(GAIN_LIMIT_SRC)/ && rm -rf $$staging
+	python3 scripts/eco_design.py design.json $(GAIN_LIMIT_SRC) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(GAIN_LIMIT_RTL): $(GAIN_LIMIT_DESIGN)
 
