@@ -14,7 +14,8 @@ before design work began, for normal operation, for limits with errors and
 mode changes, and for the budgets. A second reading of the
 architecture added cases S1 to S5, and a review of the implemented design
 at its first sign-off added V1 to V5. A review of release 1.0 added V6 to
-V8. Every finding below was worked through on a concrete case.
+V8, and a review of release 1.1 added V9 and V10. Every finding below was
+worked through on a concrete case.
 
 2 Findings
 ==========
@@ -276,3 +277,28 @@ check-NAME``), flow run, query of the layout or sign-off configuration.
        and the build applies the patch to a copy.
      - The ``registers`` run of the ECO's patched testbench, and the ECO's
        sign-off configuration ``signoff/duitama_agc_gain_limit.toml``.
+   * - V9
+     - Hold at FF of release 1.1 read +6.82 ps against +7.05 ps in release
+       1.0, on ``scan_in[3]`` to ``u_fft3.product1_low[10]``, a path whose
+       nets the ECO did not reroute, and the cause was not given.
+     - minor
+     - Traced in the ECO's run record, section 7: the path and its clock
+       are equal in both layouts. The ECO's wires beside four gated clock
+       nets moved the mean clock arrival by under 1 fs, which changed
+       the reference register that the input delays count from, and
+       every ``clk_core`` input path moved by 0.295 ps at FF. Listed in
+       the release note, section 6.5.
+     - Sign-off slack runs on both layouts (``--only slack``), with the
+       paths, references and parasitics compared.
+   * - V10
+     - A second mutant draw (``--seed 2``) on release 1.1's patched copy
+       caught 25 of 30, with survivors in ``agc_round_sat``,
+       ``agc_dl_mem``, ``agc_acc_mem``, ``agc_reset_sync``,
+       ``agc_power_acc`` and ``agc_decision``, none in the ECO's change.
+     - minor
+     - The testbench is locked for release 1.2, so no test is added. The
+       six mutants are listed as testbench weaknesses in the release
+       note, section 7.6, to be answered when the bench next changes.
+     - Run gain_limit_seed2 (``signoff run
+       signoff/duitama_agc_gain_limit.toml --only bench,mutants --seed
+       2``), 25 of 30.

@@ -857,3 +857,144 @@ Release 1.1 adds one functional change, the limit on GAIN writes of
 section 5.9 (review finding V8), as an ECO on the layout of release 1.0.
 The RTL of release 1.0 stays as it is, and the build applies the change as
 a patch to a copy.
+
+11 1.25 GHz grade
+=================
+
+11.1 Targets
+------------
+
+The 1.25 GHz grade is release 1.1's function, bit-exact and with the same
+port behaviour, with ``clk_core`` at 800 ps. It is implemented again from
+synthesis on the outline, pin edges, macro places and grid of section 8,
+and every other target of the specification holds. Its limits differ from
+those of the 1.125 GHz grade as listed below.
+
+.. table:: Limits of the 1.25 GHz grade
+
+   ============================== ============================ ==========================
+   Item                           1.125 GHz grade              1.25 GHz grade
+   ============================== ============================ ==========================
+   ``clk_core`` period            889 ps                       800 ps
+   Uncertainty, setup / hold      25 / 8 ps                    25 / 8 ps
+   Sample and status inputs       355 ps                       355 ps
+   Gain outputs                   445 ps                       445 ps
+   Status outputs                 355 ps                       355 ps
+   Scan ports in ``func``         267 ps (30%)                 240 ps (30%)
+   Bounds of one period           889 ps                       800 ps
+   Macro power, 64x64 / 32x46 /   3.0 / 2.0 / 1.5 mW           3.34 / 2.23 / 1.67 mW
+   256x32
+   ============================== ============================ ==========================
+
+The port delays are those of the neighbours and of the wires across the
+chip, so they do not scale with the period. A port path therefore has 89
+ps less than in the 1.125 GHz grade. The crossings with ``clk_ring`` and
+the reset inputs keep their bound of one ``clk_core`` period. The
+constraints of the grade are ``constraints/1250/func.sdc`` and
+``constraints/1250/shift.sdc``, with the structure of the 1.125 GHz
+grade's. The grade's settings stand in ``grades/1250.mk``, and the same
+flow scripts build both grades (``make GRADE=1250``).
+
+11.2 Path classes at 800 ps
+---------------------------
+
+The netlist of release 1.1, synthesized for 889 ps, was placed with the
+grade's constraints and taken through the grade's clock tree stage with
+RVT and LVT cells only (run g1250_base). The worst setup slack of each
+path class at SS is listed below, at placement with ideal clocks and
+after the tree with propagated clocks.
+
+.. table:: Path classes of the 1.1 netlist at 800 ps, SS (ps)
+
+   ================================ ========= ========== ======================
+   Class                            Placed    After tree Closed by
+   ================================ ========= ========== ======================
+   Coefficient broadcast            -15.6     -50.4      synthesis at 800 ps
+   Rotator multiply                 -9.3      -50.4      synthesis at 800 ps
+   Gain control                     -0.3      -35.7      synthesis at 800 ps
+   FFT stages                       -7.9      -27.2      synthesis at 800 ps
+   Power accumulator                -6.7      -18.9      synthesis at 800 ps
+   Filter lanes                     +8.1      -12.1      synthesis at 800 ps
+   Tracker loop                     -7.9      -11.0      synthesis at 800 ps
+   Decision                         +3.4      -1.9       synthesis at 800 ps
+   Status input ``sts_ready``       +3.9      +19.4      layout
+   Gain and status outputs          +92.8     +16.6      layout
+   Macro reads and writes           > 200     > 200      nothing needed
+   Ring crossing                    > 200     > 200      nothing needed
+   ================================ ========= ========== ======================
+
+The coefficient broadcast runs from ``u_coef`` to ``u_lane0.part_high``,
+the rotator multiply from ``u_rot.in_cos`` and ``in_sin`` to the product
+registers, the gain control's worst path from a hold-off counter to
+``event_last``, and the tracker loop from ``u_band`` to
+``u_trk.energy``. ``make path-classes`` sorts the paths of a stage into
+these classes (``scripts/path_classes.tcl``).
+
+Every internal class misses after the tree, by up to 50 ps, because the
+1.1 netlist was shaped for 889 ps and the repairs cannot give back a whole
+arithmetic cone. The port classes keep their slack, because their
+registers stand in the edge bands next to the pins. Synthesis at 800 ps
+with the same flavours (RVT and LVT) gives 64,830 cells and 10,604.7 um2,
+3.0% more cells and 2.3% more area than the 1.1 netlist (62,933 cells,
+10,367.4 um2), and every class then meets at placement (worst +15.1 ps,
+the rotator). No class needs an RTL change. The figures of each stage of
+the grade's runs are in the run record "1.25 GHz grade".
+
+11.3 Flavour policy
+-------------------
+
+Synthesis maps to RVT and LVT, as in the 1.125 GHz grade, and the repair
+after global placement keeps to the same two. The repairs from the clock
+tree on (after the tree, after global routing and the routed ECO stage)
+may also take SLVT for a data cell on a path that misses. Clock gates and
+tree buffers are never SLVT (section 11.4). SLVT stays out of the early
+stages because a placement trial with SLVT in that repair reached the
+same slack (+15.7 against +15.1 ps) with 661 more SLVT cells in the end,
+and synthesis with SLVT allowed made 21% of its cells SLVT at no gain at
+placement.
+
+The share is held under 25% of the cells by the repairs' own reach: they
+change cells only on paths under their margin of about 1% of the period.
+``make GRADE=1250 check-slvt`` counts the share on the routed layout and
+fails above 25%. In the final layout (run g1250_record) 7,855 of the
+71,556 standard cells (11.0%) are SLVT, 23,003 LVT and 40,698 RVT. The
+leakage at TT is 1.024 mW against 0.940 mW for release 1.1 (+9%).
+
+11.4 Clock tree
+---------------
+
+The tree buffers (``BUFx12``) and the 238 clock gates are LVT, as in the
+1.125 GHz grade. Once the tree is built, every cell that drives a clock
+net is kept from the repairs (dont-touch), and clock gates of other
+flavours are out of every repair's choice, so that no repair can resize
+one into RVT or SLVT (review finding V6). The flow counts the clock gates
+and tree cells of the final layout by query (``scripts/check_clock_flavour.tcl``)
+and stops ahead of the GDS on any cell that is not LVT.
+
+The insertion delay of ``clk_core`` is at most 350 ps at SS, as in the
+1.125 GHz grade, since the decimators and the receiver are built to it.
+The tree is built with the skew bound of 30 ps, which holds the port
+registers within the sign-off's port skew limit of 40 ps (5% of the
+period). The period leaves no room for a wider bound: the worst internal
+class has under 20 ps after the tree. No useful skew is used. The grade's
+tree comes to 308 ps latest and 277 ps mean at SS, with 34.0 ps of clock
+skew in sign-off's timing.
+
+11.5 Floorplan and utilization
+------------------------------
+
+The die, pin edges, macros and grid are those of section 8. The
+coefficient bank stays on the midline 50 to 100 um east of the lane
+multipliers that it feeds. The broadcast misses by 15.6 ps at placement
+with the 1.1 netlist, but with the netlist synthesized at 800 ps it
+meets with +19.2 ps in the routed layout's own extraction, so a move is
+not needed, and it would take the bank away from the FFTs and the
+register file that it also serves.
+
+The utilization of the routed layout is reported against 54%. The grade
+needs more cell area than the 1.125 GHz grade: synthesis at 800 ps adds
+2.3% (237.3 um2) to the cells, which on release 1.1's routed cell area of
+10,583.8 um2 is 242 um2, or 1.1 points of the core of 22,245.2 um2. The
+grade's own utilization check therefore holds the band 54.1% to 56.1%,
+the 1.125 GHz band of 53.0% to 55.0% moved up by that growth. The routed
+layout of the grade fills 55.1%.

@@ -4,8 +4,8 @@ input_registers,6_detail,SS,8.7,0.0,4.8,0.0995,,11714,sample and tracker registe
 port_registers,6_detail,SS,20.1,0.0,,,,11692,gain and status port registers also held to the east band; east 25 um left empty
 edge_bands,6_detail,SS,38.6,0.0,-9.1,0.0967,,11813,registers and their input cones held to both edge bands; kept
 ring_region,6_detail,SS,-57.1,-96.8,,,,11728,ring node and register file also held to the north edge; dropped
-taps5,6_detail,SS,10.7,0.0,,0.147,,11570,TAPS = 5 on the edge-band floorplan; global placement -33.5 ps, repair +16.1 ps
-reset_bypass,6_detail,SS,-45.6,-89.7,,0.144,,11560,reset synchronizers kept as modules and the bypass mux's consensus term dropped; global placement -105.3 ps, repair +24.4 ps
+taps5,6_detail,SS,10.7,0.0,,0.147,,11570,"TAPS = 5 on the edge-band floorplan; global placement -33.5 ps, repair +16.1 ps"
+reset_bypass,6_detail,SS,-45.6,-89.7,,0.144,,11560,"reset synchronizers kept as modules and the bypass mux's consensus term dropped; global placement -105.3 ps, repair +24.4 ps"
 macro_leaf,7_cts,SS,14.1,0.0,5.3,,,12013,LVT BUFx12 tree; macros on the nearest register leaf; insertion max 347.8 ps at u_buf_o0 rclk
 macro_parent,7_cts,SS,-21.8,-420.9,6.6,,,,macros on the nets one level above the leaves; insertion max 360.0 ps; dropped
 macro_buffer,7_cts,SS,8.5,0.0,5.8,,,11992,a leaf buffer of its own for each macro beside its nearest leaf; insertion mean 277.1 ps max 332.1 ps; kept
@@ -20,7 +20,7 @@ ir_top_straps,9_final,SS,10.0,0.0,8.5,,0,,five 2 um M8 and M9 straps under each 
 ir_vdd_gaps,9_final,SS,9.6,0.0,7.3,3,0,12015,VDD strap on M8 and M9 between every two pads: ir_drop.tcl 2.73% VDD 2.45% VSS (1.11% 0.77%); global route left 3 tracks over; kept
 signoff_ir,signoff,TT,,,,,,12015,sign-off power and ir on the final layout: 83.3 mW; ir 2.33% VDD 2.27% VSS pass
 signoff_final,signoff,SS,16.9,0.0,7.3,0,0,12015,whole sign-off of the frozen layout: 28 checks pass; record written with --record
-signoff_pass,signoff,SS,16.9,0.0,7.3,0,0,12015,whole sign-off repeated with the record: SIGNOFF PASS, 29 checks
+signoff_pass,signoff,SS,16.9,0.0,7.3,0,0,12015,"whole sign-off repeated with the record: SIGNOFF PASS, 29 checks"
 reset_border_kept,6_detail,SS,-97.1,-33994.2,,,,11652,54% outline; bypass by kit cells with the synchronizer's border kept: synthesis relaxed the clock (estimate 300 ps short); dropped
 outline_54,6_detail,SS,17.1,0.0,,,,11652,54% outline (182.682 x 121.770 um core); bypass by kit cells; flat synthesis (estimate 2 ps short)
 outline_54_route,9_final,SS,9.9,0.0,8.4,8,0,12130,global route 8 tracks over the adjusted capacity over u_log (all with free tracks); detailed route clean; insertion max 304.4 ps
@@ -43,3 +43,14 @@ gain_limit_record,signoff,SS,28.8,0.0,6.8,0,0,12075,ECO configuration with --rec
 whole_3,signoff,SS,28.8,0.0,7.1,0,0,12064,make signoff of a clean checkout (commit 657b365) for release 1.0: SIGNOFF PASS 30 checks with the lock; own checks and view checks pass; figures equal the record
 whole_3_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,12075,same run for the ECO of release 1.1: SIGNOFF PASS 31 checks with frozen and record; cells added 113 removed 1 moved 0; nets rerouted 161; own checks and view checks pass
 release_2,signoff,SS,28.8,0.0,6.8,0,0,12075,release bars of the ECO configuration on the whole_3 build: SIGNOFF PASS 31 checks with nothing open
+g1250_base,5_repair,SS,-15.6,-640.3,,,,,"1.1 netlist (889 ps) with the 1.25 GHz constraints, RVT and LVT, placed and repaired, ideal clocks; coefficient broadcast -15.6, rotator -9.3"
+g1250_base,7_cts,SS,-50.4,-7207.9,2.9,,,12253,"same netlist after the grade's tree stage; coefficient broadcast and rotator -50.4, gain control -35.7, FFT -27.2"
+trial_rl,5_repair,SS,15.5,0.0,,,,11821,"synthesis at 800 ps with RVT and LVT (64,830 cells), placed and repaired; the grade's netlist"
+trial_rls,5_repair,SS,16.3,0.0,,,,11372,"synthesis at 800 ps with SLVT allowed: 12,807 SLVT cells (21.1%) before layout; not taken"
+g1250_a1,8_global_route,SS,8.8,0.0,6.2,0,,12238,"grade attempt 1, SLVT in every repair, eight threads; tree +12.9"
+g1250_a1,signoff,SS,23.6,0.0,5.8,0,0,12238,"attempt 1 sign-off: 29 checks pass, record fails with nothing recorded; SLVT 8,516 (11.9%), leakage 1.025 mW; utilization 55.0% above the first band"
+g1250_a2,8_global_route,SS,11.0,0.0,7.4,0,,12256,"grade attempt 2, SLVT only from the tree on, four threads; placed +15.1, tree +9.6"
+g1250_a2,10_eco,SS,17.5,0.0,6.1,0,,12256,"attempt 2 routed, flow's extraction; no violation for the ECO stage; clock flavour query 238 gates and 438 tree cells LVT"
+g1250_record,signoff,SS,24.0,0.0,6.2,0,0,12256,"attempt 2 with --record: SIGNOFF PASS 29 checks; SLVT 7,855 (11.0%); leakage 1.024 mW; IR 2.53/2.58%; own checks and view checks pass"
+check_1125,10_eco,SS,19.7,0.0,3.0,0,,12064,"release 1.0 flow rebuilt into a scratch folder with the grade-ready scripts: DEF, netlist and SPEF equal to release 1.0's"
+gain_limit_seed2,signoff,,,,,,,,"mutants of the ECO configuration with --seed 2 (not the sign-off draw): 25 of 30 over all modules, control passed; six survivors listed in the release note 7.6"
