@@ -419,3 +419,74 @@ lie within 1% or 0.5 ps of those of release 1.0 at TT and FF, while the SS
 model differs in one table group. The figures of sections 3 and 6 hold for
 release 1.1 with one exception: hold at FF inside the block has 6.8 ps of
 margin, against 7.1 ps (run whole_3).
+
+13 Release 1.2
+==============
+
+Release 1.2 is a 1.25 GHz grade of release 1.1: the same function, ports,
+pins, outline, reset rule, scan chains and register map, with
+``clk_core`` at 800 ps. The 1.125 GHz views of releases 1.0 and 1.1 stay
+as they are, and the grade's views stand in ``views/1250/``. What differs
+for the chip is given below, from run whole_4.
+
+The clocks arrive at the block's registers as listed below, at the mean
+that the port budgets count from. The latest ``clk_core`` arrival is
+308 ps and the mean 277 ps at SS (``make GRADE=1250 check-insertion``),
+within the limit of 350 ps. Sign-off measured a clock skew of 34.0 ps,
+the port registers within 16.4 ps of the mean, and a clock slew of
+41.9 ps at TT.
+
+.. table:: Clocks of the 1.25 GHz grade and their mean arrival
+
+   ========== ===== ========== ======== ======== ========
+   Clock      Edge  Period     SS       TT       FF
+   ========== ===== ========== ======== ======== ========
+   clk_core   south 0.800 ns   242.5 ps 176.4 ps 139.8 ps
+   clk_ring   north 4.0 ns     120.9 ps 86.8 ps  68.2 ps
+   ========== ===== ========== ======== ======== ========
+
+The timing models give the clock tree as below, at the rising edge with a
+sharp input.
+
+.. table:: Clock-tree arcs of the grade's timing models (ps)
+
+   ========== =============== =============== ===============
+   Clock      SS min / max    TT min / max    FF min / max
+   ========== =============== =============== ===============
+   clk_core   190.4 / 240.4   141.3 / 181.7   114.1 / 148.5
+   clk_ring   87.5 / 98.0     66.4 / 73.8     54.4 / 60.7
+   ========== =============== =============== ===============
+
+The port budgets of section 5 hold unchanged: inputs may arrive up to
+355 ps after the clock, the gain outputs must be captured 445 ps before
+the next edge and the status outputs 355 ps before it. At 800 ps this
+leaves the block 89 ps less on every port path than the 1.125 GHz grade.
+In the flow's timing of the routed layout the ``sts_ready`` input keeps
+28.1 ps and the outputs 53.0 ps of setup slack at SS. The models' arcs at
+a few ports are listed below.
+
+.. table:: Port arcs of the grade's timing models (ps)
+
+   ================ ================ ============== ============== ==============
+   Port             Arc              SS             TT             FF
+   ================ ================ ============== ============== ==============
+   ``smp_i[0]``     setup / hold     -24.3 / 97.5   -35.4 / 87.1   -38.5 / 80.1
+   ``sts_ready``    setup / hold     134.5 / 145.4  96.1 / 106.9   80.5 / 83.8
+   ``gain_code[0]`` clock to output  417.1          300.1          233.9
+   ``gain_strobe``  clock to output  420.2          300.0          230.8
+   ``sts_rssi[0]``  clock to output  504.9          348.9          262.2
+   ``ring_out[0]``  clock to output  289.6          198.8          148.3
+   ================ ================ ============== ============== ==============
+
+Power at TT with the workload at 800 ps is 93.55 mW, of which 64.2 mW are
+the macros' stated power (an estimate), 5.6 mW the clock tree and
+1.024 mW leakage. Release 1.1 draws 83.76 mW with 0.940 mW of leakage.
+The static drop is 2.53% on VDD and 2.58% on VSS with the same bumps. The
+grade's standard cells are 57% RVT, 32% LVT and 11% SLVT (7,855 of
+71,556), and every clock gate and tree buffer is LVT. A chip that times
+flavours at different corners should take the SLVT cells into account, as
+section 3 says for the clock gates of release 1.1.
+
+Hold at FF inside the block has 6.2 ps of margin, and setup at SS 24.0 ps.
+The views are those of section 2, built from the grade's layout by
+``make GRADE=1250 views``.

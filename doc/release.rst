@@ -1,13 +1,15 @@
 .. ----------------------------------------------------------------------
-.. release.rst    Release notes of Duitama-AGC 1.0 and 1.1
+.. release.rst    Release notes of Duitama-AGC 1.0, 1.1 and 1.2
 .. ----------------------------------------------------------------------
 
-======================================
-Duitama-AGC releases 1.0 and 1.1
-======================================
+============================================
+Duitama-AGC releases 1.0, 1.1 and 1.2
+============================================
 
-Sections 1 to 5 describe release 1.0, and section 6 release 1.1, which
-changes one register rule by an ECO on the layout of release 1.0.
+Sections 1 to 5 describe release 1.0, section 6 release 1.1, which
+changes one register rule by an ECO on the layout of release 1.0, and
+section 7 release 1.2, which adds a 1.25 GHz grade of release 1.1's
+function.
 
 1 Release
 =========
@@ -200,10 +202,136 @@ clock gates are the same 238, 13 of them RVT. In addition:
 
 * Hold at FF has 6.8 ps of margin, 0.2 ps less than in release 1.0, on
   the path from ``scan_in[3]``, whose net the ECO did not reroute. The
-  cause of the difference was not traced.
+  path and its capture clock are the same in both layouts. The ECO's new
+  wires beside four gated clock nets moved the mean clock arrival by
+  under 1 fs, which changed the register that the input delays count
+  from at FF and TT (run record "ECO gain_limit", section 7).
 * The limit logic's worst path, from ``u_regs.cfg_gmin`` through the
   strobe compare, has 44 ps of setup slack at SS in the flow's timing,
   against 64 ps for the paths from the limits before the ECO.
 * The bench places the write in the edge of a window update by its own
   timing, since the specification leaves the crossing's latency free.
 
+
+7 Release 1.2
+=============
+
+7.1 Change
+----------
+
+Release 1.2 adds a 1.25 GHz speed grade of release 1.1's function:
+``clk_core`` at 800 ps, with the same RTL function, ports, port budgets,
+outline, pins and macros. The 1.125 GHz grade (releases 1.0 and 1.1)
+stays as released, and the same checkout builds and signs off all three.
+Specification section 11 gives the grade's plan.
+
+7.2 Build
+---------
+
+Release 1.2 is the design at commit ``490c350``. The grade takes the
+patched copy of release 1.1's RTL, synthesizes it for 800 ps with RVT and
+LVT cells, and lays it out with the flow of release 1.0 under the grade's
+settings (``grades/1250.mk``, ``make GRADE=1250``): its constraints
+(``constraints/1250``), SLVT allowed in the repairs from the clock tree
+on, clock gates and tree buffers held LVT, and its own build folder
+``build/g1250``. No RTL change was needed: every path class meets once
+the RTL is synthesized for 800 ps. The run record "1.25 GHz grade" gives
+the path classes before and after, and each attempt.
+
+One clean checkout of that commit and one ``make signoff`` (run whole_4)
+rebuilt release 1.0, the ECO of release 1.1 and the grade, and gave
+SIGNOFF PASS for the three configurations ``signoff/duitama_agc.toml``,
+``signoff/duitama_agc_gain_limit.toml`` and
+``signoff/duitama_agc_1250.toml``, with every project check passing on
+each layout. The release bars on the grade's configuration then passed on
+the same build with nothing open (run release_3).
+
+7.3 Deliverables
+----------------
+
+The views of the grade are built by ``make GRADE=1250 views`` from its
+routed layout: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF
+at the three corners and the SDC of both modes. The LEF and the Liberty
+models stand in ``views/1250/``, and sign-off holds them equal to the
+views of each run. The pictures are ``doc/layout_1250.png`` and
+``doc/layout_1250_routed.png``.
+
+7.4 Figures
+-----------
+
+Each target of the specification is given below for the grade, from run
+whole_4, beside release 1.1.
+
+.. table:: Targets and results of release 1.2
+
+   ==================================== ====================== ============================ ============================
+   Target                               Limit                  Release 1.1, 889 ps          Release 1.2, 800 ps
+   ==================================== ====================== ============================ ============================
+   ``clk_core`` setup, SS / TT / FF     slack >= 0             +28.8 / +201.9 / +269.6 ps   +24.0 / +138.0 / +191.8 ps
+   Setup TNS, every corner              0                      0                            0
+   Hold, SS / TT / FF, both modes       slack >= 0             +18.7 / +11.3 / +6.8 ps      +17.2 / +10.9 / +6.2 ps
+   Shift setup at 100 MHz, SS           slack >= 0             +686.7 ps                    +593.2 ps
+   ``clk_core`` insertion delay, SS     350 ps                 320 ps latest, 277 ps mean   308 ps latest, 277 ps mean
+   Clock skew, SS                       none set               26.2 ps                      34.0 ps
+   SLVT share                           25%                    0%                           11.0% (7,855 cells)
+   Clock gates and tree buffers         LVT                    13 of 238 gates RVT          all LVT (238 gates,
+                                                                                            438 tree cells)
+   Utilization                          54%                    54.3% (band 53 to 55%)       55.1% (band 54.1 to 56.1%)
+   Die area                             22,950 um2             22,907.5 um2                 22,907.5 um2
+   Power at TT, workload                none set               83.76 mW                     93.55 mW
+   Leakage at TT                        none set               0.940 mW                     1.024 mW
+   Static IR drop, TT, VDD / VSS        3%                     2.26% / 2.33%                2.53% / 2.58%
+   DRC                                  stock block's classes  0 violations                 0 violations
+   LVS                                  clean                  0 opens of 75,349 nets       0 opens of 76,914 nets
+   Cycles per frame                     48                     48                           48
+   Clip to backoff                      7 cycles               4 cycles                     4 cycles
+   ==================================== ====================== ============================ ============================
+
+The power figures include the macros' stated power, 57.8 mW at 889 ps and
+64.2 mW at 800 ps, as estimates. The grade's cells are 40,698 RVT,
+23,003 LVT and 7,855 SLVT (71,556 standard cells, 64,475 logic cells).
+
+7.5 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 4) apply to the grade, except
+that its clock gates are all LVT. In addition:
+
+* Hold at FF has 6.2 ps of margin.
+* The grade's own utilization band is 54.1% to 56.1%, derived in
+  specification 11.5 from the cell area that synthesis at 800 ps adds.
+* Setup at SS has 24.0 ps of margin, and the rotator, the coefficient
+  broadcast and the tracker loop are within 20 ps of it in the flow's
+  timing of the routed layout.
+
+7.6 Testbench weaknesses
+------------------------
+
+The testbench, its cases and the reference model were locked for this
+release and are unchanged. A second draw of the sign-off's mutants
+(``--seed 2``, not the sign-off draw) on release 1.1's patched copy left
+the survivors listed below. They are weaknesses of the testbench and
+stay open until it next changes. The testbench notes cannot list them,
+because they are locked with the bench.
+
+.. table:: Survivors of the second mutant draw (run gain_limit_seed2)
+
+   ===== ==================== ==========================================================
+   No.   Module               Mutant
+   ===== ==================== ==========================================================
+   6     ``agc_round_sat``    ``sticky | floor_part[0]`` stuck at 1 in the rounding of
+                              ``u_lane1.g_narrow[2].u_round``
+   19    ``agc_dl_mem``       ``u_buf_e1.read_pending`` stuck at 1
+   20    ``agc_acc_mem``      ``u_acc1.write_enable`` stuck at 1 at the macro's
+                              write enable
+   22    ``agc_reset_sync``   ``u_reset_core.scan_mode`` stuck at 0 at the bypass
+                              inverter
+   27    ``agc_power_acc``    ``u_acc0.sweep_active`` stuck at 1 in the write enable
+   99    ``agc_decision``     ``u_acc0.acc_val_valid`` stuck at 1 as the condition of
+                              ``decide_first_frame``
+   ===== ==================== ==========================================================
+
+The draw caught 25 of 30 mutants over all modules (83%, against the bar of
+85%), and the control draw passed its bar with mutant 99 alive. The
+sign-off draw, on which every release is judged, is unchanged (27 of 30
+and 18 of 20). None of these mutants has been argued equivalent.

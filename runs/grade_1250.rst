@@ -197,9 +197,44 @@ still fail against it (62.7% and 49.1%).
   synthesized at 800 ps, and the baseline was run again in its own
   folder (base2) from the 1.1 netlist.
 
-8 Not checked
+8 Release run
+=============
+
+One clean checkout of commit ``490c350`` and one ``make signoff`` (run
+whole_4, 74 minutes) rebuilt release 1.0, the ECO of release 1.1 and the
+grade. The three verdicts were::
+
+   SIGNOFF PASS duitama_agc: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS duitama_agc_gain_limit: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS duitama_agc_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The grade's run, in part::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 137 s
+   PASS  slack        39 of 39 items passed, 210 s
+   PASS  lvs          7 of 7 items passed, 316 s
+   PASS  mutants      2 of 2 items passed, 347 s
+   PASS  clocks       16 of 16 items passed, 556 s
+   PASS  drc          3 of 3 items passed, 580 s
+   PASS  rtl          7 of 7 items passed, 675 s
+   PASS  ir           2 of 2 items passed, 752 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+
+The grade's routed DEF of run whole_4 is byte for byte that of run
+g1250_record, and every sign-off figure is equal. The figures of releases
+1.0 and 1.1 equal those of run whole_3. Every project check passed on the
+three layouts, and each bad input failed as it should.
+
+9 Not checked
 =============
 
 Attempt 1 was built with eight threads and is not rebuilt by the
 Makefile. The path classes use the flow's estimates and extraction, not
 sign-off's; the sign-off figures are those of the tables in section 4.
+The bad input of the four-state reset check is built from release 1.0's
+RTL for every layout, the grade's included, and not from the patched
+RTL that the grade's check runs on.

@@ -54,3 +54,7 @@ g1250_a2,10_eco,SS,17.5,0.0,6.1,0,,12256,"attempt 2 routed, flow's extraction; n
 g1250_record,signoff,SS,24.0,0.0,6.2,0,0,12256,"attempt 2 with --record: SIGNOFF PASS 29 checks; SLVT 7,855 (11.0%); leakage 1.024 mW; IR 2.53/2.58%; own checks and view checks pass"
 check_1125,10_eco,SS,19.7,0.0,3.0,0,,12064,"release 1.0 flow rebuilt into a scratch folder with the grade-ready scripts: DEF, netlist and SPEF equal to release 1.0's"
 gain_limit_seed2,signoff,,,,,,,,"mutants of the ECO configuration with --seed 2 (not the sign-off draw): 25 of 30 over all modules, control passed; six survivors listed in the release note 7.6"
+whole_4,signoff,SS,28.8,0.0,7.1,0,0,12064,make signoff of a clean checkout (commit 490c350) for release 1.0: SIGNOFF PASS 30 checks with the record; own checks and view checks pass
+whole_4_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,12075,same run for the ECO of release 1.1: SIGNOFF PASS 31 checks with frozen and record; cells added 113 moved 0; nets rerouted 161
+whole_4_1250,signoff,SS,24.0,0.0,6.2,0,0,12256,same run for the 1.25 GHz grade: SIGNOFF PASS 30 checks with the record; DEF equal to g1250_record; own checks with clock flavour and view checks pass
+release_3,signoff,SS,24.0,0.0,6.2,0,0,12256,release bars of the 1.25 GHz grade on the whole_4 build: SIGNOFF PASS 30 checks with nothing open
