@@ -1,20 +1,9 @@
 # ----------------------------------------------------------------------
 # path_classes.tcl    Setup slack of a layout stage by path class
 # ----------------------------------------------------------------------
-# Reads one stage database of the flow (CLASSES_STAGE, in FLOW_DIR) with
-# the slow corner and the functional constraints, and sorts the worst
-# path of every endpoint under CLASSES_SLACK ps (default 200) into the
-# path classes of the specification's 1.25 GHz grade. For each class it
-# prints the worst slack, the endpoints under 0 and their total, and the
-# worst path's start and end. Ideal clocks before the tree, propagated
-# after it (CLASSES_PROPAGATED=1); placement wires, global routes where
-# the stage has them (CLASSES_WIRES=global_routing), or the stage's own
-# extraction after routing (CLASSES_WIRES=extracted).
-#
-#   laypnr -exit -no_init scripts/path_classes.tcl
-#
-# A path that no class takes stops the report, so that every path is
-# counted in exactly one class.
+# make path-classes CLASSES_STAGE=NAME, with CLASSES_PROPAGATED and
+# CLASSES_WIRES as the Makefile describes. A path that no class takes
+# stops the report, so that every endpoint counts in exactly one class.
 
 source flow/setup.tcl
 
