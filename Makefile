@@ -456,11 +456,12 @@ check-reset-netlist: $(RESET_NETLIST) $(CHECK_DIR)/cells/cells.v
 	printf '%s\n' $(SIM_CELL_MODELS) $(RESET_DIR)/physical_cells.v $(RTL_MODELS) $(RESET_NETLIST) tests/reset_x_tb.sv > $(RESET_DIR)/netlist.f
 	$(call run_simulation,$(RESET_DIR)/netlist.f,reset_x_tb,$(RESET_DIR)/netlist.log,-nospecify)
 
-# The check must fail on RTL whose gain code registers lose their reset.
+# The check must fail on the RTL under test once its gain code registers
+# lose their reset.
 check-reset-case:
 	rm -rf $(CHECK_DIR)/reset_case
 	mkdir -p $(CHECK_DIR)/reset_case
-	cp -r rtl $(CHECK_DIR)/reset_case/rtl
+	cp -r $(RESET_RTL) $(CHECK_DIR)/reset_case/rtl
 	patch -s -p1 -d $(CHECK_DIR)/reset_case < tests/cases/reset_lost_gain_code.patch
 	$(call expect_failure,$(MAKE) --no-print-directory check-reset-rtl RESET_RTL=$(CHECK_DIR)/reset_case/rtl RESET_DIR=$(CHECK_DIR)/reset_case,$(CHECK_DIR)/reset_case/check.log,^FAIL  gain_,1)
 
