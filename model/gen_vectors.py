@@ -497,6 +497,7 @@ def run_clip():
         signal = Signal(spectra(levels, 200), noise=2.0, seed=6)
         b.stream(signal, 16 * 4 * 32, events=events)
         final_reads(b, (am.ADDR_GAIN, am.ADDR_PWR, am.ADDR_PWR + 1, am.ADDR_STATUS))
+        b.stream(signal, 16 * 4 * 10, events=events)
         b.end(800)
         return b.stim, b
 
@@ -513,6 +514,14 @@ def run_clip():
         # all chains at once
         1800: (0xF, {}),
     }
+
+    # Hold-off length on each chain: after a backoff, a clip about 135
+    # edges later must be ignored and one about 165 edges later must back
+    # off again, against the hold-off of 150 edges.
+    for chain in range(4):
+        first = 16 * 4 * 32 + 40 + 140 * chain
+        for offset in (0, 45, 55):
+            events[first + offset] = (1 << chain, {})
     return place_events(build, events)
 
 
