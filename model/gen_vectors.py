@@ -631,6 +631,54 @@ def modified_bank(scale, indices):
     return bank
 
 
+EDGE_COMMITS  = 16       # commits against frames that start from idle
+COMMIT_PERIOD = 805      # edges from one of those commits to the next
+FIRST_READ    = 48       # edges from the COMMIT request to the first read of its frame
+FRAME_PERIOD  = 120      # edges between the frames around each commit
+
+
+def edge_commits(b, signal, default):
+    """Commits that reach the core on the edge of a slot's first read.
+
+    A COMMIT reaches the core 46 to 50 edges after its request, by the
+    ring's phase. Each is sent FIRST_READ edges before the first read of a
+    frame that starts from idle, the second or third of its window by turns.
+    The period moves the ring's phase by 0.355 ns a commit at 0.889 ns, so the
+    middle latency comes up for at least two commits in a row, one in each
+    frame parity. The variants leave that frame with the old or the new set.
+    The other set also changes h[1], so that a slot that takes h[0] and h[16]
+    from the old set matches neither."""
+    other = list(default)
+    other[0], other[1], other[16] = -1000, 800, 1200
+
+    # whole windows before the first commit
+    for _ in range(-len(b.sample_edges) % 64):
+        i, q = signal.next()
+        b.sample(i, q, gap=2)
+
+    # shadow writes and COMMIT of each set, and the samples of its window
+    start = max(b.edge, b.last_access + SPACING) + 3 * SPACING
+    events = []
+    for number in range(EDGE_COMMITS):
+        commit = start + number * COMMIT_PERIOD
+        bank = other if number % 2 == 0 else default
+        for count, index in enumerate((0, 1, 16)):
+            events.append((commit - SPACING * (3 - count), am.ADDR_COEF_SHADOW + index, bank[index] & 0xFFFF))
+        events.append((commit, am.ADDR_COMMIT, 1))
+        position = 1 + number % 2
+        for frame in range(4):
+            last = commit + FIRST_READ - 1 + FRAME_PERIOD * (frame - position)
+            events.extend((edge, None, None) for edge in range(last - 15, last + 1))
+
+    for edge, address, data in sorted(events, key=lambda event: (event[0], event[1] is None)):
+        b.idle(edge - b.edge)
+        if address is None:
+            i, q = signal.next()
+            b.sample(i, q)
+        else:
+            b.write(address, data)
+
+
 def run_coef():
     b = Builder(seed=16)
     b.ready(1)
@@ -673,6 +721,17 @@ def run_coef():
     b.settle()
     b.stream(signal, 16 * 4 * 3)
     b.quiet_read(am.ADDR_COEF_ACTIVE + 0)
+
+    # commits on the first read of a slot
+    edge_commits(b, signal, default)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + 0)
+
+    # MASK kept through its reads
+    b.quiet_write(am.ADDR_MASK, 0x0022)
+    b.quiet_read(am.ADDR_MASK)
+    b.settle()
+    b.stream(signal, 16 * 4 * 2)
+    b.quiet_read(am.ADDR_MASK)
     b.end(800)
     return b.stim
 
