@@ -87,6 +87,25 @@ class Pattern:
         return [self.i[index] & 0xFFF, 0, 0, 0], [self.q[index] & 0xFFF, 0, 0, 0]
 
 
+class Ties:
+    """Random samples of the form 4 m + 1 on every chain, replayed.
+
+    Halved by a single tap of 1024, each sample is an exact tie whose floor
+    is even."""
+
+    def __init__(self, length, amplitude, seed):
+        rng = random.Random(seed)
+        self.i = [[4 * rng.randint(-amplitude // 4, amplitude // 4) + 1 for _ in range(length)] for _ in range(4)]
+        self.q = [[4 * rng.randint(-amplitude // 4, amplitude // 4) + 1 for _ in range(length)] for _ in range(4)]
+        self.n = 0
+
+    def next(self):
+        index = self.n % len(self.i[0])
+        self.n += 1
+        return ([self.i[c][index] & 0xFFF for c in range(4)],
+                [self.q[c][index] & 0xFFF for c in range(4)])
+
+
 def tone_set(levels, seed):
     """One chain's tones: {subchannel: dBFS} at subchannel centres, random phases."""
     rng = random.Random(seed)
@@ -782,6 +801,15 @@ def fade_checks(model, results):
         raise EnsembleError("tones: %d windows show the fade on chains 0 and 2, 8 needed" % seen)
 
 
+def load_bank(b, current, bank):
+    """Shadow writes of the entries that differ, then a commit while idle."""
+    for index in range(COEFS):
+        if bank[index] != current[index]:
+            b.quiet_write(am.ADDR_COEF_SHADOW + index, bank[index] & 0xFFFF)
+    b.quiet_write(am.ADDR_COMMIT, 1)
+    b.settle()
+
+
 def run_tones():
     b = Builder(seed=20)
     b.ready(1)
@@ -826,6 +854,35 @@ def run_tones():
     # of its twiddle products lie within 1/64 LSB of their rounding point,
     # so the low bits of the FFT's products reach the status beats.
     b.periodic(Pattern(32, 64, 341), 32, 8 * 2 - 1)
+
+    # rounding ties at every filter output
+    # The middle tap alone, at 1024, halves each sample, so every sample of
+    # Ties is an exact tie with an even floor, on both lanes and all four
+    # outputs of each. The bins sit a few LSB above the accumulator floor,
+    # where a tie rounded up moves the RSSI.
+    ties = [0] * COEFS
+    ties[32:] = [1024] * 8
+    load_bank(b, am.arith.default_half(am.TAPS), ties)
+    b.periodic(Ties(32, 160, 11), 32, 4 * 2 - 1)
+
+    # saturation of the filter, rotator and FFT
+    # Taps 0, 2 and 4 add up to a gain of 24. A tone at a subchannel centre
+    # flips sign every frame, so it adds up over them as DC does. The I
+    # peaks of chain 0 reach 31744 to 32766 at the filter output, just under
+    # its limit, while the bins away from the tone stay near zero, so a
+    # lower limit shows in every subchannel. Chains 1 to 3 saturate the
+    # filter and the rotator both ways, and every chain saturates the FFT.
+    loud = list(ties)
+    loud[:16] = [8192] * 16
+    loud[32:] = [32767] * 8
+    load_bank(b, ties, loud)
+    saturating = [
+        [(centre(4), 1344.0, 2.1)],
+        [(centre(11), 2000.0, 0.4)],
+        [(0.0, 2121.0, math.pi / 4)],
+        [(0.0, 2121.0, -3 * math.pi / 4), (centre(13), 300.0, 0.0)],
+    ]
+    b.periodic(Signal(saturating), 32, 4 * 2 - 1)
     b.end(800)
     return b.stim
 
