@@ -465,6 +465,72 @@ check-reset-case:
 	$(call expect_failure,$(MAKE) --no-print-directory check-reset-rtl RESET_RTL=$(CHECK_DIR)/reset_case/rtl RESET_DIR=$(CHECK_DIR)/reset_case,$(CHECK_DIR)/reset_case/check.log,^FAIL  gain_,1)
 
 # ----------------------------------------------------------------------
+# Invariants
+# ----------------------------------------------------------------------
+
+# The testbench, unchanged, with the white-box assertions of
+# tests/invariants.sv bound into the RTL, on every run of the design
+# description. INVARIANT_SRC is the tree that gives the bench, the
+# vectors and the run list (build/gain_limit/src for release 1.1), and
+# INVARIANT_RTL the RTL under test. The bench is built once for all runs.
+INVARIANT_SRC   ?= .
+INVARIANT_RTL   ?= $(INVARIANT_SRC)/rtl
+INVARIANT_DIR   ?= build/invariants
+INVARIANT_ARGS  ?=
+INVARIANT_OPT   ?= -O1
+INVARIANT_BENCH := $(INVARIANT_DIR)/obj/Vduitama_agc_tb
+INVARIANT_KIT   := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v)
+INVARIANT_FILES  = $(filter %_pkg.sv,$(wildcard $(INVARIANT_RTL)/*.sv)) $(filter-out %_pkg.sv,$(wildcard $(INVARIANT_RTL)/*.sv)) \
+                   $(wildcard $(INVARIANT_RTL)/models/*.v) $(wildcard $(INVARIANT_SRC)/tb/cells/*.sv) $(INVARIANT_KIT) \
+                   $(INVARIANT_SRC)/tb/duitama_agc_tb.sv tests/invariants.sv
+
+$(INVARIANT_BENCH): $(INVARIANT_FILES)
+	mkdir -p $(@D)
+	verilator --binary --timing --assert -Wno-fatal -j $(THREADS) -CFLAGS $(INVARIANT_OPT) --top-module duitama_agc_tb -Mdir $(@D) $^ \
+	    > $(INVARIANT_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(INVARIANT_DIR)/build.log; exit 1; }
+
+.PHONY: invariants invariants-cases invariants-kept gain-limit-invariants
+invariants: $(INVARIANT_BENCH) scripts/run_invariants.py
+	python3 scripts/run_invariants.py $(INVARIANT_BENCH) $(INVARIANT_SRC)/design.json --out $(INVARIANT_DIR) $(INVARIANT_ARGS)
+
+gain-limit-invariants:
+	$(MAKE) --no-print-directory gain-limit-source
+	$(MAKE) --no-print-directory invariants INVARIANT_SRC=$(GAIN_LIMIT_SRC) INVARIANT_DIR=$(GAIN_LIMIT_DIR)/invariants
+
+# Each patch of tests/cases/mutants, applied to a copy of the RTL, must
+# make a run fail, which ends the case. The mutants in INVARIANT_KEPT are
+# those that keep every invariant, because the invariants are what leaves
+# their change without effect, and the check passes on them. A case
+# builds without optimization, since most end in the first run.
+INVARIANT_KEPT     := acc_square_bit1 acc_sweep_write_enable acc_write_enable_pin acc1_window_first_every_cycle \
+                      decide_first_frame_load dl_data_gate_open fft_shift_in_reset gain_trailed_stuck_chain1 \
+                      rssi_gate_power trail_step_bit5
+INVARIANT_CASES    := $(filter-out $(INVARIANT_KEPT),$(basename $(notdir $(wildcard tests/cases/mutants/*.patch))))
+INVARIANT_CASE_DIR := $(INVARIANT_DIR)/cases
+
+# $(call mutant_rtl,NAME,FOLDER): FOLDER/rtl, a copy of the RTL with the
+# patch NAME applied
+mutant_rtl = rm -rf $(2) && mkdir -p $(2) && cp -r $(INVARIANT_RTL) $(2)/rtl && \
+             patch -s -p1 -d $(2) < tests/cases/mutants/$(1).patch || { echo "FAIL  $(1): the patch does not apply"; exit 1; }
+
+invariants-cases:
+	status=0; for name in $(INVARIANT_CASES); do dir=$(INVARIANT_CASE_DIR)/$$name; \
+	    $(call mutant_rtl,$$name,$$dir); \
+	    $(MAKE) --no-print-directory invariants INVARIANT_RTL=$$dir/rtl INVARIANT_DIR=$$dir INVARIANT_OPT=-O0 INVARIANT_ARGS=--first-failure > $$dir/check.log 2>&1; \
+	    verdict=$$?; failure=$$(grep -m 1 '^FAIL  ' $$dir/check.log); \
+	    if [ $$verdict -eq 0 ]; then echo "FAIL  $$name: the invariants passed"; status=1; \
+	    elif [ -z "$$failure" ]; then echo "FAIL  $$name: no run completed"; tail -5 $$dir/check.log; status=1; \
+	    else echo "PASS  $$name: $${failure#FAIL  }"; fi; done; exit $$status
+
+# The kept mutants on all runs, each of which must pass
+invariants-kept:
+	status=0; for name in $(INVARIANT_KEPT); do dir=$(INVARIANT_CASE_DIR)/$$name; \
+	    $(call mutant_rtl,$$name,$$dir); \
+	    $(MAKE) --no-print-directory invariants INVARIANT_RTL=$$dir/rtl INVARIANT_DIR=$$dir > $$dir/check.log 2>&1 \
+	        && echo "PASS  $$name: $$(tail -1 $$dir/check.log)" \
+	        || { echo "FAIL  $$name: $$(grep -m 1 '^FAIL  ' $$dir/check.log || tail -1 $$dir/check.log)"; status=1; }; done; exit $$status
+
+# ----------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------
 
