@@ -335,7 +335,12 @@ ci-signoff-grade: $(GRADE_DESIGN)
 # constraint that matches nothing, an illegal macro or an open supply.
 ci-flow: $(FLOW_DIR)/4_global.odb
 
-ci: ci-signoff ci-flow equiv early check-floorplan check-floorplan-case ci-checks
+ci: ci-signoff ci-invariants ci-flow equiv early check-floorplan check-floorplan-case ci-checks
+
+# The invariants on the RTL of releases 1.0 and 1.1, and their bad cases
+# on that of release 1.0
+.PHONY: ci-invariants
+ci-invariants: invariants invariants-cases gain-limit-invariants
 
 # The scan shift on the placed netlist and the four-state reset of the RTL,
 # each with its bad case; the layout figures wait for the clock tree.
