@@ -318,6 +318,98 @@ bind agc_decision decision_invariants u_invariants (
 );
 
 // ======================================================================
+// Rotator
+// ======================================================================
+
+// A slot's steps share one tag, so a tag that arrives a step late can
+// differ only at a slot's first step, where the FFT does not read it. The
+// output bank loads from rising-edge registers that hold through a whole
+// step, so a bank loaded half a cycle early gives the FFTs the same word.
+module rotator_invariants (
+  input logic clk,
+  input logic rst,
+  input logic scan_en,
+  input logic filt_valid,
+  input logic filt_real,
+  input logic filt_first,
+  input logic rot_valid,
+  input logic rot_real,
+  input logic rot_first,
+  input logic sum_b
+);
+
+  logic   filt_seen;
+  logic   filt_real_before;
+  logic   rot_seen;
+  logic   rot_real_before;
+  logic   sum_b_before;
+  longint checked [3];
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      // one tag a slot, at the input
+      if (filt_valid && !filt_first && filt_seen) begin
+        checked[0]++;
+        assert (filt_real == filt_real_before)
+          else $error("INVARIANT slot_tag: input step tagged %b after %b within a slot", filt_real, filt_real_before);
+      end
+
+      // one tag a slot, at the output
+      if (rot_valid && !rot_first && rot_seen) begin
+        checked[1]++;
+        assert (rot_real == rot_real_before)
+          else $error("INVARIANT slot_tag: output step tagged %b after %b within a slot", rot_real, rot_real_before);
+      end
+
+      // output loads at least two cycles apart
+      if (!scan_en && sum_b) begin
+        checked[2]++;
+        assert (!sum_b_before)
+          else $error("INVARIANT output_load_spacing: output bank loaded in two cycles in a row");
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      filt_seen    <= 1'b0;
+      rot_seen     <= 1'b0;
+      sum_b_before <= 1'b0;
+    end else begin
+      if (filt_valid) begin
+        filt_seen        <= 1'b1;
+        filt_real_before <= filt_real;
+      end
+      if (rot_valid) begin
+        rot_seen        <= 1'b1;
+        rot_real_before <= rot_real;
+      end
+      sum_b_before <= sum_b;
+    end
+  end
+
+  final begin
+    $display("CHECKED slot_tag_input %0d", checked[0]);
+    $display("CHECKED slot_tag_output %0d", checked[1]);
+    $display("CHECKED output_load_spacing %0d", checked[2]);
+  end
+
+endmodule
+
+bind agc_rotator rotator_invariants u_invariants (
+  .clk        (clk),
+  .rst        (rst),
+  .scan_en    (scan_en),
+  .filt_valid (filt_valid),
+  .filt_real  (filt_real),
+  .filt_first (filt_first),
+  .rot_valid  (rot_valid),
+  .rot_real   (rot_real),
+  .rot_first  (rot_first),
+  .sum_b      (sum_b)
+);
+
+// ======================================================================
 // Gain control
 // ======================================================================
 
