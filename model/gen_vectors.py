@@ -830,8 +830,16 @@ def run_tones():
     return b.stim
 
 
+HOLD_TARGET = 176      # chain 3 level plus 2, for a step of +1
+HOLD_CYCLES = 1500
+CAP_TARGET  = 250
+LOW_TARGET  = 120
+LOW_GMAX    = 60
+
+
 def run_settle():
     tones = [[(centre(4 + c), 300.0 + 100 * c, 0.0)] for c in range(4)]
+    starts = {}
 
     def build(events):
         b = Builder(seed=22)
@@ -842,6 +850,32 @@ def run_settle():
         signal = Signal(tones)
         b.stream(signal, 16 * 4 * 20, jitter=0, events=events)
         final_reads(b, (am.ADDR_GAIN, am.ADDR_PWR))
+
+        # a step of +1 on chain 3 held by its hold-off
+        b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=80, target=HOLD_TARGET))
+        b.quiet_write(am.ADDR_CLIP, 10 | HOLD_CYCLES << 16)
+        b.settle()
+        starts["hold"] = len(b.sample_edges)
+        b.stream(signal, 16 * 4 * 10, jitter=0, events=events)
+        final_reads(b, (am.ADDR_GAIN,))
+
+        # steps capped by the wideband headroom
+        b.quiet_write(am.ADDR_CLIP, 80 | 40 << 16)
+        b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=80, target=CAP_TARGET))
+        b.settle()
+        starts["cap"] = len(b.sample_edges)
+        b.stream(signal, 16 * 4 * 12, jitter=0, events=events)
+        b.idle(400)
+        final_reads(b, (am.ADDR_GAIN,))
+
+        # updates below a gmin that lies above gmax
+        b.quiet_write(am.ADDR_GAIN, 30 | 0 << 8)
+        b.quiet_write(am.ADDR_GAIN, 20 | 3 << 8)
+        b.quiet_write(am.ADDR_LIMIT, limit_word(100, LOW_GMAX, 252))
+        b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=80, target=LOW_TARGET))
+        b.settle()
+        b.stream(signal, 16 * 4 * 4, jitter=0, events=events)
+        final_reads(b, (am.ADDR_GAIN,))
         b.end(800)
         return b.stim, b
 
@@ -855,7 +889,53 @@ def run_settle():
         high = window["start"] + model.timing.u - 10
         index = next(n for n, edge in enumerate(builder.sample_edges) if low <= edge + 3 <= high)
         events[index] = (0x3, {})
+
+    # clips that start the hold-off of chain 3 and lower every code
+    guarded = guarded_edges(model)
+    for index, flags in ((starts["hold"] + 40, 0x8), (starts["cap"] + 40, 0xF)):
+        while builder.sample_edges[index] + 3 in guarded:
+            index += 1
+        events[index] = (flags, {})
     return build(events)[0]
+
+
+def settle_checks(model, results):
+    """Chain 3 holds a clean step of +1 in its hold-off, the headroom cap
+    sets codes that no subchannel level of the chain would give, and an
+    update below gmin lands on the lower gmax."""
+    def code_at(edge, chain):
+        words = [word for at, word in model.gains if at <= edge]
+        return (words[-1] >> (7 * chain)) & 0x7F if words else am.GAIN_RESET
+
+    def headroom(level, wbceil=252):
+        return (wbceil - level) >> 1 if level < wbceil else 0
+
+    backoff = next(at for at, _ in model.gains if code_at(at, 3) < code_at(at - 1, 3)
+                   and all(code_at(at, chain) == code_at(at - 1, chain) for chain in range(3)))
+    event = model.g_at(backoff - 2)
+    held = capped = raised = 0
+    for window in model.windows:
+        edge = window["start"] + model.timing.u
+        target = window["settings"].target
+        levels = window["levels"]
+        power = [am.to_quarter_db(p) for p in model.p_at(edge - model.timing.p_sample)]
+        steps = [(target - level) >> 1 for level in levels]
+        if target == HOLD_TARGET and edge <= backoff + HOLD_CYCLES:
+            clean = model.taps <= (window["first"] - event) % 65536 < 32768
+            if clean and min(steps[3], headroom(power[3])) == 1 and code_at(edge, 3) == code_at(edge - 1, 3):
+                held += 1
+        for chain in range(4):
+            before = code_at(edge - 1, chain)
+            after = code_at(edge, chain)
+            if target == CAP_TARGET and 0 < after - before == headroom(power[chain]) < steps[chain]:
+                others = {min(before + min(steps[chain], headroom(level)), 127) for level in window["rssi"][chain]}
+                if after not in others:
+                    capped += 1
+            if target == LOW_TARGET and steps[chain] < 0 and before < after == LOW_GMAX:
+                raised += 1
+    if not (held and capped and raised):
+        raise EnsembleError("settle: %d held steps of +1, %d capped steps, %d updates onto gmax; one of each needed"
+                            % (held, capped, raised))
 
 
 def run_commit_reset():
@@ -901,7 +981,7 @@ RUNS = [
     ("overrun",      run_overrun,      False, None),
     ("windows",      run_windows,      False, None),
     ("tones",        run_tones,        False, fade_checks),
-    ("settle",       run_settle,       False, None),
+    ("settle",       run_settle,       False, settle_checks),
     ("commit_reset", run_commit_reset, False, None),
 ]
 
