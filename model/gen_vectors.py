@@ -426,7 +426,15 @@ def quiet_resets(name, models):
 
 
 def generate(name, stim, alternatives=False, checks=None):
-    models = [Model(stim, timing).run() for timing in variants()]
+    # Only the first model keeps its history of every edge, which the checks
+    # read, so that a run of a million edges fits in memory.
+    models = []
+    for timing in variants():
+        model = Model(stim, timing).run()
+        if models:
+            model.g_history.clear()
+            model.p_history.clear()
+        models.append(model)
     quiet_resets(name, models)
     windows, gains, results = merge(name, stim, models, alternatives)
     if checks:
@@ -835,13 +843,14 @@ HOLD_CYCLES = 1500
 CAP_TARGET  = 250
 LOW_TARGET  = 120
 LOW_GMAX    = 60
+TRAIL_SPAN  = 16384    # frames without an event before a chain's event frame trails G
 
 
 def run_settle():
     tones = [[(centre(4 + c), 300.0 + 100 * c, 0.0)] for c in range(4)]
     starts = {}
 
-    def build(events):
+    def build(events, trail_gap):
         b = Builder(seed=22)
         b.ready(1)
         b.quiet_write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=80, target=200))
@@ -876,12 +885,24 @@ def run_settle():
         b.settle()
         b.stream(signal, 16 * 4 * 4, jitter=0, events=events)
         final_reads(b, (am.ADDR_GAIN,))
+
+        # trailing event frames, then updates judged while every chain trails
+        b.quiet_write(am.ADDR_WINDOW, window_writes(10, smooth=1, margin=80, target=LOW_TARGET))
+        b.settle()
+        b.periodic(signal, 32, (TRAIL_SPAN - 512) // 2 - 1)
+        b.write(am.ADDR_WINDOW, window_writes(2, smooth=1, margin=80, target=LOW_TARGET))
+        b.periodic(signal, 32, (512 + 8) // 2 - 1)
+        b.write(am.ADDR_LIMIT, limit_word(0, 127, 252))
+        starts["trail"] = len(b.sample_edges)
+        b.idle(trail_gap)
+        b.periodic(signal, 32, 6 - 1)
+        final_reads(b, (am.ADDR_GAIN,))
         b.end(800)
         return b.stim, b
 
     # a clip on chains 0 and 1 after the clean decision and before the update
     # of a window that would raise their gain
-    stim, builder = build({})
+    stim, builder = build({}, 0)
     model = Model(stim).run()
     events = {}
     for window in model.windows[8:9]:
@@ -896,13 +917,21 @@ def run_settle():
         while builder.sample_edges[index] + 3 in guarded:
             index += 1
         events[index] = (flags, {})
-    return build(events)[0]
+
+    # The trailing step of a chain follows the frame count by two edges and
+    # lasts one cycle, so the gap moves a frame to end four edges before the
+    # update of the window ahead of it.
+    window = next(w for w in model.windows if w["first"] == starts["trail"] // 16 - 4)
+    last = builder.sample_edges[starts["trail"] - 1]
+    return build(events, (window["start"] + model.timing.u - 4 - last) % (16 * 3))[0]
 
 
 def settle_checks(model, results):
     """Chain 3 holds a clean step of +1 in its hold-off, the headroom cap
-    sets codes that no subchannel level of the chain would give, and an
-    update below gmin lands on the lower gmax."""
+    sets codes that no subchannel level of the chain would give, an update
+    below gmin lands on the lower gmax, and an update changes a code in the
+    cycle after a trailing step of its chain. The run has no event without a
+    code change after its clips, so the last change gives the event frame."""
     def code_at(edge, chain):
         words = [word for at, word in model.gains if at <= edge]
         return (words[-1] >> (7 * chain)) & 0x7F if words else am.GAIN_RESET
@@ -913,7 +942,7 @@ def settle_checks(model, results):
     backoff = next(at for at, _ in model.gains if code_at(at, 3) < code_at(at - 1, 3)
                    and all(code_at(at, chain) == code_at(at - 1, chain) for chain in range(3)))
     event = model.g_at(backoff - 2)
-    held = capped = raised = 0
+    held = capped = raised = trailed = 0
     for window in model.windows:
         edge = window["start"] + model.timing.u
         target = window["settings"].target
@@ -933,9 +962,15 @@ def settle_checks(model, results):
                     capped += 1
             if target == LOW_TARGET and steps[chain] < 0 and before < after == LOW_GMAX:
                 raised += 1
-    if not (held and capped and raised):
-        raise EnsembleError("settle: %d held steps of +1, %d capped steps, %d updates onto gmax; one of each needed"
-                            % (held, capped, raised))
+            if before != after:
+                changes = [at for at, _ in model.gains if at < edge and code_at(at, chain) != code_at(at - 1, chain)]
+                last_event = model.g_at(changes[-1] - 2) if changes else 0
+                frame = model.g_at(edge - 3)
+                if frame != model.g_at(edge - 4) and (frame - last_event) % 65536 > TRAIL_SPAN:
+                    trailed += 1
+    if not (held and capped and raised and trailed):
+        raise EnsembleError("settle: %d held steps of +1, %d capped steps, %d updates onto gmax, %d updates "
+                            "after a trailing step; one of each needed" % (held, capped, raised, trailed))
 
 
 def run_commit_reset():
