@@ -232,3 +232,14 @@ from     = ["u_regs.core_rdata", "u_regs.core_error"]
 to       = ["u_ring.response_data", "u_ring.response_type"]
 gated_by = ["u_ring.u_sync_ack.q"]
 reason   = "the core holds the read data and response type while ack is high; the ring side takes them when its synchronized ack is seen high"
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+# The twiddle index is the product of the two 2-bit counts n3 and k1, so
+# it takes only 0, 1, 2, 3, 4, 6 and 9, each with its own case item.
+[[coverage.exclude]]
+module = "agc_fft16"
+text   = ["default: twiddle = '0;"]
+reason = "the twiddle index n3 * k1 takes only the listed values 0, 1, 2, 3, 4, 6 and 9"
