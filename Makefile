@@ -510,7 +510,7 @@ gain-limit-invariants:
 # builds without optimization, since most end in the first run.
 INVARIANT_KEPT     := acc_square_bit1 acc_sweep_write_enable acc_write_enable_pin acc1_window_first_every_cycle \
                       decide_first_frame_load dl_data_gate_open fft_shift_in_reset gain_trailed_stuck_chain1 \
-                      gain_holdoff_limit_minus_one rot_out_clock_inverted rssi_gate_power trail_step_bit5
+                      gain_holdoff_limit_minus_one rot_out_clock_inverted rssi_gate_power
 INVARIANT_CASES    := $(filter-out $(INVARIANT_KEPT),$(basename $(notdir $(wildcard tests/cases/mutants/*.patch))))
 INVARIANT_CASE_DIR := $(INVARIANT_DIR)/cases
 
