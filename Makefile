@@ -283,6 +283,24 @@ check-floorplan-case: $(PLACED_DEF)
 equiv: $(FLOW_DIR)/4_global.odb
 	$(call run_equivalence,$(FLOW_DIR)/4_global.v,build/equiv)
 
+# Each mutant of tests/cases/mutants against the original RTL, module by
+# module after the same reset, then behind the reset synchronizer, and the
+# whole design where neither proves it. An undecided proof is recorded as
+# such and does not fail the target. A proof that cannot run fails it, and
+# so does a control mutant that is not found to differ. It takes about 50
+# minutes, so CI leaves it out. MUTANT_ARGS passes options, such as --only
+# with a few patch names (the control among them) or --no-design.
+MUTANT_DIR        := build/mutant_proofs
+MUTANT_CONTROL    := round_tie_up
+MUTANT_RESET_SYNC := agc_reset_sync
+MUTANT_ARGS       ?=
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	mkdir -p $(MUTANT_DIR)
+	python3 tools/mutant_proofs.py tests/cases/mutants $(MUTANT_DIR) --control $(MUTANT_CONTROL) \
+	    --reset-sync $(MUTANT_RESET_SYNC) $(MUTANT_ARGS)
+
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
