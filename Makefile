@@ -287,8 +287,9 @@ equiv: $(FLOW_DIR)/4_global.odb
 # module after the same reset, then behind the reset synchronizer, and the
 # whole design where neither proves it. An undecided proof is recorded as
 # such and does not fail the target. A proof that cannot run fails it, and
-# so does a control mutant that is not found to differ. It takes about 50
-# minutes, so CI leaves it out. MUTANT_ARGS passes options, such as --only
+# so does a control mutant that is not found to differ. Ten cases took 49
+# minutes, most of them in whole-design proofs of up to 10 minutes each,
+# so CI leaves it out. MUTANT_ARGS passes options, such as --only
 # with a few patch names (the control among them) or --no-design.
 MUTANT_DIR        := build/mutant_proofs
 MUTANT_CONTROL    := round_tie_up
