@@ -432,11 +432,181 @@ prove a mutant that only writes words that are never read, and the
 argument for this mutant rests on the macro's contents. The other five
 gave no answer in 600 s, with nearly every compare point still open.
 
-4 Not checked
+4 Cases added during the run
+============================
+
+Nineteen patches reached ``tests/cases/mutants`` on the main branch
+(commit f9888bf) while the run above was in progress, with the RTL
+unchanged. They were run with the target's script and environment on a
+copy of that folder, with ``--no-design`` and ``--only`` naming the 19
+patches and the control. The run took 8 minutes, and the control again
+came out not equal.
+
+The last verdict of each case is listed below. Four cases proved equal at
+module level. ``acc1_window_first_every_cycle`` needed a 2-cycle reset at
+``LANE`` 1, where the 1-cycle proof gave no answer in 273 s.
+``square_bit1_set`` forces bit 1 of the low partial square to 1, and the
+proof, repeated against the mutated RTL, finds that no port of
+``agc_power_acc`` sees it. The other fifteen differ at the module's pins
+and behind the synchronizer alike. Their whole-design proofs were not
+run, because each takes the full 600 s and the first set gave no answer in
+all but one case.
+
+.. list-table:: Last verdict of each case added on main, by parameter set
+   :header-rows: 1
+   :widths: 30 26 20 8 10 6
+
+   * - Patch
+     - Module
+     - Scope
+     - Reset cycles
+     - Verdict
+     - Time (s)
+   * - ``acc1_window_first_every_cycle``
+     - ``agc_power_acc`` (LANE=0)
+     - module
+     - 1
+     - equal
+     - 3
+   * - ``acc1_window_first_every_cycle``
+     - ``agc_power_acc`` (LANE=1)
+     - module
+     - 2
+     - equal
+     - 125
+   * - ``acc_window_first_frame_number``
+     - ``agc_power_acc`` (LANE=0)
+     - behind synchronizer
+     - 2
+     - not equal
+     - 6
+   * - ``acc_window_first_frame_number``
+     - ``agc_power_acc`` (LANE=1)
+     - behind synchronizer
+     - 2
+     - not equal
+     - 5
+   * - ``acc_write_sweep_only``
+     - ``agc_power_acc`` (LANE=0)
+     - behind synchronizer
+     - 2
+     - not equal
+     - 9
+   * - ``acc_write_sweep_only``
+     - ``agc_power_acc`` (LANE=1)
+     - behind synchronizer
+     - 2
+     - not equal
+     - 7
+   * - ``decide_first_frame_at_last``
+     - ``agc_decision``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 5
+   * - ``decision_running_held``
+     - ``agc_decision``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 12
+   * - ``dl_coef_odd_unwritten``
+     - ``agc_delay_ctrl``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 1
+   * - ``dl_data_load_early``
+     - ``agc_dl_mem``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 1
+   * - ``gain_event_frame_reset``
+     - ``agc_gain_ctrl``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 7
+   * - ``gain_holdoff_limit_minus_one``
+     - ``agc_gain_ctrl``
+     - module
+     - 1
+     - equal
+     - 2
+   * - ``gain_trail_span_short``
+     - ``agc_gain_ctrl``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 7
+   * - ``gain_trailed_clean_test``
+     - ``agc_gain_ctrl``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 6
+   * - ``gain_trailed_stuck_chain1``
+     - ``agc_gain_ctrl``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 10
+   * - ``power_tag_subch``
+     - ``agc_decision``
+     - module
+     - 1
+     - equal
+     - 25
+   * - ``reset_sync_clear``
+     - ``agc_reset_sync``
+     - module
+     - 2
+     - not equal
+     - 1
+   * - ``reset_sync_toggle``
+     - ``agc_reset_sync``
+     - module
+     - 2
+     - not equal
+     - 1
+   * - ``rot_out_clock_inverted``
+     - ``agc_rotator``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 5
+   * - ``rot_output_load_stretched``
+     - ``agc_rotator``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 6
+   * - ``rot_tag_real_late``
+     - ``agc_rotator``
+     - behind synchronizer
+     - 2
+     - not equal
+     - 4
+   * - ``square_bit1_set``
+     - ``agc_power_acc`` (LANE=0)
+     - module
+     - 1
+     - equal
+     - 38
+   * - ``square_bit1_set``
+     - ``agc_power_acc`` (LANE=1)
+     - module
+     - 1
+     - equal
+     - 36
+
+5 Not checked
 =============
 
 The whole-design proofs say nothing about the six environment mutants
-and ``fft_shift_in_reset``, so those remain argued, not proved. No proof
+and ``fft_shift_in_reset``, so those remain argued, not proved. The
+fifteen open cases of section 4 had no whole-design proof. No proof
 judges glitches or clock crossings (two clocks, control rule off). The
 module proofs take the design's parameters only, so a mutant is not
 proved for other tap counts.

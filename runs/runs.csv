@@ -59,3 +59,4 @@ whole_4_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,12075,same run for the ECO of rel
 whole_4_1250,signoff,SS,24.0,0.0,6.2,0,0,12256,same run for the 1.25 GHz grade: SIGNOFF PASS 30 checks with the record; DEF equal to g1250_record; own checks with clock flavour and view checks pass
 release_3,signoff,SS,24.0,0.0,6.2,0,0,12256,release bars of the 1.25 GHz grade on the whole_4 build: SIGNOFF PASS 30 checks with nothing open
 mutant_proofs,rtl,,,,,,,,"make mutant-proofs on commit 42cf5f9: 10 patches and 45 proofs in 49 min; acc_square_bit1 and reset_bypass_select equal at module level; control round_tie_up not equal; fft_shift_in_reset and the six environment mutants unproved (whole design no answer in 600 s, acc_write_enable_pin not equal at the register file pin)"
+mutant_proofs_added,rtl,,,,,,,,"19 cases added on main (f9888bf), module level and behind the reset synchronizer only, in 8 min: acc1_window_first_every_cycle, gain_holdoff_limit_minus_one, power_tag_subch and square_bit1_set equal; 15 not equal; control not equal; no whole-design proofs"
