@@ -296,9 +296,16 @@ check-NAME``), flow run, query of the layout or sign-off configuration.
        ``agc_dl_mem``, ``agc_acc_mem``, ``agc_reset_sync``,
        ``agc_power_acc`` and ``agc_decision``, none in the ECO's change.
      - minor
-     - The testbench is locked for release 1.2, so no test is added. The
-       six mutants are listed as testbench weaknesses in the release
-       note, section 7.6, to be answered when the bench next changes.
-     - Run gain_limit_seed2 (``signoff run
-       signoff/duitama_agc_gain_limit.toml --only bench,mutants --seed
-       2``), 25 of 30.
+     - Closed by the testbench update of release notes section 8. The
+       ``tones`` run now makes exact rounding ties at every filter output
+       and catches mutant 6. The other five change no port in any legal
+       use, and each rests on an invariant that the project's invariant
+       check asserts inside the RTL on every run (bench notes, section
+       5). Mutant 22 is proved equivalent. For 19, 27 and 99 the
+       equivalence checker found the module's own pins different and gave
+       no answer on the whole design, and for 20 the whole design differs
+       at the macro's write enable, which the checker compares as a pin.
+     - Run gain_limit_seed2 (25 of 30, bench of release 1.2), and runs
+       renewal_s2 and renewal_gl_s2 (26 of 30, 19 of 20 in control
+       logic, on release 1.0 and the ECO's copy); ``make invariants``
+       and ``make invariants-cases``; run mutant_proofs.

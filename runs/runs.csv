@@ -60,3 +60,12 @@ whole_4_1250,signoff,SS,24.0,0.0,6.2,0,0,12256,same run for the 1.25 GHz grade: 
 release_3,signoff,SS,24.0,0.0,6.2,0,0,12256,release bars of the 1.25 GHz grade on the whole_4 build: SIGNOFF PASS 30 checks with nothing open
 mutant_proofs,rtl,,,,,,,,"make mutant-proofs on commit 42cf5f9: 10 patches and 45 proofs in 49 min; acc_square_bit1 and reset_bypass_select equal at module level; control round_tie_up not equal; fft_shift_in_reset and the six environment mutants unproved (whole design no answer in 600 s, acc_write_enable_pin not equal at the register file pin)"
 mutant_proofs_added,rtl,,,,,,,,"19 cases added on main (f9888bf), module level and behind the reset synchronizer only, in 8 min: acc1_window_first_every_cycle, gain_holdoff_limit_minus_one, power_tag_subch and square_bit1_set equal; 15 not equal; control not equal; no whole-design proofs"
+renewal_before_s3,signoff,,,,,,,,"mutants --seed 3 on release 1.0 with the bench of release 1.2 (commit 50a45fe): 25 of 30 (below 85%), 17 of 20; survivors 2 7 13 14 26 90 94 107"
+renewal_before_gl_s3,signoff,,,,,,,,"same draw on the ECO copy: 25 of 30, 17 of 20, same survivors"
+renewal_before_s2,signoff,,,,,,,,"mutants --seed 2 on release 1.0 with the bench of release 1.2: 25 of 30, 18 of 20; survivors 6 19 20 22 27 99 105"
+renewal_s1,signoff,,,,,,,,"sign-off draw, coverage and bench on release 1.0 with the renewed bench (commit cbed7ff): 27 of 30, 18 of 20; lines 1365 of 1365, branches 575 of 575 (1 point excluded); all runs 8.0 s"
+renewal_s2,signoff,,,,,,,,"mutants --seed 2 on release 1.0, renewed bench: 26 of 30, 19 of 20; 6 caught by tones, 105 by clip"
+renewal_s3,signoff,,,,,,,,"mutants --seed 3 on release 1.0, renewed bench: 27 of 30, 18 of 20; 7 caught by settle, 14 by tones, 107 by coef"
+renewal_gl_s1,signoff,,,,,,,,"sign-off draw, coverage and bench on the ECO copy, renewed bench: 27 of 30, 18 of 20; lines 1371 of 1371, branches 580 of 580; all runs 8.1 s"
+renewal_gl_s2,signoff,,,,,,,,"mutants --seed 2 on the ECO copy, renewed bench: 26 of 30, 19 of 20"
+renewal_gl_s3,signoff,,,,,,,,"mutants --seed 3 on the ECO copy, renewed bench: 27 of 30, 18 of 20"
