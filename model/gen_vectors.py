@@ -672,8 +672,15 @@ COMMIT_PERIOD = 805      # edges from one of those commits to the next
 FIRST_READ    = 48       # edges from the COMMIT request to the first read of its frame
 FRAME_PERIOD  = 120      # edges between the frames around each commit
 
+# The same at a core period of 0.8 ns, where the ring period is exactly
+# five edges and a COMMIT reaches the core 51 to 55 edges after its
+# request, one latency for each of the five phases.
+GRADE_COMMITS       = 10
+GRADE_COMMIT_PERIOD = 806
+GRADE_FIRST_READ    = 53
 
-def edge_commits(b, signal, default):
+
+def edge_commits(b, signal, default, count=EDGE_COMMITS, period=COMMIT_PERIOD, first_read=FIRST_READ):
     """Commits that reach the core on the edge of a slot's first read.
 
     A COMMIT reaches the core 46 to 50 edges after its request, by the
@@ -683,7 +690,9 @@ def edge_commits(b, signal, default):
     middle latency comes up for at least two commits in a row, one in each
     frame parity. The variants leave that frame with the old or the new set.
     The other set also changes h[1], so that a slot that takes h[0] and h[16]
-    from the old set matches neither."""
+    from the old set matches neither. At 0.8 ns a period of 806 edges steps
+    through the ring's five phases, so every five commits sent 53 edges
+    ahead of their first read meet one whose latency is 53."""
     other = list(default)
     other[0], other[1], other[16] = -1000, 800, 1200
 
@@ -695,15 +704,15 @@ def edge_commits(b, signal, default):
     # shadow writes and COMMIT of each set, and the samples of its window
     start = max(b.edge, b.last_access + SPACING) + 3 * SPACING
     events = []
-    for number in range(EDGE_COMMITS):
-        commit = start + number * COMMIT_PERIOD
+    for number in range(count):
+        commit = start + number * period
         bank = other if number % 2 == 0 else default
         for count, index in enumerate((0, 1, 16)):
             events.append((commit - SPACING * (3 - count), am.ADDR_COEF_SHADOW + index, bank[index] & 0xFFFF))
         events.append((commit, am.ADDR_COMMIT, 1))
         position = 1 + number % 2
         for frame in range(4):
-            last = commit + FIRST_READ - 1 + FRAME_PERIOD * (frame - position)
+            last = commit + first_read - 1 + FRAME_PERIOD * (frame - position)
             events.extend((edge, None, None) for edge in range(last - 15, last + 1))
 
     for edge, address, data in sorted(events, key=lambda event: (event[0], event[1] is None)):
@@ -758,8 +767,10 @@ def run_coef():
     b.stream(signal, 16 * 4 * 3)
     b.quiet_read(am.ADDR_COEF_ACTIVE + 0)
 
-    # commits on the first read of a slot
+    # commits on the first read of a slot, at both core periods
     edge_commits(b, signal, default)
+    b.quiet_read(am.ADDR_COEF_ACTIVE + 0)
+    edge_commits(b, signal, default, GRADE_COMMITS, GRADE_COMMIT_PERIOD, GRADE_FIRST_READ)
     b.quiet_read(am.ADDR_COEF_ACTIVE + 0)
 
     # MASK kept through its reads
