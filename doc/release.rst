@@ -9,7 +9,7 @@ Duitama-AGC releases 1.0, 1.1 and 1.2
 Sections 1 to 5 describe release 1.0, section 6 release 1.1, which
 changes one register rule by an ECO on the layout of release 1.0, and
 section 7 release 1.2, which adds a 1.25 GHz grade of release 1.1's
-function.
+function. Section 8 describes the testbench update that followed.
 
 1 Release
 =========
@@ -335,3 +335,66 @@ The draw caught 25 of 30 mutants over all modules (83%, against the bar of
 85%), and the control draw passed its bar with mutant 99 alive. The
 sign-off draw, on which every release is judged, is unchanged (27 of 30
 and 18 of 20). None of these mutants has been argued equivalent.
+
+Section 8 answers these mutants.
+
+8 Testbench update
+==================
+
+8.1 Change
+----------
+
+The testbench of the three releases was renewed at commit ``0794a73``,
+with no change to the RTL, the layouts or the views. New phases at the end
+of four runs catch the survivors that a port can show: the hold-off
+length on every chain (``clip``), commits that reach the core on a slot's
+first read and MASK through its reads (``coef``), exact rounding ties and
+saturation at every narrowing (``tones``), and a +1 step held by a
+hold-off, steps capped by the wideband level, gmin above gmax and a chain
+that trails G by 16,384 frames (``settle``). Every existing vector line is
+unchanged. The survivors that no port shows are answered by a new project
+check, the invariant check, which asserts inside the RTL on every run the
+invariant that each one rests on, and by equivalence attempts on the
+mutated modules (run mutant_proofs). The bench notes, section 5, list
+every survivor with what checks it. The four-state reset check now builds
+its bad input from the RTL under test, the patched copy for the ECO and
+the grade.
+
+8.2 Figures
+-----------
+
+The mutant draws and the coverage of the renewed bench are given below for
+release 1.0 and the ECO's patched copy, which gave the same verdicts
+(runs renewal_s1 to renewal_s3 and renewal_gl_s1 to renewal_gl_s3, run
+record "Testbench renewal after 1.2").
+
+.. table:: Mutants and coverage of the renewed bench
+
+   ============================ ========================= =========================
+   Figure                       Bench of release 1.2      Renewed bench
+   ============================ ========================= =========================
+   sign-off draw                27 of 30, 18 of 20        27 of 30, 18 of 20
+   ``--seed 2`` draw            25 of 30, 18 or 19 of 20  26 of 30, 19 of 20
+   ``--seed 3`` draw            25 of 30, 17 of 20        27 of 30, 18 of 20
+   lines, release 1.0           99.05%                    100% (1,365)
+   branches, release 1.0        97.57%                    100% (575)
+   all runs, simulation         2.7 s                     8.3 to 10.5 s
+   ============================ ========================= =========================
+
+8.3 Sign-off
+------------
+
+WHOLE5_TEXT
+
+8.4 Open items
+--------------
+
+* Fifteen survivors of the three draws remain, each argued in the bench
+  notes, section 5, and checked by the invariant check. The equivalence
+  checker proved four of them equal (the square's bit 1, the reset
+  bypass select, the hold-off limit against a 1-bit constant and the
+  window start of ``u_acc1``); for the others it found the module's own
+  pins different and gave no answer on the whole design within 600 s.
+* The invariant check runs in two-state simulation.
+* The trailing phase of ``settle`` makes each gate-level run of it take
+  about 2 minutes on the synthesized netlist and 6 on the final one.

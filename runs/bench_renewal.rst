@@ -52,7 +52,7 @@ of run mutant_proofs.
 3 Results
 =========
 
-The draws were run again on commit cbed7ff, whose bench and vectors are
+The draws were run again on commit 0794a73, whose bench and vectors are
 those of this update, with
 ``signoff run CONFIG -j 6 --only bench,coverage,mutants`` for the
 sign-off draw and ``--only bench,mutants --seed N`` for the others. The
@@ -78,13 +78,15 @@ gave the same verdicts after the change.
    lines, release 1.0             1,353 of 1,366 (99.05%)    1,365 of 1,365 (100%)
    branches, release 1.0          562 of 576 (97.57%)        575 of 575 (100%)
    lines, branches, ECO copy      13 items left              1,371 and 580, all
-   all runs, simulation           2.7 s                      8.0 s (8.1 s on the copy)
+   all runs, simulation           2.7 s                      8.3 to 10.5 s
    mutants check                  186 to 208 s               215 to 297 s
    ============================== ========================== ==========================
 
 The one excluded point is the default arm of the FFT's twiddle table,
-whose index takes only the seven listed values. The trailing phase of
-``settle`` takes 6.5 s of the 8.0 s. The mutants caught by the new phases
+whose index takes only the seven listed values. The simulation time is
+the figure rtl_simulation_s of the six renewal runs, made while other
+builds shared the machine. The trailing phase of ``settle`` takes 6.5 s
+of it on an idle machine and up to 10.9 s under that load. The mutants caught by the new phases
 are listed in the bench notes, section 5, with the run that catches each,
 and the mutants.csv of each renewal run names that run.
 
@@ -111,12 +113,28 @@ The generator needed 4.3 GB for the trailing phase until the other models
 of the ensemble dropped their per-edge history. It now peaks at 1.1 GB,
 and ``make model`` takes about 5 minutes.
 
+The first ``make signoff`` of the renewed bench (run whole_5, commit
+f9888bf) passed on release 1.0 and the ECO, but the 1.25 GHz grade's
+coverage left the six bypass arms of ``agc_coef_bank`` open:
+
+.. code-block:: text
+
+   build/gain_limit/src/rtl/agc_coef_bank.sv:159  agc_coef_bank  cond_else  assign pick_even_bank = !bypass ? pick_even
+   build/gain_limit/src/rtl/agc_coef_bank.sv:160  agc_coef_bank  cond_then  : coef_index_even[4] ? first_tap1 : first_tap0;
+
+At 0.8 ns the ring period is exactly five core edges, and the 805-edge
+step between commits is 161 ring periods, so every commit met the ring in
+the same phase, with a latency of 53 edges against the 48 that the
+series aims at. A probe of the commit request (a scratch build, not
+committed) measured 51 to 55 edges at 0.8 ns, one value for each of the
+five phases, and 46 to 50 at 0.889 ns. A second series of ten commits,
+806 edges apart and 53 edges ahead of their frames' first reads, now
+meets a first read twice at 0.8 ns, once for each frame parity, and a
+copy with the bypass held off fails the run at both periods.
+
 5 Not checked
 =============
 
-The ``coef`` phase reaches the bypass at every ring phase only at the
-0.889 ns core period. At 0.8 ns the runs pass, but the phase was not
-swept. The saturation phase catches a lowered saturation limit only on
-chain 0. The gate-level runs of ``settle`` take about 105 s on the
+The saturation phase catches a lowered saturation limit only on chain 0. The gate-level runs of ``settle`` take about 105 s on the
 synthesized netlist and 352 s on the final one for each start, against 1
 to 8 s before.

@@ -63,9 +63,10 @@ mutant_proofs_added,rtl,,,,,,,,"19 cases added on main (f9888bf), module level a
 renewal_before_s3,signoff,,,,,,,,"mutants --seed 3 on release 1.0 with the bench of release 1.2 (commit 50a45fe): 25 of 30 (below 85%), 17 of 20; survivors 2 7 13 14 26 90 94 107"
 renewal_before_gl_s3,signoff,,,,,,,,"same draw on the ECO copy: 25 of 30, 17 of 20, same survivors"
 renewal_before_s2,signoff,,,,,,,,"mutants --seed 2 on release 1.0 with the bench of release 1.2: 25 of 30, 18 of 20; survivors 6 19 20 22 27 99 105"
-renewal_s1,signoff,,,,,,,,"sign-off draw, coverage and bench on release 1.0 with the renewed bench (commit cbed7ff): 27 of 30, 18 of 20; lines 1365 of 1365, branches 575 of 575 (1 point excluded); all runs 8.0 s"
+renewal_s1,signoff,,,,,,,,"sign-off draw, coverage and bench on release 1.0 with the renewed bench (commit 0794a73): 27 of 30, 18 of 20; lines 1365 of 1365, branches 575 of 575 (1 point excluded); all runs 10.4 s with other builds running"
 renewal_s2,signoff,,,,,,,,"mutants --seed 2 on release 1.0, renewed bench: 26 of 30, 19 of 20; 6 caught by tones, 105 by clip"
 renewal_s3,signoff,,,,,,,,"mutants --seed 3 on release 1.0, renewed bench: 27 of 30, 18 of 20; 7 caught by settle, 14 by tones, 107 by coef"
-renewal_gl_s1,signoff,,,,,,,,"sign-off draw, coverage and bench on the ECO copy, renewed bench: 27 of 30, 18 of 20; lines 1371 of 1371, branches 580 of 580; all runs 8.1 s"
+renewal_gl_s1,signoff,,,,,,,,"sign-off draw, coverage and bench on the ECO copy, renewed bench: 27 of 30, 18 of 20; lines 1371 of 1371, branches 580 of 580; all runs 10.5 s with other builds running"
 renewal_gl_s2,signoff,,,,,,,,"mutants --seed 2 on the ECO copy, renewed bench: 26 of 30, 19 of 20"
 renewal_gl_s3,signoff,,,,,,,,"mutants --seed 3 on the ECO copy, renewed bench: 27 of 30, 18 of 20"
+whole_5,signoff,SS,24.0,0.0,6.2,0,0,12256,"make signoff of a clean checkout of f9888bf (first renewed bench): SIGNOFF PASS for release 1.0 (29 passed), the ECO (30) and the grade (29), lock not applicable in a clone; own checks pass; the grade's coverage left the six bypass arms of agc_coef_bank open at 0.8 ns, answered in 0794a73"
