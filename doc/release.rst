@@ -384,7 +384,22 @@ record "Testbench renewal after 1.2").
 8.3 Sign-off
 ------------
 
-WHOLE5_TEXT
+One clean checkout of commit ``0794a73`` and one ``make signoff`` (run
+whole_6) rebuilt release 1.0, the ECO of release 1.1 and the 1.25 GHz
+grade with the renewed bench and gave SIGNOFF PASS for all three
+configurations, with the lock not applicable in a clone. The lock check
+passes on the project's checkout (run lock_5). The layout figures and the
+record are unchanged, and the rebuilt check held the committed views
+equal to those of the run. The sign-off draw caught 27 of 30 and 18 of
+20 on each configuration, and the bench reached every line and branch of
+each (1,365 and 575 on release 1.0, 1,371 and 580 on the ECO and the
+grade). Every project check passed on each layout and failed on its bad
+input; the grade's own checks were finished in a second call on the same
+build, after the first was stopped by a full disk. CI passed in 12.1
+minutes on commit ``e2f2861``. The first ``make signoff`` of the renewed
+bench (run whole_5, commit ``f9888bf``) had also passed, but at the
+grade's 0.8 ns period the ``coef`` phase missed the bypass of the
+coefficient bank, which ``0794a73`` answers.
 
 8.4 Open items
 --------------

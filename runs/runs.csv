@@ -70,3 +70,8 @@ renewal_gl_s1,signoff,,,,,,,,"sign-off draw, coverage and bench on the ECO copy,
 renewal_gl_s2,signoff,,,,,,,,"mutants --seed 2 on the ECO copy, renewed bench: 26 of 30, 19 of 20"
 renewal_gl_s3,signoff,,,,,,,,"mutants --seed 3 on the ECO copy, renewed bench: 27 of 30, 18 of 20"
 whole_5,signoff,SS,24.0,0.0,6.2,0,0,12256,"make signoff of a clean checkout of f9888bf (first renewed bench): SIGNOFF PASS for release 1.0 (29 passed), the ECO (30) and the grade (29), lock not applicable in a clone; own checks pass; the grade's coverage left the six bypass arms of agc_coef_bank open at 0.8 ns, answered in 0794a73"
+whole_6,signoff,SS,28.8,0.0,7.1,0,0,12064,"make signoff of a clean checkout of 0794a73 (renewed bench) for release 1.0: SIGNOFF PASS 29 passed, lock not applicable in a clone; sign-off draw 27 of 30 and 18 of 20; lines 1365 of 1365, branches 575 of 575; gatesim 1159 s; own checks pass"
+whole_6_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,12075,"same run for the ECO of release 1.1: SIGNOFF PASS 30 passed with frozen and record; 27 of 30, 18 of 20; lines 1371 of 1371, branches 580 of 580; own checks pass"
+whole_6_1250,signoff,SS,24.0,0.0,6.2,0,0,12256,"same run for the 1.25 GHz grade: SIGNOFF PASS 29 passed with the record; 27 of 30, 18 of 20; lines 1371 of 1371, branches 580 of 580 (bypass reached at 0.8 ns); own checks finished in a second call on the same build after a full disk stopped the first (all pass, every bad case fails)"
+lock_5,signoff,,,,,,,,"signoff run --only lock on the project's checkout for the three configurations: PASS"
+ci_e2f2861,ci,,,,,,,,".ci/run on a clean clone of e2f2861 with an empty HOME: exit 0 in 12.1 min, with the invariant check and its cases"
