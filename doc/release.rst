@@ -411,5 +411,8 @@ coefficient bank, which ``0794a73`` answers.
   window start of ``u_acc1``); for the others it found the module's own
   pins different and gave no answer on the whole design within 600 s.
 * The invariant check runs in two-state simulation.
+* The saturation phase of ``tones`` catches a lowered filter limit only
+  on chain 0, and at the FFT output a missing saturation but not a limit
+  moved up to 40000.
 * The trailing phase of ``settle`` makes each gate-level run of it take
   about 2 minutes on the synthesized netlist and 6 on the final one.

@@ -135,6 +135,11 @@ copy with the bypass held off fails the run at both periods.
 5 Not checked
 =============
 
-The saturation phase catches a lowered saturation limit only on chain 0. The gate-level runs of ``settle`` take about 105 s on the
+The saturation phase catches a lowered saturation limit only on chain 0.
+At the FFT output it catches a missing positive saturation (a copy with
+it removed fails ``tones`` on subchannels 3 and 4) but not a limit moved
+up to 40000, because no FFT value of the phase lies between 32768 and
+40000. A copy that updates to gmin alone when gmin is above gmax fails
+``settle`` at edge 11864. The gate-level runs of ``settle`` take about 105 s on the
 synthesized netlist and 352 s on the final one for each start, against 1
 to 8 s before.
