@@ -75,3 +75,4 @@ whole_6_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,12075,"same run for the ECO of re
 whole_6_1250,signoff,SS,24.0,0.0,6.2,0,0,12256,"same run for the 1.25 GHz grade: SIGNOFF PASS 29 passed with the record; 27 of 30, 18 of 20; lines 1371 of 1371, branches 580 of 580 (bypass reached at 0.8 ns); own checks finished in a second call on the same build after a full disk stopped the first (all pass, every bad case fails)"
 lock_5,signoff,,,,,,,,"signoff run --only lock on the project's checkout for the three configurations: PASS"
 ci_e2f2861,ci,,,,,,,,".ci/run on a clean clone of e2f2861 with an empty HOME: exit 0 in 12.1 min, with the invariant check and its cases"
+ci_e569eb7,ci,,,,,,,,".ci/run on a clean clone of e569eb7 with an empty HOME: exit 0 in 9.9 min"
