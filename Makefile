@@ -180,9 +180,25 @@ $(FLOW_DIR)/10_eco.def $(FLOW_DIR)/10_eco.v: $(FLOW_DIR)/10_eco.odb
 .PHONY: eco
 eco: $(FLOW_DIR)/10_eco.odb
 
-# The layout after the ECO stage is the final one, for the GDS, the
-# pictures, the views and sign-off.
-FINAL := $(FLOW_DIR)/10_eco
+# ----------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------
+
+# Flavor, size and buffer recovery on the routed layout after the ECO
+# stage, for a build whose settings name it as the final stage.
+$(FLOW_DIR)/11_recover.odb: flow/recover_power.tcl $(FLOW_DIR)/10_eco.odb $(LAYOUT_COMMON)
+	$(call run_layout,flow/recover_power.tcl,$(FLOW_DIR)/11_recover.log)
+
+$(FLOW_DIR)/11_recover.def $(FLOW_DIR)/11_recover.v: $(FLOW_DIR)/11_recover.odb
+
+.PHONY: recover
+recover: $(FLOW_DIR)/11_recover.odb
+
+# The last stage of the build (FINAL_STAGE of its settings, else the ECO
+# stage) gives the final layout, for the GDS, the pictures, the views and
+# sign-off.
+FINAL_STAGE ?= 10_eco
+FINAL := $(FLOW_DIR)/$(FINAL_STAGE)
 
 # ----------------------------------------------------------------------
 # GDS
