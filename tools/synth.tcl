@@ -43,18 +43,16 @@ if {[info exists ::env(TAPS)] && $::env(TAPS) ne ""} {
     lappend parameters -parameter TAPS=$::env(TAPS)
 }
 
-# Clock gating of the enables that the RTL leaves as multiplexers, for a
-# build that sets SYNTH_CLOCK_GATING to the fewest register bits that a
-# gate may serve. The test enable is tied low here and joined to scan_en
-# by the scan stage.
-if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_CLOCK_GATING) -not_behind_gates
-}
-
 read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
-synthesize -stages $out/stages
+# A build's settings may raise the mapping effort (SYNTH_EFFORT: high or
+# max), which spends run time on fewer cells at the same clock.
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 
 # ----------------------------------------------------------------------
 # Results
