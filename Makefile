@@ -99,7 +99,7 @@ $(SYNTH_DIR) $(FLOW_DIR):
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(SYNTH_DIR)
+$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl grades/$(GRADE).mk | $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(call run_synthesis,$(SYNTH_DIR)/synth.log)
 
@@ -109,7 +109,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(SYNTH_DIR)
 
 # Each stage reads the database of the stage before it, so make restarts
 # from the first stage whose script or input changed.
-LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC)
+LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) grades/$(GRADE).mk
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) | $(FLOW_DIR)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)

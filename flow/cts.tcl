@@ -28,6 +28,32 @@ foreach inst [$block getInsts] {
 # routed on M5 at 19.
 set_wire_rc -clock -layer M5
 
+# A build may move each clock gate to the middle of the registers that it
+# drives (CLOCK_GATE_PLACE), so that the gated branch is short; the
+# legalization behind the port buffers puts it on a row.
+if {[info exists ::env(CLOCK_GATE_PLACE)] && $::env(CLOCK_GATE_PLACE) ne ""} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sum_x 0
+        set sum_y 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr sinks
+        }
+        if {!$sinks} continue
+        $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+        incr moved
+    }
+    puts "cts: $moved clock gates moved to the middle of their registers"
+}
+
 # ----------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------
@@ -68,13 +94,28 @@ foreach inst [$block getInsts] {
 
 # The skew bound keeps the port registers within 30 ps of the mean
 # arrival, which the port budgets count from.
-set tree_buffer BUFx12_ASAP7_75t_$clock_vt
-clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 30
+# A build may give the tree smaller buffers to pick from (CTS_BUFFERS)
+# and larger sink clusters (CTS_CLUSTER_SIZE registers, CTS_CLUSTER_SPAN
+# um), which spend less power on the tree.
+set tree_buffer  BUFx12_ASAP7_75t_$clock_vt
+set tree_buffers $tree_buffer
+set cluster_args {}
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+    set tree_buffers [lmap name $::env(CTS_BUFFERS) {string cat $name _ASAP7_75t_ $clock_vt}]
+}
+if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
+    lappend cluster_args -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
+if {[info exists ::env(CTS_CLUSTER_SPAN)] && $::env(CTS_CLUSTER_SPAN) ne ""} {
+    lappend cluster_args -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN)
+}
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffers -max_skew 30 {*}$cluster_args
 report_cts -out_file $flow_dir/7_cts.rpt
 
-# Each macro gets a leaf buffer of its own, driven from the parent of the
-# register leaf of its clock nearest to its pins, so that it is clocked
-# with its registers and not behind a full leaf. The buffer stands halfway
+# Each macro gets a leaf buffer of its own, of the root's size, driven
+# from the parent of the register leaf of its clock nearest to its pins,
+# so that it is clocked with its registers and not behind a full leaf,
+# whatever size that leaf's buffer has. The buffer stands halfway
 # between that leaf and the pins, which splits a long wire between two
 # stages. The leaves are reached from the root through tree buffers alone.
 proc register_leaves {root} {
@@ -129,7 +170,7 @@ dict for {key iterms} $macro_leaves {
         error "cts: no register leaf of [$root getName] for [$inst getName]"
     }
     set name "clkbuf_macro_[string map {. _} [$inst getName]]"
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set buffer [odb::dbInst_create $block [$db findMaster $tree_buffer] $name]
     lassign [$best getLocation] leaf_x leaf_y
     $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
     $buffer setPlacementStatus PLACED
@@ -190,6 +231,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
+recover_power
 repair_timing -hold -hold_margin 4
 detailed_placement
 check_placement -verbose

@@ -37,6 +37,7 @@ report_corner_slacks $corners
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap
+recover_power
 repair_timing -hold -hold_margin 4
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/8_congestion_repair.rpt

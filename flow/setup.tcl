@@ -35,3 +35,20 @@ proc open_stage {name} {
         set_dont_use $::env(DONT_USE_EARLY)
     }
 }
+
+# ----------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------
+# Behind setup repair, where a build sets POWER_RECOVERY (percent of the
+# paths with slack that give it up): cells on those paths go down in size
+# and to slower flavors, down to the setup margin (POWER_RECOVERY_MARGIN,
+# ps).
+proc recover_power {} {
+    if {![info exists ::env(POWER_RECOVERY)] || $::env(POWER_RECOVERY) eq ""} return
+    set margin 0
+    if {[info exists ::env(POWER_RECOVERY_MARGIN)] && $::env(POWER_RECOVERY_MARGIN) ne ""} {
+        set margin $::env(POWER_RECOVERY_MARGIN)
+    }
+    repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $margin
+    report_worst_slack -max -digits 1
+}

@@ -51,3 +51,10 @@ RESET_RTL := build/gain_limit/src/rtl
 
 # The power recovery on the routed layout is the last stage.
 FINAL_STAGE := 11_recover
+
+# ----------------------------------------------------------------------
+# Power measures
+# ----------------------------------------------------------------------
+
+# Synthesis at the highest mapping effort: fewer cells at the same clock.
+export SYNTH_EFFORT := max
