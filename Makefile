@@ -823,3 +823,38 @@ endif
 
 .PHONY: grade-design
 grade-design: $(GRADE_DESIGN)
+
+# ----------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------
+
+# The power of a sign-off run by class, by unit and by clock gate, from
+# the run's table of instances and workload activity and the netlist of
+# the layout it signed off. POWER_RUN is the run's folder (power/,
+# activity/, report.json). Another table and activity can stand in with
+# POWER_TABLE, POWER_ACTIVITY and POWER_REPORT=.
+POWER_RUN      ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_NETLIST  ?= $(FINAL).v
+POWER_TABLE    ?= $(POWER_RUN)/power/instances.tsv
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_REPORT   ?= $(POWER_RUN)/report.json
+POWER_DIR      ?= $(CHECK_DIR)/power
+POWER_CASES    := tests/cases/power_breakdown
+
+# $(call power_breakdown,TABLE,OPTIONS)
+power_breakdown = python3 scripts/power_breakdown.py $(1) $(POWER_ACTIVITY) $(POWER_NETLIST) \
+                  --liberty $(LIB_TYPICAL) $(MACRO_LIBS) $(2)
+
+.PHONY: power-breakdown power-breakdown-case
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	$(call power_breakdown,$(POWER_TABLE),--name $(notdir $(POWER_RUN)) --csv $(POWER_DIR)/breakdown.csv $(if $(POWER_REPORT),--report $(POWER_REPORT))) \
+	    > $(POWER_DIR)/breakdown.txt; status=$$?; grep -E '^(FIGURE|PASS|FAIL) ' $(POWER_DIR)/breakdown.txt; exit $$status
+
+# The breakdown must fail on a table that lacks a column and on one that
+# lists no instance, with the run's own activity and netlist.
+power-breakdown-case:
+	mkdir -p $(POWER_DIR)/case
+	$(call expect_failure,$(call power_breakdown,$(POWER_CASES)/missing_column.tsv),$(POWER_DIR)/case/missing_column.log,^FAIL  power_breakdown: .* lacks the column leakage_w$$,1)
+	$(call expect_failure,$(call power_breakdown,$(POWER_CASES)/empty.tsv),$(POWER_DIR)/case/empty.log,^FAIL  power_breakdown: .* is empty: it lists no instances$$,1)
+
