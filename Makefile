@@ -831,8 +831,8 @@ grade-design: $(GRADE_DESIGN)
 # The power of a sign-off run by class, by unit and by clock gate, from
 # the run's table of instances and workload activity and the netlist of
 # the layout it signed off. POWER_RUN is the run's folder (power/,
-# activity/, report.json). Another table and activity can stand in with
-# POWER_TABLE, POWER_ACTIVITY and POWER_REPORT=.
+# activity/, report.json). A stage's own table and activity (power-stage
+# below) can stand in with POWER_TABLE, POWER_ACTIVITY and POWER_REPORT=.
 POWER_RUN      ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 POWER_NETLIST  ?= $(FINAL).v
 POWER_TABLE    ?= $(POWER_RUN)/power/instances.tsv
@@ -845,7 +845,7 @@ POWER_CASES    := tests/cases/power_breakdown
 power_breakdown = python3 scripts/power_breakdown.py $(1) $(POWER_ACTIVITY) $(POWER_NETLIST) \
                   --liberty $(LIB_TYPICAL) $(MACRO_LIBS) $(2)
 
-.PHONY: power-breakdown power-breakdown-case
+.PHONY: power-breakdown power-breakdown-case power-stage power-stage-case
 power-breakdown:
 	mkdir -p $(POWER_DIR)
 	$(call power_breakdown,$(POWER_TABLE),--name $(notdir $(POWER_RUN)) --csv $(POWER_DIR)/breakdown.csv $(if $(POWER_REPORT),--report $(POWER_REPORT))) \
@@ -858,3 +858,21 @@ power-breakdown-case:
 	$(call expect_failure,$(call power_breakdown,$(POWER_CASES)/missing_column.tsv),$(POWER_DIR)/case/missing_column.log,^FAIL  power_breakdown: .* lacks the column leakage_w$$,1)
 	$(call expect_failure,$(call power_breakdown,$(POWER_CASES)/empty.tsv),$(POWER_DIR)/case/empty.log,^FAIL  power_breakdown: .* is empty: it lists no instances$$,1)
 
+# Workload power of one stage at TT: make power-stage POWER_STAGE=NAME
+# writes $(FLOW_DIR)/power_NAME.txt and .tsv. POWER_NAMED_ONLY=1 applies
+# only the activity of the ports and of the cells that keep their RTL
+# names, as a new build's stage can take it from release 1.1's run. The
+# report reads the stage as it stands and never starts the flow.
+POWER_STAGE      ?= 10_eco
+POWER_NAMED_ONLY ?=
+
+power-stage:
+	export POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_NAMED_ONLY=$(POWER_NAMED_ONLY); \
+	    $(call run_figure,scripts/power_stage.tcl,$(FLOW_DIR)/power_$(POWER_STAGE)$(if $(POWER_NAMED_ONLY),_named).log)
+
+# The stage report must fail on an activity file that is missing and on
+# one that names none of the stage's pins.
+power-stage-case:
+	mkdir -p $(FLOW_DIR)/power_case
+	$(call expect_failure,POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(FLOW_DIR)/power_case/absent.tcl $(LAYOUT) -exit -no_init scripts/power_stage.tcl,$(FLOW_DIR)/power_case/absent.log,^FAIL  power_stage: the activity file .* is missing$$,1)
+	$(call expect_failure,POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=tests/cases/power_stage/foreign_activity.tcl $(LAYOUT) -exit -no_init scripts/power_stage.tcl,$(FLOW_DIR)/power_case/foreign.log,^FAIL  power_stage: .* gives no pin or port of $(POWER_STAGE)$$,1)
