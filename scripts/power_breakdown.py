@@ -53,7 +53,7 @@ GROUPS = [
 CLASS_COLUMNS = ("cells", "internal_w", "switching_w", "leakage_w", "total_w")
 UNIT_COLUMNS = ("cells", "clock_w", "registers_w", "combinational_w", "macros_w", "total_w")
 GATING_COLUMNS = ("registers", "gates", "gated_registers", "pass_share", "free_registers",
-                  "other_clock_registers", "clock_activity")
+                  "free_clock_pins_w", "other_clock_registers", "clock_activity")
 
 SHARED_TREE = "(clock tree)"
 PHYSICAL_UNIT = "(fillers and taps)"
@@ -776,6 +776,12 @@ def milliwatts(value):
     return f"{value * 1e3:.3f}"
 
 
+def gating_cells(figures):
+    registers, gates, behind, share, free, free_power, other, activity = figures
+    return [registers, gates, behind, "-" if share is None else f"{share:.3f}", free, milliwatts(free_power),
+            other, "-" if activity is None else f"{activity:.3f}"]
+
+
 def print_table(title, header, rows, widths):
     print(title)
     print()
@@ -1002,9 +1008,8 @@ def breakdown(args):
     gated = defaultdict(list)
     for register, (root, gate, pin) in design.register_root.items():
         gated[gate].append(register)
-    gate_rows = []
-    unit_gates = defaultdict(lambda: {"gates": 0, "behind": 0, "weighted": 0.0, "free": 0, "other": 0,
-                                       "registers": 0, "activity": 0.0})
+    unit_gates = defaultdict(lambda: {"gates": 0, "behind": 0, "weighted": 0.0, "free": 0, "free_w": 0.0,
+                                       "other": 0, "registers": 0, "activity": 0.0})
     for gate in sorted(design.gates):
         cell = cells[table[gate][0]]
         share = design.rate(f"{gate}.{cell.gate_output}") / main_rate
@@ -1014,49 +1019,47 @@ def breakdown(args):
         entry["gates"] += 1
         entry["behind"] += behind
         entry["weighted"] += share * behind
-        gate_rows.append((gate, unit, behind, share))
         records.append(("gate", gate, ("unit", "registers", "pass_share"), [unit, behind, share]))
     drifting = 0
     for register, (root, gate, pin) in design.register_root.items():
-        unit = design.unit[register]
-        entry = unit_gates[unit]
+        entry = unit_gates[design.unit[register]]
         entry["registers"] += 1
         share = design.rate(f"{register}.{pin}") / main_rate
         entry["activity"] += share
         if gate is None and root == main_clock:
             entry["free"] += 1
+            entry["free_w"] += clock_pins[register]
             if abs(share - 1.0) > 0.01:
                 drifting += 1
         elif gate is None:
             entry["other"] += 1
+
+    def ratio(numerator, denominator):
+        return numerator / denominator if denominator else None
+
     rows = []
     for unit in sorted(unit_gates, key=lambda unit: (-unit_gates[unit]["registers"], unit)):
         entry = unit_gates[unit]
-        mean = f"{entry['weighted'] / entry['behind']:.3f}" if entry["behind"] else "-"
-        clock = f"{entry['activity'] / entry['registers']:.3f}" if entry["registers"] else "-"
-        rows.append([unit, entry["registers"], entry["gates"], entry["behind"], mean, entry["free"],
-                     entry["other"], clock])
-        records.append(("gating", unit, GATING_COLUMNS, [entry["registers"], entry["gates"], entry["behind"],
-                                         entry["weighted"] / entry["behind"] if entry["behind"] else "",
-                                         entry["free"], entry["other"],
-                                         entry["activity"] / entry["registers"] if entry["registers"] else ""]))
+        figures = [entry["registers"], entry["gates"], entry["behind"], ratio(entry["weighted"], entry["behind"]),
+                   entry["free"], entry["free_w"], entry["other"], ratio(entry["activity"], entry["registers"])]
+        rows.append([unit] + gating_cells(figures))
+        records.append(("gating", unit, GATING_COLUMNS, ["" if value is None else value for value in figures]))
     rows.append(None)
-    all_registers = sum(entry["registers"] for entry in unit_gates.values())
-    all_behind = sum(entry["behind"] for entry in unit_gates.values())
-    all_weighted = sum(entry["weighted"] for entry in unit_gates.values())
-    rows.append(["Total", all_registers, len(design.gates), all_behind,
-                 f"{all_weighted / all_behind:.3f}" if all_behind else "-",
-                 sum(entry["free"] for entry in unit_gates.values()),
-                 sum(entry["other"] for entry in unit_gates.values()),
-                 f"{sum(entry['activity'] for entry in unit_gates.values()) / all_registers:.3f}"])
+    figures = [sum(entry[key] for entry in unit_gates.values())
+               for key in ("registers", "gates", "behind", "weighted", "free", "free_w", "other", "activity")]
+    figures[3] = ratio(figures[3], figures[2])
+    figures[7] = ratio(figures[7], figures[0])
+    rows.append(["Total"] + gating_cells(figures))
     print_table(f"Clock gating by unit{title}",
-                ["Unit", "Regs", "Gates", "Gated regs", "Pass", f"Free {main_clock}", "Other clk", "Clk act."],
-                rows, [20, 6, 6, 10, 6, 13, 9, 8])
+                ["Unit", "Regs", "Gates", "Gated regs", "Pass", f"Free {main_clock}", "Free mW", "Other clk",
+                 "Clk act."],
+                rows, [20, 6, 6, 10, 6, 13, 8, 9, 8])
     print(f"Pass is the share of {main_clock} cycles in which a gate passes the clock (toggle rate of its output "
           f"over that of {main_clock}), averaged over the gates of the unit weighted by the registers behind each. "
-          f"Free {main_clock} counts the registers that no gate feeds, Other clk those of the other clocks, and "
-          f"Clk act. is the mean clock pin toggle rate of the unit's registers over that of {main_clock}. "
-          f"{drifting} free-running registers toggle more than 1% away from {main_clock}.")
+          f"Free {main_clock} counts the registers that no gate feeds and Free mW their clock pins (estimate), "
+          f"Other clk the registers of the other clocks, and Clk act. is the mean clock pin toggle rate of the "
+          f"unit's registers over that of {main_clock}. {drifting} free-running registers toggle more than 1% "
+          f"away from {main_clock}.")
     print()
     if design.stray_sinks:
         print(f"{len(design.stray_sinks)} clock nets reach pins that are no clock pin, such as {design.stray_sinks[0]}.")
