@@ -876,11 +876,11 @@ def breakdown(args):
     design.attribute()
 
     main_clock = args.clocks[0]
-    if main_clock not in activity:
-        raise Failure(f"the activity gives no toggle rate for the port {main_clock}")
-    main_rate = activity[main_clock][0]
-    if main_rate <= 0:
-        raise Failure(f"{main_clock} does not toggle in the activity")
+    clock_rates = {}
+    for clock in args.clocks:
+        if clock not in activity or activity[clock][0] <= 0:
+            raise Failure(f"the activity gives no toggle rate for the clock port {clock}")
+        clock_rates[clock] = activity[clock][0]
 
     # Sums by class and by unit
 
@@ -1012,7 +1012,7 @@ def breakdown(args):
                                        "other": 0, "registers": 0, "activity": 0.0})
     for gate in sorted(design.gates):
         cell = cells[table[gate][0]]
-        share = design.rate(f"{gate}.{cell.gate_output}") / main_rate
+        share = design.rate(f"{gate}.{cell.gate_output}") / clock_rates[design.gates[gate][0]]
         behind = len(gated.get(gate, []))
         unit = unit_of(gate) or design.unit[gate]
         entry = unit_gates[unit]
@@ -1024,15 +1024,15 @@ def breakdown(args):
     for register, (root, gate, pin) in design.register_root.items():
         entry = unit_gates[design.unit[register]]
         entry["registers"] += 1
-        share = design.rate(f"{register}.{pin}") / main_rate
+        share = design.rate(f"{register}.{pin}") / clock_rates[root]
         entry["activity"] += share
         if gate is None and root == main_clock:
             entry["free"] += 1
             entry["free_w"] += clock_pins[register]
-            if abs(share - 1.0) > 0.01:
-                drifting += 1
         elif gate is None:
             entry["other"] += 1
+        if gate is None and abs(share - 1.0) > 0.01:
+            drifting += 1
 
     def ratio(numerator, denominator):
         return numerator / denominator if denominator else None
@@ -1054,12 +1054,12 @@ def breakdown(args):
                 ["Unit", "Regs", "Gates", "Gated regs", "Pass", f"Free {main_clock}", "Free mW", "Other clk",
                  "Clk act."],
                 rows, [20, 6, 6, 10, 6, 13, 8, 9, 8])
-    print(f"Pass is the share of {main_clock} cycles in which a gate passes the clock (toggle rate of its output "
-          f"over that of {main_clock}), averaged over the gates of the unit weighted by the registers behind each. "
-          f"Free {main_clock} counts the registers that no gate feeds and Free mW their clock pins (estimate), "
-          f"Other clk the registers of the other clocks, and Clk act. is the mean clock pin toggle rate of the "
-          f"unit's registers over that of {main_clock}. {drifting} free-running registers toggle more than 1% "
-          f"away from {main_clock}.")
+    print(f"Pass is the share of its clock's cycles in which a gate passes the clock (toggle rate of its output "
+          f"over that of the clock port), averaged over the gates of the unit weighted by the registers behind "
+          f"each. Free {main_clock} counts the registers that take {main_clock} through no gate and Free mW their "
+          f"clock pins (estimate), Other clk the registers of the other clocks that no gate feeds, and Clk act. "
+          f"is the mean toggle rate of the unit's register clock pins over that of their clock port. {drifting} "
+          f"registers that no gate feeds toggle more than 1% away from their clock port.")
     print()
     if design.stray_sinks:
         print(f"{len(design.stray_sinks)} clock nets reach pins that are no clock pin, such as {design.stray_sinks[0]}.")
