@@ -148,6 +148,8 @@ CELL_START = re.compile(r"\bcell\s*\(\s*\"?([^\")\s]+)\"?\s*\)\s*\{")
 BRACE = re.compile(r"[{}]")
 CAP_UNIT = re.compile(r"capacitive_load_unit\s*\(\s*([\d.eE+-]+)\s*,\s*(\w+)\s*\)")
 CAP_SCALE = {"ff": 1e-15, "pf": 1e-12, "nf": 1e-9}
+TIME_UNIT = re.compile(r'time_unit\s*:\s*"?\s*([\d.]+)\s*(ps|ns)\s*"?')
+TIME_SCALE = {"ps": 1.0, "ns": 1000.0}
 
 
 class Group:
@@ -217,7 +219,7 @@ class Table:
 
 
 class LibertyCell:
-    def __init__(self, name, group, energy_scale):
+    def __init__(self, name, group, energy_scale, time_scale=1.0):
         self.name = name
         self.directions = {}
         self.functions = {}
@@ -238,13 +240,28 @@ class LibertyCell:
                 self.gate_clock = pin.args
             if pin.attributes.get("clock_gate_out_pin") == "true":
                 self.gate_output = pin.args
-            if self.sequential and pin.attributes.get("clock") == "true":
+            if (self.sequential or self.memory) and pin.attributes.get("clock") == "true":
                 for power in pin.find("internal_power"):
                     rise = [Table(table) for table in power.find("rise_power")]
                     fall = [Table(table) for table in power.find("fall_power")]
                     when = power.attributes.get("when")
                     self.clock_energy.append((pin.args, rise, fall, parse_when(when) if when else None))
         self.energy_scale = energy_scale
+        self.time_scale = time_scale
+
+    def clock_energy_at(self, clock_pin, slew, high):
+        """Energy (J) of one toggle of a clock pin at a slew in ps, each power
+        group weighted by the probability of its condition."""
+        energy = 0.0
+        for pin, rise, fall, when in self.clock_energy:
+            if pin != clock_pin:
+                continue
+            values = [table.at(slew / self.time_scale) for table in rise + fall]
+            if not values:
+                continue
+            weight = probability(when, high) if when else 1.0
+            energy += weight * sum(values) / len(values)
+        return energy * self.energy_scale
 
     def inputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "input"]
@@ -277,6 +294,10 @@ def read_liberty(paths, wanted):
         if not unit or unit.group(2).lower() not in CAP_SCALE:
             raise Failure(f"{path} gives no capacitive_load_unit that is known")
         energy_scale = float(unit.group(1)) * CAP_SCALE[unit.group(2).lower()]
+        time = TIME_UNIT.search(text)
+        if not time:
+            raise Failure(f"{path} gives no time_unit that is known")
+        time_scale = float(time.group(1)) * TIME_SCALE[time.group(2)]
         for match in CELL_START.finditer(text):
             name = match.group(1)
             if name not in wanted or name in cells:
@@ -289,7 +310,7 @@ def read_liberty(paths, wanted):
             if depth != 0:
                 raise Failure(f"{path}: the cell {name} is not closed")
             block = parse_group(text[match.end():brace.start()], path, match.end())
-            cells[name] = LibertyCell(name, block, energy_scale)
+            cells[name] = LibertyCell(name, block, energy_scale, time_scale)
     return cells
 
 
@@ -750,16 +771,7 @@ class Design:
                 raise Failure(f"the activity gives no probability for {key}")
             return self.activity[key][1]
 
-        energy = 0.0
-        for clock_pin, rise, fall, when in cell.clock_energy:
-            if clock_pin != pin:
-                continue
-            values = [table.at(self.slew) for table in rise + fall]
-            if not values:
-                continue
-            weight = probability(when, high) if when else 1.0
-            energy += weight * sum(values) / len(values)
-        return energy * cell.energy_scale * self.rate(f"{name}.{pin}")
+        return cell.clock_energy_at(pin, self.slew, high) * self.rate(f"{name}.{pin}")
 
 
 def majority(votes):
