@@ -876,3 +876,30 @@ power-stage-case:
 	mkdir -p $(FLOW_DIR)/power_case
 	$(call expect_failure,POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(FLOW_DIR)/power_case/absent.tcl $(LAYOUT) -exit -no_init scripts/power_stage.tcl,$(FLOW_DIR)/power_case/absent.log,^FAIL  power_stage: the activity file .* is missing$$,1)
 	$(call expect_failure,POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=tests/cases/power_stage/foreign_activity.tcl $(LAYOUT) -exit -no_init scripts/power_stage.tcl,$(FLOW_DIR)/power_case/foreign.log,^FAIL  power_stage: .* gives no pin or port of $(POWER_STAGE)$$,1)
+
+# ----------------------------------------------------------------------
+# Power proposals
+# ----------------------------------------------------------------------
+
+# The power of a sign-off run that only RTL changes could recover: macro
+# clock edges without an access, register clock edges without a change
+# and logic toggles that no register captures. It reads the same run as
+# the power breakdown.
+PROPOSALS_CASES := tests/cases/power_proposals
+
+# $(call power_proposals,TABLE,ACTIVITY,OPTIONS)
+power_proposals = python3 scripts/power_proposals.py $(1) $(2) $(POWER_NETLIST) \
+                  --liberty $(LIB_TYPICAL) $(MACRO_LIBS) $(3)
+
+.PHONY: power-proposals power-proposals-case
+power-proposals:
+	mkdir -p $(POWER_DIR)
+	$(call power_proposals,$(POWER_TABLE),$(POWER_ACTIVITY),--name $(notdir $(POWER_RUN)) --csv $(POWER_DIR)/proposals.csv) \
+	    > $(POWER_DIR)/proposals.txt; status=$$?; grep -E '^(FIGURE|PASS|FAIL) ' $(POWER_DIR)/proposals.txt; exit $$status
+
+# The proposals must fail on a table that lacks a column and on an
+# activity line that lacks its probability.
+power-proposals-case:
+	mkdir -p $(POWER_DIR)/case
+	$(call expect_failure,$(call power_proposals,$(POWER_CASES)/missing_column.tsv,$(POWER_ACTIVITY)),$(POWER_DIR)/case/proposals_missing_column.log,^FAIL  power_proposals: .* lacks the column leakage_w$$,1)
+	$(call expect_failure,$(call power_proposals,$(POWER_TABLE),$(PROPOSALS_CASES)/truncated_activity.tcl),$(POWER_DIR)/case/proposals_truncated_activity.log,^FAIL  power_proposals: .* line 3: cannot read .*ren_in.*$$,1)
