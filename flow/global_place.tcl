@@ -74,7 +74,8 @@ hold_band output_band {^u_(dec|gain|sts)\.} 154.4 $core_width
 
 # Aim the density 10 points above the cells' share of the free rows, so
 # the placer spreads the logic over its bands without crowding the
-# multiplier arrays.
+# multiplier arrays. A build may set another margin (PLACE_DENSITY_MARGIN)
+# to pack the logic closer, which shortens its wires.
 set cell_area 0.0
 set row_area  0.0
 foreach inst [$block getInsts] {
@@ -86,7 +87,11 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
-set density [expr {min(0.90, $cell_area / $row_area + 0.10)}]
+set density_margin 0.10
+if {[info exists ::env(PLACE_DENSITY_MARGIN)] && $::env(PLACE_DENSITY_MARGIN) ne ""} {
+    set density_margin $::env(PLACE_DENSITY_MARGIN)
+}
+set density [expr {min(0.90, $cell_area / $row_area + $density_margin)}]
 puts [format "global_place: cells %.1f um2 in rows of %.1f um2, density %.2f" $cell_area $row_area $density]
 
 global_placement -timing_driven -routability_driven -density $density

@@ -58,3 +58,15 @@ FINAL_STAGE := 11_recover
 
 # Synthesis at the highest mapping effort: fewer cells at the same clock.
 export SYNTH_EFFORT := max
+
+# Logic packed 40 points above the cells' share of the rows (the other
+# builds take 10), so that nets are shorter and switch less charge.
+export PLACE_DENSITY_MARGIN := 0.40
+
+# Tree buffers of four sizes and sink clusters of up to 32 registers
+# within 60 um, and each clock gate in the middle of its registers, for
+# a tree of fewer large buffers.
+export CTS_BUFFERS      := BUFx4f BUFx6f BUFx8 BUFx12
+export CTS_CLUSTER_SIZE := 32
+export CTS_CLUSTER_SPAN := 60
+export CLOCK_GATE_PLACE := 1
