@@ -344,13 +344,41 @@ signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 	    $(MAKE) --no-print-directory checks checks-cases views-checks $(FINAL_CHECKS); checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
-# Release 1.0, every ECO on it and the 1.25 GHz grade, each signed off
-# whatever the verdict of the one before
+# What one sign-off run reads: netlist, final layout, GDS, pictures and
+# views of the grade
+.PHONY: signoff-inputs signoff-builds build-1125 build-1250 build-lp
+signoff-inputs: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
+
+# The builds go side by side in three jobs of THREADS each: release 1.0
+# and its ECO, the 1.25 GHz grade, and the low-power build. The patched
+# copy that three of them read is made first, so that no two jobs write
+# it at once.
+SIDE_BY_SIDE = --no-print-directory -o $(GAIN_LIMIT_DESIGN)
+
+signoff-builds:
+	$(MAKE) --no-print-directory gain-limit-source
+	$(MAKE) --no-print-directory -j3 build-1125 build-1250 build-lp
+
+build-1125:
+	$(MAKE) $(SIDE_BY_SIDE) signoff-inputs
+	$(MAKE) $(SIDE_BY_SIDE) $(GAIN_LIMIT_NETLIST) $(GAIN_LIMIT_FINAL).def $(GAIN_LIMIT_GDS) gain-limit-picture gain-limit-views
+
+build-1250:
+	$(MAKE) $(SIDE_BY_SIDE) GRADE=1250 signoff-inputs
+
+build-lp:
+	$(MAKE) $(SIDE_BY_SIDE) GRADE=lp signoff-inputs
+
+# Release 1.0, every ECO on it, the 1.25 GHz grade and the low-power
+# build, each signed off whatever the verdict of the one before. The
+# sign-off runs go one at a time, since each takes most of the memory.
 signoff:
-	$(MAKE) --no-print-directory signoff-base; base=$$?; \
+	$(MAKE) --no-print-directory signoff-builds; builds=$$?; \
+	    $(MAKE) --no-print-directory signoff-base; base=$$?; \
 	    $(MAKE) --no-print-directory signoff-gain-limit; gain_limit=$$?; \
 	    $(MAKE) --no-print-directory GRADE=1250 signoff-base; grade=$$?; \
-	    [ $$base -eq 0 ] && [ $$gain_limit -eq 0 ] && [ $$grade -eq 0 ]
+	    $(MAKE) --no-print-directory GRADE=lp signoff-base; low_power=$$?; \
+	    [ $$builds -eq 0 ] && [ $$base -eq 0 ] && [ $$gain_limit -eq 0 ] && [ $$grade -eq 0 ] && [ $$low_power -eq 0 ]
 
 # ----------------------------------------------------------------------
 # CI
@@ -360,9 +388,10 @@ signoff:
 ci-signoff: ci-signoff-gain-limit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) --no-print-directory GRADE=1250 ci-signoff-grade
+	$(MAKE) --no-print-directory GRADE=lp ci-signoff-grade
 
-# A grade that builds release 1.1's function unchanged differs from it
-# only in its design description.
+# A build of release 1.1's function differs from it at most in its design
+# description.
 ci-signoff-grade: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_ci_$(GRADE)
 

@@ -42,9 +42,12 @@ PICTURE_ROUTED    := doc/layout_lp_routed.png
 SIGNOFF_CONFIG := signoff/duitama_agc_lp.toml
 GRADE_DESIGN   := build/gain_limit/src/design.json
 
-# Utilization band of the 1.125 GHz grade, in percent of the core
-UTILIZATION_MIN := 53.0
-UTILIZATION_MAX := 55.0
+# Utilization band: the 1.125 GHz band moved down by the cell area that
+# synthesis at the highest effort saves (2.63%, 272.9 um2 of 10,367.4),
+# which on release 1.1's routed cell area of 10,583.8 um2 is 278.6 um2,
+# or 1.25 points of the core of 22,245.2 um2
+UTILIZATION_MIN := 51.8
+UTILIZATION_MAX := 53.8
 
 # The four-state reset runs on the build's RTL.
 RESET_RTL := build/gain_limit/src/rtl
