@@ -111,7 +111,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl grades/$(GRADE).mk | $(SYNT
 # from the first stage whose script or input changed.
 LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) grades/$(GRADE).mk
 
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) | $(FLOW_DIR)
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) $(PIN_POSITIONS) | $(FLOW_DIR)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
 $(FLOW_DIR)/2_power.odb: flow/power.tcl $(FLOW_DIR)/1_floorplan.odb $(LAYOUT_COMMON)

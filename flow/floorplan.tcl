@@ -217,4 +217,39 @@ set_io_pin_constraint -pin_names [port_names {clk_core rst_core_n scan_*}] -regi
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
 
+# A build that must drop in for an earlier layout (PIN_POSITIONS names
+# that layout's abstract) puts every pin where the abstract has it, since
+# the placer's choice within each span follows the netlist.
+if {[info exists ::env(PIN_POSITIONS)] && $::env(PIN_POSITIONS) ne ""} {
+    set lef [open $::env(PIN_POSITIONS)]
+    set pin ""
+    set layer ""
+    set shapes {}
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> llx lly urx ury]} {
+            dict set shapes $pin [list $layer $llx $lly $urx $ury]
+        } elseif {$pin ne "" && [string trim $line] eq "END $pin"} {
+            set pin ""
+        }
+    }
+    close $lef
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $shapes $name]} {
+            error "floorplan: $::env(PIN_POSITIONS) has no pin $name"
+        }
+        lassign [dict get $shapes $name] layer llx lly urx ury
+        place_pin -pin_name $name -layer $layer -location [list [expr {($llx + $urx) / 2.0}] [expr {($lly + $ury) / 2.0}]] \
+            -pin_size [list [expr {$urx - $llx}] [expr {$ury - $lly}]] -force_to_die_boundary
+        incr placed
+    }
+    puts "floorplan: $placed pins placed as in $::env(PIN_POSITIONS)"
+}
+
 write_db $flow_dir/1_floorplan.odb

@@ -55,6 +55,10 @@ RESET_RTL := build/gain_limit/src/rtl
 # The power recovery on the routed layout is the last stage.
 FINAL_STAGE := 11_recover
 
+# Every pin stands where release 1.1's abstract has it, so that the build
+# drops in for release 1.1.
+export PIN_POSITIONS := views/gain_limit/duitama_agc.lef
+
 # ----------------------------------------------------------------------
 # Power measures
 # ----------------------------------------------------------------------
