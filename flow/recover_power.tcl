@@ -534,6 +534,11 @@ proc removable_buffer {inst} {
         set net [$iterm getNet]
         if {[$net isSpecial] || [$net isDoNotTouch]} { return 0 }
     }
+    # A load that is held from the repairs (a clock gate's test enable)
+    # cannot be moved to the buffer's input net.
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && [[$iterm getInst] isDoNotTouch]} { return 0 }
+    }
     expr {![llength [[$input getNet] getBTerms]] && ![llength [[$output getNet] getBTerms]]}
 }
 

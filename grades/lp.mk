@@ -77,3 +77,8 @@ export CTS_BUFFERS      := BUFx4f BUFx6f BUFx8 BUFx12
 export CTS_CLUSTER_SIZE := 32
 export CTS_CLUSTER_SPAN := 60
 export CLOCK_GATE_PLACE := 1
+
+# The ECO stage repairs setup to 16 ps in the flow's extraction, so that
+# the recovery stage behind it starts above its floor of 10 ps and the
+# margin of 5 ps that it keeps for the nets it routes again.
+export ECO_SETUP_MARGIN := 16
