@@ -340,45 +340,36 @@ FINAL_CHECKS := SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v \
                 FIGURE_DEF=$(FINAL).def FIGURE_DB=$(FINAL).odb
 
 signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
+	$(SIGNOFF_SERIAL) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
 	    $(MAKE) --no-print-directory checks checks-cases views-checks $(FINAL_CHECKS); checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
-# What one sign-off run reads: netlist, final layout, GDS, pictures and
-# views of the grade
-.PHONY: signoff-inputs signoff-builds build-1125 build-1250 build-lp
-signoff-inputs: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
+# Release 1.0 with its ECO, the 1.25 GHz grade and the low-power build go
+# side by side in three jobs, each building its layouts at THREADS and
+# then signing them off. The sign-off command runs one at a time, since
+# each run takes most of the memory (SIGNOFF_SERIAL holds a lock), while
+# the other jobs go on building or checking. The patched copy that three
+# of the builds read is made first, so that no two jobs write it at once.
+# Every configuration is signed off whatever the verdict of another.
+SIGNOFF_LOCK   := build/signoff.lock
+SIGNOFF_SERIAL  = mkdir -p build && flock $(SIGNOFF_LOCK)
+SIDE_BY_SIDE    = --no-print-directory -o $(GAIN_LIMIT_DESIGN)
 
-# The builds go side by side in three jobs of THREADS each: release 1.0
-# and its ECO, the 1.25 GHz grade, and the low-power build. The patched
-# copy that three of them read is made first, so that no two jobs write
-# it at once.
-SIDE_BY_SIDE = --no-print-directory -o $(GAIN_LIMIT_DESIGN)
-
-signoff-builds:
-	$(MAKE) --no-print-directory gain-limit-source
-	$(MAKE) --no-print-directory -j3 build-1125 build-1250 build-lp
-
-build-1125:
-	$(MAKE) $(SIDE_BY_SIDE) signoff-inputs
-	$(MAKE) $(SIDE_BY_SIDE) $(GAIN_LIMIT_NETLIST) $(GAIN_LIMIT_FINAL).def $(GAIN_LIMIT_GDS) gain-limit-picture gain-limit-views
-
-build-1250:
-	$(MAKE) $(SIDE_BY_SIDE) GRADE=1250 signoff-inputs
-
-build-lp:
-	$(MAKE) $(SIDE_BY_SIDE) GRADE=lp signoff-inputs
-
-# Release 1.0, every ECO on it, the 1.25 GHz grade and the low-power
-# build, each signed off whatever the verdict of the one before. The
-# sign-off runs go one at a time, since each takes most of the memory.
+.PHONY: signoff signoff-1125 signoff-1250 signoff-lp
 signoff:
-	$(MAKE) --no-print-directory signoff-builds; builds=$$?; \
-	    $(MAKE) --no-print-directory signoff-base; base=$$?; \
-	    $(MAKE) --no-print-directory signoff-gain-limit; gain_limit=$$?; \
-	    $(MAKE) --no-print-directory GRADE=1250 signoff-base; grade=$$?; \
-	    $(MAKE) --no-print-directory GRADE=lp signoff-base; low_power=$$?; \
-	    [ $$builds -eq 0 ] && [ $$base -eq 0 ] && [ $$gain_limit -eq 0 ] && [ $$grade -eq 0 ] && [ $$low_power -eq 0 ]
+	$(MAKE) --no-print-directory gain-limit-source
+	$(MAKE) --no-print-directory -j3 -k -Orecurse signoff-1125 signoff-1250 signoff-lp
+
+signoff-1125:
+	$(MAKE) $(SIDE_BY_SIDE) signoff-base; base=$$?; \
+	    $(MAKE) $(SIDE_BY_SIDE) signoff-gain-limit; gain_limit=$$?; \
+	    [ $$base -eq 0 ] && [ $$gain_limit -eq 0 ]
+
+signoff-1250:
+	$(MAKE) $(SIDE_BY_SIDE) GRADE=1250 signoff-base
+
+signoff-lp:
+	$(MAKE) $(SIDE_BY_SIDE) GRADE=lp signoff-base
 
 # ----------------------------------------------------------------------
 # CI

@@ -125,7 +125,7 @@ GAIN_LIMIT_SIGNOFF_OUT ?=
 
 .PHONY: signoff-gain-limit ci-signoff-gain-limit
 signoff-gain-limit: $(GAIN_LIMIT_NETLIST) $(GAIN_LIMIT_FINAL).def $(GAIN_LIMIT_GDS) gain-limit-picture gain-limit-views
-	signoff run $(GAIN_LIMIT_CONFIG) $(SIGNOFF_ARGS) $(if $(GAIN_LIMIT_SIGNOFF_OUT),--out $(GAIN_LIMIT_SIGNOFF_OUT)); verdict=$$?; \
+	$(SIGNOFF_SERIAL) signoff run $(GAIN_LIMIT_CONFIG) $(SIGNOFF_ARGS) $(if $(GAIN_LIMIT_SIGNOFF_OUT),--out $(GAIN_LIMIT_SIGNOFF_OUT)); verdict=$$?; \
 	    $(MAKE) --no-print-directory gain-limit-checks gain-limit-views-checks; checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
