@@ -998,3 +998,512 @@ needs more cell area than the 1.125 GHz grade: synthesis at 800 ps adds
 grade's own utilization check therefore holds the band 54.1% to 56.1%,
 the 1.125 GHz band of 53.0% to 55.0% moved up by that growth. The routed
 layout of the grade fills 55.1%.
+
+12 Power
+========
+
+12.1 Power of release 1.1
+-------------------------
+
+Release 1.1 draws 83.76 mW at TT in the functional mode on the bench's
+workload run (test=workload), as run power_11 of the sign-off's power
+check measured it on commit ``0794a73``'s layout of release 1.1, which is
+unchanged from commit ``657b365``. The timer takes the activity of every
+pin from a simulation of the routed netlist without cell delays, so glitch
+power is left out. The macros account for 57.83 mW of the total: 40.33 mW
+from their Liberty views and 17.50 mW that the sign-off adds as their own
+power (3 mW per 64x64, 2 mW per 32x46 and 1.5 mW for the 256x32 macro, as
+section 8.4 gives them). The 69,581 standard cells draw 25.92 mW, and the
+low-power build of release 1.3 is measured against that figure.
+
+``make power-breakdown`` sorts the run's per-instance table by class and
+by unit (``scripts/power_breakdown.py``), and its class totals add up to
+the table's total within 0.1%. The table does not separate the power of a
+register's clock pin from the rest of the flop. That share is estimated
+for each register from the clock pin's internal energy in the kit's TT
+Liberty at a slew of 20 ps, the mean at the register clock pins of the
+routed layout at TT. Each power group of the pin is weighted by the
+probability of its state condition, as the timer weighs it, and the sum is
+multiplied by the pin's toggle rate. For the 1,298 registers whose data
+never toggles in the workload, the whole internal power of the flop is
+that of its clock pin, and the estimate comes within 0.4% of the table at
+any slew from 15 to 40 ps.
+
+The power of release 1.1 by class is listed below (run power_11, mW).
+
+.. table:: Power of release 1.1 by class, TT, workload (run power_11)
+
+   =================================== ======== ======== ========= ======= =======
+   Class                               Cells    Internal Switching Leakage Total
+   =================================== ======== ======== ========= ======= =======
+   Clock tree buffers                  529      1.99     2.82      0.00    4.81
+   Clock gates                         238      0.40     0.23      0.00    0.63
+   Register clock pins (estimate)      10,765   5.58     --        --      5.58
+   Registers without their clock pins  10,765   2.53     1.22      0.01    3.75
+   Logic cells                         51,259   4.18     5.03      0.02    9.23
+   Repair buffers                      3,694    0.21     1.28      0.00    1.50
+   Hold buffers                        2,883    0.21     0.15      0.00    0.36
+   Port buffers                        213      0.02     0.04      0.00    0.06
+   Standard cells                      69,581   15.11    10.77     0.04    25.92
+   Macros, Liberty views               7        39.40    0.03      0.90    40.33
+   Macros, sign-off's own power        7        --       --        --      17.50
+   Total                                                                   83.76
+   =================================== ======== ======== ========= ======= =======
+
+The clock network, which is the tree buffers, the clock gates and the
+register clock pins, takes 11.03 mW, 42.5% of the standard-cell power.
+The registers without their clock pins take 14.5%, and the logic cells
+with the repair, hold and port buffers 11.15 mW, 43.0%. The 332,819
+fillers and taps draw no power.
+
+The leakage of release 1.1 by flavour is listed below (run power_11, uW).
+No cell is SLVT.
+
+.. table:: Leakage of release 1.1 by flavour, TT (run power_11)
+
+   ============ ======== ========
+   Flavour      Cells    Leakage
+   ============ ======== ========
+   RVT          41,960   5.8
+   LVT          27,621   32.2
+   Macros       7        902.3
+   Total        69,588   940.3
+   ============ ======== ========
+
+Each cell is counted in the top-level unit of its instance name. A cell
+that synthesis or the layout tool left without such a name takes the unit
+that most of its loads belong to in the routed netlist, a load without a
+name counting with the unit found for it, and the 180 cells whose loads
+reach no unit take the unit of their drivers. A tree buffer belongs to a
+unit when every register, clock gate and macro that it drives is in that
+unit. The 144 tree buffers that serve several units, the upper levels of
+both trees and 96 leaf buffers, are listed as the shared clock tree. The
+clock column holds the unit's clock gates, its tree buffers and its
+register clock pins (estimate), and the registers column the rest of its
+flops.
+
+The standard-cell power of release 1.1 by unit is listed below, largest
+first, with the Liberty power of each unit's macros beside it (run
+power_11, mW).
+
+.. table:: Power of release 1.1 by unit, TT, workload (run power_11)
+
+   ==================== ======== ====== ========= ============= ========= ======
+   Unit                 Cells    Clock  Registers Combinational Standard  Macros
+                                                                cells
+   ==================== ======== ====== ========= ============= ========= ======
+   ``u_lane1``          6,032    0.622  0.357     1.889         2.868     --
+   ``u_lane0``          6,035    0.605  0.361     1.895         2.861     --
+   shared clock tree    144      2.093  --        --            2.093     --
+   ``u_fft0``           5,490    0.653  0.388     0.745         1.787     --
+   ``u_fft2``           5,514    0.650  0.383     0.744         1.777     --
+   ``u_fft1``           5,450    0.640  0.383     0.747         1.770     --
+   ``u_fft3``           5,555    0.625  0.387     0.754         1.766     --
+   ``u_rot0``           4,149    0.435  0.244     0.957         1.637     --
+   ``u_rot1``           4,024    0.428  0.273     0.925         1.626     --
+   ``u_dec``            4,964    1.008  0.049     0.166         1.223     --
+   ``u_acc0``           3,134    0.558  0.124     0.427         1.110     6.200
+   ``u_acc1``           3,040    0.557  0.120     0.415         1.092     6.200
+   ``u_coef``           3,862    0.440  0.231     0.260         0.931     --
+   ``u_band``           480      0.168  0.106     0.120         0.394     --
+   ``u_sts``            1,678    0.346  0.006     0.009         0.361     3.155
+   ``u_buf_e0``         306      0.118  0.050     0.121         0.290     6.193
+   ``u_trk3``           1,015    0.066  0.024     0.180         0.270     --
+   ``u_trk0``           1,032    0.062  0.028     0.180         0.270     --
+   ``u_trk1``           1,044    0.054  0.025     0.189         0.268     --
+   ``u_buf_e1``         278      0.120  0.048     0.099         0.266     6.193
+   ``u_gain``           2,281    0.258  0.001     0.003         0.262     --
+   ``u_trk2``           1,024    0.054  0.025     0.183         0.261     --
+   ``u_buf_o0``         266      0.124  0.052     0.062         0.238     6.198
+   ``u_buf_o1``         258      0.123  0.046     0.042         0.211     6.196
+   ``u_dlc``            319      0.111  0.036     0.028         0.176     --
+   ``u_regs``           1,646    0.067  0.000     0.007         0.075     --
+   ``u_ring``           423      0.035  0.000     0.000         0.035     --
+   ``u_clip_relay``     8        0.006  0.000     0.000         0.006     --
+   ``u_reset_core``     14       0.003  0.000     0.000         0.003     --
+   ``u_reset_ring``     10       0.001  0.000     0.000         0.001     --
+   ``eco_limit``        113      0.000  0.000     0.000         0.000     --
+   Total                69,588   11.028 3.748     11.149        25.925    40.335
+   ==================== ======== ====== ========= ============= ========= ======
+
+The two filter lanes, the four FFTs and the two rotators draw 16.09 mW,
+62% of the standard-cell power, and more than half of it in their
+combinational logic. The
+decision unit, the gain control and the status stream spend most of
+theirs on clock, because their registers change rarely in the workload.
+
+A clock gate passes its clock in the share of cycles given by the toggle
+rate of its output over that of the clock port. The clock gating of
+release 1.1 by unit is listed below (run power_11). The pass share of a
+unit is the mean over its gates, each weighted by the registers behind
+it. A free-running register takes ``clk_core`` through no gate, and its
+clock pin power is the estimate above. The clock activity is the mean
+toggle rate of the unit's register clock pins over that of their clock
+port. The three gates of ``u_ring`` and the registers of ``u_reset_ring``
+are on ``clk_ring``.
+
+.. table:: Clock gating of release 1.1 by unit, workload (run power_11)
+
+   ================= ========= ===== ========= ===== ============ ========== ============ ========
+   Unit              Registers Gates Gated     Pass  Free-running Free-      Free-running Clock
+                                     registers share registers,   running    registers,   activity
+                                                     ``clk_core`` clock pins ``clk_ring``
+                                                                  (mW)
+   ================= ========= ===== ========= ===== ============ ========== ============ ========
+   ``u_dec``         1,439     85    1,024     0.008 415          0.544      0            0.294
+   ``u_coef``        1,407     41    1,280     0.003 127          0.206      0            0.093
+   ``u_fft0``        946       9     938       0.345 8            0.011      0            0.350
+   ``u_fft2``        946       9     938       0.345 8            0.011      0            0.350
+   ``u_fft1``        923       9     916       0.346 7            0.009      0            0.351
+   ``u_fft3``        923       9     916       0.346 7            0.009      0            0.351
+   ``u_sts``         592       21    416       0.007 176          0.235      0            0.302
+   ``u_acc0``        422       6     325       0.561 97           0.127      0            0.662
+   ``u_acc1``        406       6     325       0.561 81           0.106      0            0.649
+   ``u_lane0``       386       3     370       0.782 16           0.021      0            0.791
+   ``u_lane1``       386       3     370       0.782 16           0.021      0            0.791
+   ``u_rot0``        351       5     336       0.511 15           0.019      0            0.532
+   ``u_rot1``        351       5     336       0.511 15           0.019      0            0.532
+   ``u_regs``        214       8     189       0.003 25           0.035      0            0.119
+   ``u_gain``        190       0     0         --    190          0.258      0            1.000
+   ``u_ring``        156       3     124       0.007 0            --         32           0.211
+   ``u_band``        103       0     0         --    103          0.151      0            1.000
+   ``u_dlc``         84        0     0         --    84           0.111      0            1.000
+   ``u_trk0``        84        3     80        0.299 4            0.005      0            0.333
+   ``u_trk1``        84        3     80        0.299 4            0.005      0            0.333
+   ``u_trk2``        84        3     80        0.299 4            0.005      0            0.333
+   ``u_trk3``        84        3     80        0.299 4            0.005      0            0.333
+   ``u_buf_e0``      49        1     48        0.739 1            0.001      0            0.744
+   ``u_buf_e1``      49        1     48        0.739 1            0.001      0            0.744
+   ``u_buf_o0``      49        1     48        0.737 1            0.001      0            0.742
+   ``u_buf_o1``      49        1     48        0.737 1            0.001      0            0.742
+   ``u_clip_relay``  4         0     0         --    4            0.006      0            1.000
+   ``u_reset_core``  2         0     0         --    2            0.003      0            1.000
+   ``u_reset_ring``  2         0     0         --    0            --         2            1.000
+   Total             10,765    238   9,315     0.303 1,416        1.928      34           0.397
+   ================= ========= ===== ========= ===== ============ ========== ============ ========
+
+The gates of the decision unit, the coefficient bank, the status stream,
+the register file and the ring node pass the clock in under 1% of the
+cycles, so the registers behind them cost little. The 1,416 free-running
+registers take 1.93 mW at their clock pins, 7.4% of the standard-cell
+power, besides the tree buffers that feed them. Most of them are in the
+decision unit (415), the gain control (190), the status stream (176), the
+coefficient bank (127), the input band (103), the two power accumulators
+(178) and the delay-line control (84).
+
+12.2 Measures and their expected savings
+----------------------------------------
+
+The build of release 1.3 takes release 1.1's function from the patched
+copy of the GAIN limit ECO and implements it again from synthesis, with
+the 1.125 GHz constraints as they are, on the outline, pins, macro places
+and grid of section 8. Its settings stand in ``grades/lp.mk`` and the same
+flow scripts build it (``make GRADE=lp``). Each measure below is a setting
+of one stage, and each expected saving is derived from the breakdown of
+section 12.1 before the build was run.
+
+.. table:: Measures of release 1.3 and their expected savings at TT
+
+   ============================== ======================================= ============
+   Measure                        Basis in release 1.1 (run power_11)     Expected
+   ============================== ======================================= ============
+   Tree of four buffer sizes,     529 ``BUFx12`` draw 1.99 mW internal;   1.0 mW
+   sink clusters of 32 within     a ``BUFx4f`` takes 0.34 of a
+   60 um                          ``BUFx12``'s energy an edge
+   Clock gates in the middle of   gated nets draw 0.23 mW switching       0.05 mW
+   their registers
+   Synthesis at the highest       6.8% fewer cells and 2.6% less area     0.3 mW
+   mapping effort                 in synthesis; logic draws 9.23 mW
+   Placement packed at 40 points  logic and repair buffers switch         0.4 mW
+   over the cells' share          6.31 mW, about half of it wire
+   Flavor recovery, LVT to RVT    27,621 LVT cells; an RVT twin takes     0.2 mW
+                                  about 4% less energy an edge
+   Size recovery                  705 registers above ``x1`` draw         0.4 mW
+                                  1.62 mW; 4,160 larger logic cells
+   Buffer recovery                3,694 repair buffers draw 1.50 mW,      0.15 mW
+                                  0.21 mW of it internal
+   Total                                                                  2.5 mW
+   ============================== ======================================= ============
+
+The expected total is 9.6% of the standard-cell power of release 1.1, at
+the edge of the goal of section 12.3. The clock network holds 42.5% of
+that power, and 5.58 mW of it is in the register clock pins, which no
+measure of the implementation reaches without clock gates in the RTL
+(section 12.4).
+
+The tree buffers and clock gates stay LVT through every repair, because an
+RVT tree comes to about 380 ps (section 8.3). As in the 1.25 GHz grade,
+each cell that drives a clock net is kept from the repairs once the tree
+is built, RVT clock gates are out of every repair's choice, and
+``scripts/check_clock_flavour.tcl`` stops the flow on a clock cell of
+another flavor. Each macro's leaf buffer is a ``BUFx12`` whatever the
+leaves use, because a small leaf buffer on a macro's clock pins put that
+pin 364 ps late in a first tree.
+
+The recovery stage (``flow/recover_power.tcl``) runs on the routed layout
+after the ECO stage. It finds its cells by query, changes them in batches
+ordered by the setup slack through each cell, and times the layout on
+extracted wires at SS and FF after each batch, with the constraints'
+uncertainty and 5% OCV. A batch that takes setup at SS under the floor,
+or hold at SS or FF under its floor, is taken back and tried again in
+halves. Flavor swaps keep the cell's footprint, so they need no routing.
+Smaller cells keep their origin, and the nets whose pins moved and those
+of removed buffers are routed again before the final extraction.
+
+The setup floor is 10 ps in the flow's own extraction at SS. On the three
+signed-off layouts the flow read setup 6.5 to 9.1 ps below the sign-off
+(release 1.0: +19.7 against +28.8 ps; 1.25 GHz grade: +17.5 against
++24.0 ps), so a floor of 10 ps leaves about 16 ps at sign-off. That covers
+the change of up to 7 ps that routing the changed nets again has brought
+on ECOs of this kit. The hold floor is 4 ps at SS and FF, the margin of
+the flow's hold repair, or the slack that the layout already has where
+that is lower.
+
+12.3 Targets of release 1.3
+---------------------------
+
+Release 1.3 is release 1.1's function, bit-exact, at 1.125 GHz, built to
+drop in for release 1.1. Every limit of the 1.125 GHz grade holds, and so
+do the die (184.842 x 123.930 um), the pin positions and the macro places
+of release 1.1. Its own goals stand in ``signoff/duitama_agc_lp.toml``,
+each measured by the sign-off's power check at TT on the workload at
+889 ps and bounded by the figure of release 1.1 from the same check (run
+power_11).
+
+.. table:: Goals of release 1.3 (release 1.1 figures from run power_11)
+
+   ============================== =============== ================= ===========
+   Figure                         Release 1.1     Bound             Kind
+   ============================== =============== ================= ===========
+   Standard-cell power, total     25.925 mW       at most 23.332 mW 90%, target
+   less macro power
+   Clock power                    5.446 mW        at most 5.554 mW  +2%, bound
+   Leakage power                  0.940 mW        at most 0.959 mW  +2%, bound
+   ============================== =============== ================= ===========
+
+Clock power and leakage are reported beside release 1.1's and are no
+targets. Neither may rise by more than 2%. Fewer flavor swaps to LVT
+would lower the leakage, and the smaller tree the clock power, so neither
+bound is expected to bind.
+
+The utilization is reported against 54%. Synthesis at the highest mapping
+effort saves 2.63% of the cell area (272.9 of 10,367.4 um2), which on
+release 1.1's routed cell area of 10,583.8 um2 is 278.6 um2, or 1.25
+points of the core of 22,245.2 um2. The build's own utilization check
+holds the band 51.8% to 53.8%, the 1.125 GHz band of 53.0% to 55.0% moved
+down by that saving, and the outline stays as it is.
+
+12.4 RTL proposals
+------------------
+
+The low-power build of release 1.3 keeps the RTL of release 1.1. The power
+that only an RTL change could recover was measured on the same run as
+section 12.1 (run power_11, TT, workload) and is listed here as proposals
+for a later release. None of them has been implemented or simulated, so
+every figure below is a measurement of release 1.1's activity and not of a
+changed design.
+
+``make power-proposals`` computes every figure from the run's table of
+instances, its activity, the routed netlist and the kit's TT Liberty views
+(``scripts/power_proposals.py``), and ``make power-proposals-case`` shows
+it fail on a table that lacks a column and on an activity line that lacks
+its probability. The activity comes from a simulation without cell delays.
+A register output therefore changes at most once per clock edge and a
+logic net at most once per cycle, and a static probability is the share of
+cycles in which the signal is high. Every bound below rests on these two
+properties. Glitch power is not in the run and is not in any figure.
+
+The proposals are summarized below. The macro figure is given against the
+total of 83.76 mW, the others against the 25.92 mW of the standard cells.
+The upper bound is the most that the activity allows. The realistic figure
+takes only what the data guarantees, less the cost of the new clock gates
+at 2.66 uW each (the mean of the 238 gates of release 1.1).
+
+.. table:: RTL proposals, TT, workload (run power_11)
+
+   ================================= ================== =========== ================ ================
+   Change                            Units              Method      Upper bound      Realistic
+   ================================= ================== =========== ================ ================
+   Gate each macro clock pin with    ``u_acc0/1``,      enable      21.21 mW         21.18 mW
+   its enable                        ``u_buf_*``,       probability (25.3% of total) (25.3% of total)
+                                     ``u_sts``
+   Clock gates on the free-running   ``u_dec``,         output      2.87 mW          1.28 mW
+   registers, with their leaf tree   ``u_gain``,        toggles     (11.1%)          (4.9%)
+                                     ``u_sts``,
+                                     ``u_acc0/1``,
+                                     ``u_dlc``
+   Finer enables inside the gated    datapath units     output      1.80 mW          0.06 mW
+   register groups                                      toggles     (6.9%)           (0.2%)
+   Operand isolation of the          ``u_lane0/1``,     net toggles 5.94 mW          about 0
+   multipliers                       ``u_rot0/1``,      and pass    (22.9%)
+                                     ``u_fft0..3``      shares
+   Common gate ahead of the gates    ``u_dec``,         pass share  0.17 mW          not estimated
+   that pass under 10% of cycles     ``u_coef``, others             (0.7%)
+   ================================= ================== =========== ================ ================
+
+The macro proposal outweighs the rest together by a factor of four. The
+free-running registers are the only standard-cell proposal with a firm
+figure above 1%, and most of that figure needs no new enable.
+
+12.4.1 Macro clocks on cycles without an access
+...............................................
+
+The Liberty view of each macro charges 1.345 pJ on every edge of each
+clock pin, with no condition on the enables, so every macro clock pin
+draws 3.03 mW at the workload's 2.25e9 toggles per second. The pins are
+``rclk`` and ``wclk`` on the register files and ``clk`` on the log RAM,
+and all seven macros take ``clk_core`` through no gate. The macro models
+neither read nor write on an edge with the enable low (``ren_in``,
+``wen_in``, ``ce_in``), and their outputs hold between reads, so a clock
+gate per pin driven by that enable keeps the function. The clock pins come
+to 39.34 mW of the macros' 40.33 mW in the Liberty views. The rest is
+leakage and the input pins.
+
+The share of cycles with an access and the power that such a gate would
+save are listed below for each clock pin (run power_11).
+
+.. table:: Macro clock pins on cycles without an access, TT (run power_11)
+
+   ============================= ======== ============ ========== =========
+   Macro                         Pin      Access share Clock pin  Saving
+                                                       (mW)       (mW)
+   ============================= ======== ============ ========== =========
+   ``u_acc0.u_mem``, ``u_acc1``  ``rclk`` 0.592        3.026      1.234
+   (each)                        ``wclk`` 0.594        3.026      1.228
+   ``u_buf_e0``, ``u_buf_e1``    ``rclk`` 0.736        3.026      0.799
+   (each)                        ``wclk`` 0.148        3.026      2.578
+   ``u_buf_o0``, ``u_buf_o1``    ``rclk`` 0.734        3.026      0.805
+   (each)                        ``wclk`` 0.148        3.026      2.578
+   ``u_sts.u_log``               ``clk``  0.086        3.026      2.765
+   Total, 13 pins                                      39.34      21.21
+   ============================= ======== ============ ========== =========
+
+The delay-line write clocks and the log RAM give 13.08 mW of the 21.21 mW,
+because those macros are written on 15% and accessed on 9% of the cycles.
+The 13 gates add 0.035 mW. The sign-off's own macro power of 17.50 mW is a
+fixed figure per macro and does not change with gating. The saving is as
+large as it is because the kit's placeholder views charge an idle edge
+like an access. A compiled memory with its own clock gating would show
+much less, so the figure must be measured again on whatever view replaces
+them. Each gate puts its enable on a path to the gate's latch within the
+same cycle, which has not been timed.
+
+12.4.2 Registers clocked without a change
+.........................................
+
+A register needs its clock edge only when its output changes. For each
+register the share of its own clock edges at which the output changes is
+the output's toggle rate over its clock edge rate, exact in this run. The
+clock pin power on the other edges is the bound for an enable per bit.
+One enable per RTL word must open whenever any bit changes. It saves at
+most the clock power times one less the share of the most active bit, and
+at least the clock power times one less the sum of the bits' shares. The
+realistic figure takes the least saving of each word of four bits or more,
+less one gate.
+
+The figures for the 1,416 registers on ``clk_core`` through no gate are
+listed below by unit (run power_11, mW). The tree column holds the leaf
+buffers whose every sink is such a register, in the ratio of the
+realistic figure to the clock pin power.
+
+.. table:: Free-running registers by unit, TT (run power_11, mW)
+
+   ================== ========= ========== ============ ============ ========== ==========
+   Unit               Registers Clock pins Per bit      Per word,    Realistic  Tree,
+                                           (upper)      least                   realistic
+   ================== ========= ========== ============ ============ ========== ==========
+   ``u_dec``          415       0.544      0.533        0.424        0.304      0.035
+   ``u_gain``         190       0.258      0.257        0.256        0.200      --
+   ``u_sts``          176       0.235      0.233        0.190        0.127      --
+   ``u_acc0``         97        0.127      0.122        0.119        0.074      --
+   ``u_acc1``         81        0.106      0.101        0.098        0.055      0.013
+   ``u_dlc``          84        0.111      0.094        0.066        0.025      --
+   ``u_regs``         25        0.035      0.035        0.035        0.012      --
+   ``u_coef``         127       0.206      0.110        0.020        0.000      0.000
+   ``u_band``         103       0.151      0.108        0.003        0.000      0.000
+   Shared tree        --        --         --           --           --         0.434
+   Other units        118       0.155      0.104        0.096        0.003      --
+   Total              1,416     1.928      1.697        1.306        0.801      0.482
+   ================== ========= ========== ============ ============ ========== ==========
+
+The tree buffers whose every sink is a free-running register draw 1.17 mW
+in all, 1.04 mW of it in buffers shared by several units. With the 1.70 mW
+of the clock pins this gives the upper bound of 2.87 mW in the summary.
+
+Of the realistic 0.80 mW, 0.70 mW lies in 107 register groups (780 bits)
+that already have an enable in the RTL, which synthesis kept as a
+multiplexer in front of each flop. An RTL clock gate on that enable is all
+they need. The largest are ``u_dec.wideband``, ``update_delta``,
+``chain_level``, ``chain_max``, ``decide_mask``, ``window_mask`` and
+``window_map``, ``u_gain.g_chain[*].holdoff_count`` and ``event_last``,
+``u_sts.mem_wdata``, ``sts_rssi`` and ``sts_occupancy``, and the frame and
+window counters of ``u_acc0/1`` and ``u_dlc``. They change on at most 2%
+of their edges. The other 0.10 mW needs a new enable, chiefly
+``u_sts.read_data`` and ``u_dec.u_log2.input_value`` (0.03 mW and 0.01 mW
+realistic). The coefficient pipeline of ``u_coef`` (``mid_coef_*``,
+``lane*_coef_*``) and the band registers of ``u_band`` change on 29% to
+57% of the edges, and no firm saving is found there.
+
+The 9,349 registers behind a clock gate or on ``clk_ring`` draw 3.65 mW
+in their clock pins, and 1.80 mW of it falls on edges at which the word's
+most active bit does not change. The sum of the bits' shares exceeds one in nearly every word
+(sample and product data), so the run cannot show an edge at which a whole
+word stands still. Only 0.06 mW is certain, and finer enables in these
+groups are not proposed.
+
+12.4.3 Multipliers on results that are not captured
+...................................................
+
+A logic cell toggles at most once a cycle in this run, and a toggle is lost
+when the next toggle comes before a capture edge of the registers that its
+value reaches. For each cell the registers reached through logic were
+traced in the routed netlist. The cells that reach a register clocked
+every cycle, a macro, a port or a gate enable were left out. For the rest,
+the capture edges are those that the registers' gates pass. The lost share
+of a cell's dynamic power is at least its toggle share less the sum of
+its gates' pass shares, over its toggle share. It is at most the share of
+cycles without a capture edge over its toggle share, capped at one. The
+estimate with toggles independent of the capture edges lies between the
+two.
+
+The bounds for the datapath units are listed below (run power_11, mW).
+
+.. table:: Logic on results that are not captured, TT (run power_11, mW)
+
+   ==================== ======= =============== ===== =========== =====
+   Units                Dynamic Product gate    Least Independent Most
+                                pass share
+   ==================== ======= =============== ===== =========== =====
+   ``u_lane0/1``        3.776   0.894           0.010 0.435       1.210
+   ``u_rot0/1``         1.878   0.597           0.000 0.735       1.827
+   ``u_fft0..3``        2.984   0.597           0.004 1.598       2.904
+   Together             8.638                   0.014 2.768       5.941
+   All units            11.061                  0.093 3.513       7.273
+   ==================== ======= =============== ===== =========== =====
+
+95% of the gated logic power is in cells that toggle on fewer cycles than
+their registers capture, so the least figure is near zero everywhere. The
+RTL shows that the real figure is near zero too. In the rotators the
+operand registers load on ``filt_valid | operand_a`` and the product
+registers one cycle later on ``operand_a | operand_b``. In the FFTs the
+multiplier operands load on ``s1_valid`` and ``s1_valid | s2_valid`` and
+the products one cycle later on ``s2_valid | product_a_valid``. Every
+operand change is therefore captured. In the filter lanes the coefficient
+pipeline of ``u_coef`` runs on the free clock, but ``lane0_valid`` and
+``lane1_valid`` change on 0.01% of the cycles, so the 10.6% of cycles
+without a product capture lie in a few long stretches and not between
+samples. Operand isolation is not proposed for this workload. It could
+still cut glitch power, which this run does not hold. The one firm
+figure is 0.06 mW in the logic ahead of ``u_dec``'s snapshot registers,
+which capture on 0.6% of cycles while their inputs toggle on 14%.
+
+12.4.4 Clock gates that seldom pass
+...................................
+
+Of the 238 clock gates, 160 pass the clock on fewer than 10% of the cycles
+and draw 0.17 mW, mostly in their clock pins on every cycle. The 85 gates
+of ``u_dec`` pass 0.8% and the 41 of ``u_coef`` 0.3% of the cycles,
+averaged over the registers behind them.
+A common gate ahead of each unit's gates, open whenever one of them is
+enabled, could save most of the 0.17 mW. This figure is an upper bound
+and was not refined.
