@@ -44,3 +44,19 @@ duitama_agc_gain_limit,setup_slack_ns,0.02878
 duitama_agc_gain_limit,synth_cells,62926
 duitama_agc_gain_limit,timed_endpoints,44515
 duitama_agc_gain_limit,wire_length_um,359426
+duitama_agc_lp,bench_clip_cycles,4
+duitama_agc_lp,bench_frame_cycles,48
+duitama_agc_lp,cell_area_um2,9969.86
+duitama_agc_lp,core_area_um2,22245.2
+duitama_agc_lp,die_area_um2,22907.5
+duitama_agc_lp,excepted_endpoints,344
+duitama_agc_lp,exceptions,17
+duitama_agc_lp,hold_slack_ns,0.003607
+duitama_agc_lp,max_delays_ns,0.889
+duitama_agc_lp,period_ns,0.889
+duitama_agc_lp,power_mw,81.9201
+duitama_agc_lp,setup_slack_ns,0.014978
+duitama_agc_lp,std_cell_power_mw,24.0794
+duitama_agc_lp,synth_cells,58675
+duitama_agc_lp,timed_endpoints,44515
+duitama_agc_lp,wire_length_um,338105
