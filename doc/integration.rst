@@ -490,3 +490,73 @@ section 3 says for the clock gates of release 1.1.
 Hold at FF inside the block has 6.2 ps of margin, and setup at SS 24.0 ps.
 The views are those of section 2, built from the grade's layout by
 ``make GRADE=1250 views``.
+
+14 Release 1.3
+==============
+
+Release 1.3 is release 1.1's function at 1.125 GHz, built again for less
+power: the same ports, pins, outline, macro places, grid, reset rule,
+scan chains, register map and port budgets. Its abstract equals release
+1.1's but for its comment line, so it drops in for release 1.1 without a
+change to the chip's floorplan or routing. Its views stand in
+``views/lp/``, built by ``make GRADE=lp views``. What differs for the chip
+is given below, from run lp_record.
+
+The block draws 81.92 mW at TT with the workload, against 83.76 mW for
+release 1.1: 24.08 mW in the standard cells (25.93 mW), 4.50 mW in the
+clock (5.45 mW) and 0.927 mW leakage (0.940 mW). The macros' stated power
+of 57.8 mW is unchanged and is an estimate. The static drop is 2.14% on
+VDD and 2.32% on VSS with the same bumps. The standard cells are 77% RVT
+and 23% LVT (49,576 and 14,448), against 60% and 40%, with no SLVT, and
+every clock gate and tree buffer is LVT.
+
+The clocks arrive at the block's registers at the mean that the port
+budgets count from as listed below. The latest ``clk_core`` arrival is
+299 ps and the mean 273 ps at SS (``make GRADE=lp check-insertion``),
+within the limit of 350 ps. Sign-off measured a clock skew of 30.7 ps,
+the port registers within 14.3 ps of the mean, and a clock slew of
+38.5 ps at TT.
+
+.. table:: Mean clock arrival of release 1.3 (release 1.1 in parentheses)
+
+   ========== ===== ================= ================= =================
+   Clock      Edge  SS                TT                FF
+   ========== ===== ================= ================= =================
+   clk_core   south 240.1 (245.1) ps  172.4 (178.1) ps  134.4 (140.5) ps
+   clk_ring   north 139.6 (159.0) ps  99.5 (115.3) ps   77.3 (90.9) ps
+   ========== ===== ================= ================= =================
+
+The port budgets of section 5 hold unchanged. The timing models' arcs
+differ from release 1.1's as listed below, each at the sharpest input
+slew and the smallest load of its table (ps): the clock tree's min and
+max arcs, setup and hold of the inputs, and clock to output. The tree of smaller
+buffers is faster, and the recovery slowed the port paths within their
+budgets, so a chip that timed release 1.1 by its models must time release
+1.3 again. The gain outputs leave 50 ps later at SS, and ``sts_ready``
+must arrive 68 ps earlier, both within the budgets of section 5, which
+sign-off timed.
+
+.. table:: Arcs of the timing models, release 1.1 against release 1.3 (ps)
+
+   ======================== ================ =============== =============== ===============
+   Arc                      Release          SS              TT              FF
+   ======================== ================ =============== =============== ===============
+   ``clk_core`` tree        1.1              193.1 / 268.9   145.3 / 196.8   117.8 / 157.6
+   ``clk_core`` tree        1.3              183.5 / 237.6   136.5 / 176.6   109.3 / 143.7
+   ``smp_i[0]``             1.1              -82.0 / 147.5   -71.3 / 120.0   -63.4 / 102.9
+   ``smp_i[0]``             1.3              -70.7 / 140.9   -61.1 / 112.2   -52.3 / 95.0
+   ``sts_ready``            1.1              182.7 / 137.2   122.4 / 109.9   93.3 / 94.7
+   ``sts_ready``            1.3              250.7 / 94.2    170.0 / 77.6    126.6 / 67.4
+   ``gain_code[0]``         1.1              440.9           313.6           240.2
+   ``gain_code[0]``         1.3              491.0           343.1           259.6
+   ``gain_strobe``          1.1              404.8           284.2           215.9
+   ``gain_strobe``          1.3              388.1           271.2           204.3
+   ``sts_rssi[0]``          1.1              484.9           337.8           255.4
+   ``sts_rssi[0]``          1.3              522.0           357.6           265.6
+   ``ring_out[0]``          1.1              325.9           226.0           169.4
+   ``ring_out[0]``          1.3              286.0           194.6           143.2
+   ======================== ================ =============== =============== ===============
+
+Hold at FF inside the block has 3.6 ps of margin, against 6.8 ps in
+release 1.1, and setup at SS 15.0 ps. A chip that adds its own hold
+margin for the block's flops should allow for the smaller figure.

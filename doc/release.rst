@@ -416,3 +416,106 @@ coefficient bank, which ``0794a73`` answers.
   moved up to 40000.
 * The trailing phase of ``settle`` makes each gate-level run of it take
   about 2 minutes on the synthesized netlist and 6 on the final one.
+
+9 Release 1.3
+=============
+
+9.1 Change
+----------
+
+Release 1.3 is release 1.1's function at 1.125 GHz, implemented again
+from synthesis to draw less power in the standard cells, with the same
+ports, pins, outline, macro places, grid, constraints and register map.
+No RTL changed. Releases 1.0, 1.1 and 1.2 stay as released, and the same
+checkout builds and signs off all four. Specification section 12 gives
+the breakdown of release 1.1's power, the measures, the goals and the
+RTL proposals.
+
+9.2 Build
+---------
+
+The build takes the patched copy of release 1.1's RTL and lays it out
+with the flow scripts under its own settings (``grades/lp.mk``, ``make
+GRADE=lp``, build folder ``build/lp``): synthesis at the highest mapping
+effort, the logic placed 40 points over the cells' share of the rows,
+every pin at release 1.1's rectangle, a clock tree of ``BUFx4f`` to
+``BUFx12`` in clusters of 32 with each clock gate moved to its registers,
+clock cells held LVT, the ECO stage to 16 ps of setup, and a recovery
+stage on the routed layout (``flow/recover_power.tcl``) that removes
+buffers, takes cells down in size and swaps cells to RVT down to a floor
+of 10 ps of setup at SS and 4 ps of hold. The run record "Power recovery
+of release 1.1" gives every trial and attempt.
+
+The sign-off of the build (``signoff/duitama_agc_lp.toml``, run
+lp_record) passed 28 checks and left one item open: the goal on the
+standard-cell power, 24.079 mW against 23.332 mW (90% of release 1.1's),
+which stands in ``signoff/pending`` after three attempts. Release 1.3 is
+therefore SIGNOFF OPEN and not signed off on that goal, and every limit
+of the specification is met.
+
+9.3 Deliverables
+----------------
+
+``make GRADE=lp views`` builds the views from the routed layout: GDS,
+abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at the three
+corners and the SDC of both modes. The LEF and the Liberty models stand
+in ``views/lp/``, and sign-off holds them equal to the views of each run.
+The LEF equals release 1.1's but for its comment line, so release 1.3
+drops in for release 1.1. The pictures are ``doc/layout_lp.png`` and
+``doc/layout_lp_routed.png``.
+
+9.4 Figures
+-----------
+
+Each figure is given below for release 1.3 (run lp_record) beside
+release 1.1 (run whole_6, power from run power_11).
+
+.. table:: Targets and results of release 1.3
+
+   ==================================== ====================== ============================ ============================
+   Target                               Limit                  Release 1.1                  Release 1.3
+   ==================================== ====================== ============================ ============================
+   ``clk_core`` setup, SS / TT / FF     slack >= 0             +28.8 / +201.9 / +269.6 ps   +15.0 / +169.8 / +242.7 ps
+   Setup TNS, every corner              0                      0                            0
+   Hold, SS / TT / FF, both modes       slack >= 0             +18.7 / +11.3 / +6.8 ps      +24.3 / +15.3 / +3.6 ps
+   Shift setup at 100 MHz, SS           slack >= 0             +686.7 ps                    +714.5 ps
+   ``clk_core`` insertion delay, SS     350 ps                 320 ps latest, 277 ps mean   299 ps latest, 273 ps mean
+   Clock skew, SS                       none set               26.2 ps                      30.7 ps
+   SLVT share                           25%                    0%                           0%
+   Clock gates and tree buffers         LVT                    13 of 238 gates RVT          all LVT (238 gates,
+                                                                                            539 tree cells)
+   Utilization                          54%                    54.3% (band 53 to 55%)       52.0% (band 51.8 to 53.8%)
+   Power at TT, workload                none set               83.76 mW                     81.92 mW
+   Standard cells at TT                 at most 23.332 mW      25.925 mW                    24.079 mW (open)
+   Clock power at TT                    at most 5.554 mW       5.446 mW                     4.501 mW
+   Leakage at TT                        at most 0.959 mW       0.940 mW                     0.927 mW
+   Static IR drop, TT, VDD / VSS        3%                     2.26% / 2.33%                2.14% / 2.32%
+   DRC                                  stock block's classes  0 violations                 0 violations
+   LVS                                  clean                  0 opens of 75,349 nets       0 opens of 70,227 nets
+   Cycles per frame                     48                     48                           48
+   Clip to backoff                      7 cycles               4 cycles                     4 cycles
+   ==================================== ====================== ============================ ============================
+
+The cells of release 1.3 are 49,576 RVT and 14,448 LVT (64,024 standard
+cells, 9,969.9 um2), against 41,960 RVT and 27,621 LVT (69,581,
+10,488.8 um2) in release 1.1. The power figures include the macros'
+stated power, 57.8 mW, as estimates.
+
+9.5 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 4) apply, except that every clock
+gate is LVT. In addition:
+
+* The standard-cell goal is missed: 24.079 mW, 92.9% of release 1.1's,
+  against 90%. The register clock pins (5.51 mW) and the datapath logic
+  of the lanes, rotators and FFTs (7.97 mW) are out of reach without
+  clock gates in the RTL (specification 12.4).
+* Hold at FF has 3.6 ps of margin, against 6.8 ps in release 1.1. The
+  recovery stage held hold at FF to 4 ps in the flow's timing, which read
+  1.4 ps above the sign-off here.
+* Setup at SS has 15.0 ps of margin, and every internal path class is
+  within 10 ps of it in the flow's timing, because the recovery spent the
+  slack above its floor.
+* The utilization band of 51.8% to 53.8% is the build's own, derived in
+  specification 12.3 from the cell area that its synthesis saves.

@@ -1507,3 +1507,65 @@ averaged over the registers behind them.
 A common gate ahead of each unit's gates, open whenever one of them is
 enabled, could save most of the 0.17 mW. This figure is an upper bound
 and was not refined.
+
+12.5 Results of release 1.3
+---------------------------
+
+The build of release 1.3 draws 81.92 mW at TT on the workload, of which
+24.079 mW in the standard cells, against 83.76 and 25.925 mW for release
+1.1 (run lp_record of the sign-off's power check, against run power_11).
+The standard cells save 1.846 mW, 7.1%, and the goal of 90% is missed
+by 0.747 mW. Clock power falls from 5.446 to 4.501 mW (-17.4%) and
+leakage from 0.940 to 0.927 mW (-1.4%), so neither bound binds.
+
+The power of both releases by class is compared below (``make
+power-breakdown`` on runs power_11 and lp_record, mW).
+
+.. table:: Power by class, release 1.1 against release 1.3 (TT, workload)
+
+   ================================= ======= ======= ======= ======= =======
+   Class                             Cells   Cells   1.1     1.3     Change
+                                     1.1     1.3
+   ================================= ======= ======= ======= ======= =======
+   Clock tree buffers                529     539     4.812   3.799   -1.013
+   Clock gates                       238     238     0.633   0.702   +0.069
+   Register clock pins (estimate)    10,765  10,765  5.582   5.513   -0.069
+   Registers without clock pins      10,765  10,765  3.748   3.798   +0.050
+   Logic cells                       51,259  47,638  9.235   8.931   -0.304
+   Repair buffers                    3,694   2,529   1.495   1.043   -0.452
+   Hold buffers                      2,883   2,103   0.357   0.221   -0.136
+   Port buffers                      213     212     0.062   0.073   +0.011
+   Standard cells                    69,581  64,024  25.925  24.079  -1.846
+   ================================= ======= ======= ======= ======= =======
+
+The measures are set against their expected savings of section 12.2
+below. The tree gave what was expected. The packed placement and the
+synthesis at the highest effort gave less than half, and the recovery
+stage about three quarters.
+
+.. table:: Expected and measured savings of release 1.3 (mW)
+
+   ==================================== ========= ==========================
+   Measure                              Expected  Measured (class)
+   ==================================== ========= ==========================
+   Tree of four buffer sizes, clusters  1.0       1.013 (tree buffers)
+   Clock gates beside their registers   0.05      -0.069 (clock gates)
+   Synthesis effort, packed placement   0.7       0.304 (logic cells)
+   Flavor, size and buffer recovery     0.75      0.588 (repair and hold
+                                                  buffers), registers
+                                                  -0.050 and logic in the
+                                                  row above
+   Total                                2.5       1.846
+   ==================================== ========= ==========================
+
+By unit, the shared clock tree saves 0.60 mW, the two filter lanes
+0.42 mW, the four FFTs 0.29 mW and the two rotators 0.26 mW. The decision
+unit and the status stream draw 0.03 and 0.05 mW more, in their clock
+gates and the tree below them. What is left is out of reach of the
+implementation. The register clock pins draw 5.51 mW, 22.9% of the
+standard cells, and change only with clock gates in the RTL (section
+12.4). The combinational cells draw 10.27 mW, 7.97 mW of it in the
+filter lanes, rotators and FFTs, whose operands change on nearly every
+cycle that their results are captured. The tree buffers' switching power (2.72 of
+their 3.80 mW) is the charge of the register clock pins and the tree's
+wires.

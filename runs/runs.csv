@@ -76,3 +76,19 @@ whole_6_1250,signoff,SS,24.0,0.0,6.2,0,0,12256,"same run for the 1.25 GHz grade:
 lock_5,signoff,,,,,,,,"signoff run --only lock on the project's checkout for the three configurations: PASS"
 ci_e2f2861,ci,,,,,,,,".ci/run on a clean clone of e2f2861 with an empty HOME: exit 0 in 12.1 min, with the invariant check and its cases"
 ci_e569eb7,ci,,,,,,,,".ci/run on a clean clone of e569eb7 with an empty HOME: exit 0 in 9.9 min"
+power_11,signoff,TT,,,,,,,"signoff --only power on release 1.1's routed layout (clean checkout of 0794a73): 83.760 mW, 25.925 mW standard cells, clock 5.446, leakage 0.940; equal to whole_6"
+lp_base,9_final,SS,13.7,0.0,,,,,"low-power build: synthesis at max effort (58,682 cells), BUFx12 tree; 25.989 mW standard cells, clock 5.506"
+lp_v1,9_final,SS,1.9,0.0,,,,,"tree of BUFx4f to BUFx12: 25.112 mW, clock 4.726"
+lp_v2,9_final,SS,11.7,0.0,,,,,"and sink clusters 32 within 60 um: 25.217 mW, clock 4.684"
+lp_v3,9_final,SS,8.4,0.0,,,,,"and clock gates moved to their registers: 25.374 mW, clock 4.694 (attempt 1)"
+lp_v4,9_final,SS,11.8,0.0,,,,,"clusters 48 within 80 um: 25.189 mW, clock 4.753; not kept"
+lp_v6_v8,9_final,SS,8.4,0.0,,,,,"repair_timing -recover_power 50 and 100 after the tree and on global routes: no cell changed (worst slack under the 10 ps margin); setting removed"
+lp_v7,9_final,SS,10.6,0.0,,,,,"lp_v3 with density margin 0.25: 25.058 mW"
+lp_v9,9_final,SS,16.1,0.0,,,,,"lp_v3 with density margin 0.40: 24.839 mW; kept"
+a1_eco,10_eco,SS,20.7,0.0,4.4,,,,"lp_v9 through the ECO stage: 24.884 mW; sign-off slack and layout groups pass (setup +27.2, hold FF +4.5 ps, drop 2.34%)"
+a1p_eco,10_eco,SS,6.0,0.0,7.8,,,,"with release 1.1's pins: 24.705 mW, clock 4.509"
+a3_eco,10_eco,SS,14.0,0.0,5.9,,,,"setup repair after placement by sizing alone: 25.251 mW (attempt 3); not kept"
+recover_first,11_recover,SS,6.0,0.0,7.8,,,,"recovery from +6.0 ps, under its floor: no buffer or size change kept; stopped on a buffer into a held clock gate (ODB-0370)"
+lp_record,signoff,SS,15.0,0.0,3.6,0,0,9970,"release 1.3, layout of de69db8, figures recorded at 85c7d31: SIGNOFF OPEN, 28 passed, open: goals std_cell_power_mw 24.079 mW against 23.332; 81.920 mW, clock 4.501, leakage 0.927; --record wrote 16 figures; own checks pass, bad cases fail"
+lock_6,signoff,,,,,,,,"signoff run --only lock on the project's checkout for the four configurations: PASS"
+ci_de69db8,ci,,,,,,,,".ci/run on a clean clone of de69db8 with an empty HOME: exit 0 in 17.6 min, beside a sign-off run and a layout"
