@@ -346,14 +346,16 @@ signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 
 # Release 1.0 with its ECO, the 1.25 GHz grade and the low-power build go
 # side by side in three jobs, each building its layouts at THREADS and
-# then signing them off. The sign-off command runs one at a time, since
-# each run takes most of the memory (SIGNOFF_SERIAL holds a lock), while
-# the other jobs go on building or checking. The patched copy that three
-# of the builds read is made first, so that no two jobs write it at once.
-# Every configuration is signed off whatever the verdict of another.
+# then signing them off. Within a job the targets run in turn (-j1),
+# because the views take the layout as it stands and do not start it. The
+# sign-off command runs one at a time, since each run takes most of the
+# memory (SIGNOFF_SERIAL holds a lock), while the other jobs go on
+# building or checking. The patched copy that three of the builds read
+# is made first, so that no two jobs write it at once. Every
+# configuration is signed off whatever the verdict of another.
 SIGNOFF_LOCK   := build/signoff.lock
 SIGNOFF_SERIAL  = mkdir -p build && flock $(SIGNOFF_LOCK)
-SIDE_BY_SIDE    = --no-print-directory -o $(GAIN_LIMIT_DESIGN)
+SIDE_BY_SIDE    = --no-print-directory -j1 -o $(GAIN_LIMIT_DESIGN)
 
 .PHONY: signoff signoff-1125 signoff-1250 signoff-lp
 signoff:
