@@ -557,6 +557,12 @@ sign-off timed.
    ``ring_out[0]``          1.3              286.0           194.6           143.2
    ======================== ================ =============== =============== ===============
 
+The models agree with the layout's own timing within 1 ps of optimism
+and 5 ps of pessimism everywhere but at ``sts_ready``, whose hold arc at
+SS is 5.46 ps pessimistic and whose setup arcs at TT and FF are 4.93 and
+5.00 ps pessimistic (``make GRADE=lp compare-views``). A chip that takes
+the models there works with less margin than the block has.
+
 Hold at FF inside the block has 3.6 ps of margin, against 6.8 ps in
 release 1.1, and setup at SS 15.0 ps. A chip that adds its own hold
 margin for the block's flops should allow for the smaller figure.

@@ -451,7 +451,18 @@ lp_record) passed 28 checks and left one item open: the goal on the
 standard-cell power, 24.079 mW against 23.332 mW (90% of release 1.1's),
 which stands in ``signoff/pending`` after three attempts. Release 1.3 is
 therefore SIGNOFF OPEN and not signed off on that goal, and every limit
-of the specification is met.
+of the specification is met. The release bars on the configuration fail
+on that goal alone (run release_lp, 29 checks passed).
+
+One clean checkout of commit ``bee0ea9`` and one ``make signoff`` (run
+whole_7) rebuilt release 1.0, the ECO of release 1.1, the 1.25 GHz grade
+and release 1.3, and gave SIGNOFF PASS for the first three configurations
+and SIGNOFF OPEN for release 1.3, with the same figures as run lp_record.
+Every project check passed on the four layouts, and failed on its bad
+input, but one: the comparison of release 1.3's timing model with its
+layout (``make GRADE=lp compare-views``) finds the hold arc of
+``sts_ready`` at SS 5.46 ps pessimistic, over the 5 ps allowed, and it
+stands in ``signoff/pending`` too.
 
 9.3 Deliverables
 ----------------
@@ -519,3 +530,9 @@ gate is LVT. In addition:
   slack above its floor.
 * The utilization band of 51.8% to 53.8% is the build's own, derived in
   specification 12.3 from the cell area that its synthesis saves.
+* The timing model's hold arc of ``sts_ready`` at SS is 5.46 ps
+  pessimistic against the layout (5 ps allowed), and its setup arcs at
+  TT and FF 4.93 and 5.00 ps. A chip that takes the model loses that
+  margin at ``sts_ready`` and gains none.
+* The eleven mutants that rest on invariants without a finished proof
+  carry over unchanged, since the RTL is release 1.1's.

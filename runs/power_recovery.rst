@@ -258,8 +258,74 @@ the recovery stage, which times both corners with the same extraction,
 ended at +10.0 ps. The sign-off times the layout at +15.0 ps. The
 difference between the two flow reports was not traced.
 
+7 Sign-off of the four builds
+=============================
+
+Run whole_7 is one clean checkout of commit ``bee0ea9`` and one ``make
+signoff`` with an empty home folder. It rebuilt release 1.0 and its ECO,
+the 1.25 GHz grade and the low-power build from synthesis, and signed off
+the four configurations with every project check. The verdicts are
+listed below.
+
+.. table:: Verdicts of run whole_7 (commit ``bee0ea9``)
+
+   ========================================= =============== ==================================
+   Configuration                             Verdict         Project checks
+   ========================================= =============== ==================================
+   ``signoff/duitama_agc.toml``              PASS, 29 passed pass, bad inputs fail
+   ``signoff/duitama_agc_gain_limit.toml``   PASS, 30 passed pass, bad inputs fail
+   ``signoff/duitama_agc_1250.toml``         PASS, 29 passed pass, bad inputs fail
+   ``signoff/duitama_agc_lp.toml``           OPEN, 28 passed compare-views fails (53 of 54),
+                                             (goals open)    the rest pass, bad inputs fail
+   ========================================= =============== ==================================
+
+Not applicable in all four: lock (a clone), antenna, levels and faults,
+and frozen but for the ECO. The record check passed for all four, so the
+figures of release 1.3 repeat those of run lp_record: 81.920 mW, 24.079
+mW in the standard cells, setup +15.0 ps and hold +3.6 ps. The project
+check that fails compares the timing model of release 1.3 with the
+layout's own timing::
+
+   FAIL  SS/sts_ready/hold: model 94.17 ps, layout 88.71 ps, 5.46 ps pessimistic
+   sts_ready      setup    250.70  250.62  +0.08   169.99  165.06  +4.93   126.60  121.60  +5.00
+   sts_ready      hold      94.17   88.71  +5.46    77.62   73.46  +4.16    67.39   64.78  +2.61
+   53 passed, 1 failed
+
+The check allows 5 ps of pessimism. The arcs of ``sts_ready``, which
+drives the load enable of every status output register, are 4 to 5.5 ps
+pessimistic in release 1.3, and within 0.3 ps in the 1.25 GHz grade. The
+failure was first seen in run lp_record and missed there, because the
+run's log was read for the sign-off verdict only. Its cause in the
+recovered ``sts_ready`` cone was not traced, and it stands in
+``signoff/pending``. The release bars on the new configuration (run
+release_lp, ``--release`` on the project's build of the same layout)
+fail on the open goal alone, with 29 checks passed and the record within
+its bounds.
+
+``make signoff`` splits the work into three jobs that run side by side
+(``make -j3``): release 1.0 and then its ECO, the 1.25 GHz grade, and the
+low-power build. Each job builds its layouts, views and pictures at
+``THREADS`` (4), runs its sign-off command and then its project checks.
+The sign-off command takes a lock (``flock``), so one run goes at a time
+while the other jobs build or check. The builds take 4 to 25 minutes (the
+low-power build's recovery stage alone 19 minutes), and each sign-off run
+15 to 21 minutes, most of it in the gate-level runs of the settle test.
+Run whole_7 took 73.4 minutes from the clean checkout to the last
+verdict (wall clock, 697 CPU minutes), against about 70 minutes for the
+three configurations of run whole_6 in sequence.
+
+The first attempt at the split ran each job's own make in parallel too,
+and the grade's views started before its routed layout existed (``views
+need the routed layout``); it was stopped after 7 minutes, and each job's
+make now runs with ``-j1``.
+
 8 Not run, open and weak
 ========================
+
+* The timing model of release 1.3 is 5.46 ps pessimistic on the hold arc
+  of ``sts_ready`` at SS, over the 5 ps that the project's view
+  comparison allows, so ``make signoff`` ends with that check failed. It
+  stands in ``signoff/pending``; the cause was not traced.
 
 * The standard-cell goal is missed (24.079 against 23.332 mW) and stands
   in ``signoff/pending``. The configuration's verdict is therefore

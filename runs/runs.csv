@@ -92,3 +92,10 @@ recover_first,11_recover,SS,6.0,0.0,7.8,,,,"recovery from +6.0 ps, under its flo
 lp_record,signoff,SS,15.0,0.0,3.6,0,0,9970,"release 1.3, layout of de69db8, figures recorded at 85c7d31: SIGNOFF OPEN, 28 passed, open: goals std_cell_power_mw 24.079 mW against 23.332; 81.920 mW, clock 4.501, leakage 0.927; --record wrote 16 figures; own checks pass, bad cases fail"
 lock_6,signoff,,,,,,,,"signoff run --only lock on the project's checkout for the four configurations: PASS"
 ci_de69db8,ci,,,,,,,,".ci/run on a clean clone of de69db8 with an empty HOME: exit 0 in 17.6 min, beside a sign-off run and a layout"
+ci_bee0ea9,ci,,,,,,,,".ci/run on a clean clone of bee0ea9 with an empty HOME: exit 0 in 13.4 min, beside the whole run and the release run"
+whole_7_1125,signoff,SS,28.8,0.0,7.1,0,0,,"make signoff of a clean checkout of bee0ea9 (three jobs side by side, sign-off runs in turn, 73.4 min): release 1.0 SIGNOFF PASS 29 passed; own checks pass"
+whole_7_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,,"same run for the ECO of release 1.1: SIGNOFF PASS 30 passed with frozen and record; own checks pass"
+whole_7_1250,signoff,SS,24.0,0.0,6.2,0,0,,"same run for the 1.25 GHz grade: SIGNOFF PASS 29 passed; own checks pass"
+whole_7_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"same run for release 1.3: SIGNOFF OPEN 28 passed, goals open (24.079 against 23.332 mW); record passes; own checks pass but compare-views (sts_ready hold at SS 5.46 ps pessimistic, 5 allowed), listed pending"
+whole_7_first,signoff,,,,,,,,"first make signoff of the split on 85c7d31 (make -j3 without -j1 inside): the grade's views started before its layout; stopped after 7 min and fixed in bee0ea9"
+release_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"signoff run signoff/duitama_agc_lp.toml --release on the project's build: SIGNOFF FAIL, 29 passed, failed: goals (the open standard-cell goal); record 18 of 18"
