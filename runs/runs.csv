@@ -99,3 +99,4 @@ whole_7_1250,signoff,SS,24.0,0.0,6.2,0,0,,"same run for the 1.25 GHz grade: SIGN
 whole_7_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"same run for release 1.3: SIGNOFF OPEN 28 passed, goals open (24.079 against 23.332 mW); record passes; own checks pass but compare-views (sts_ready hold at SS 5.46 ps pessimistic, 5 allowed), listed pending"
 whole_7_first,signoff,,,,,,,,"first make signoff of the split on 85c7d31 (make -j3 without -j1 inside): the grade's views started before its layout; stopped after 7 min and fixed in bee0ea9"
 release_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"signoff run signoff/duitama_agc_lp.toml --release on the project's build: SIGNOFF FAIL, 29 passed, failed: goals (the open standard-cell goal); record 18 of 18"
+ci_529003f,ci,,,,,,,,".ci/run on a clean clone of 529003f with an empty HOME: exit 0 in 10.3 min"
