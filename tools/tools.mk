@@ -29,6 +29,10 @@ $(LAYOUT) -exit -no_init $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 ! grep -E '^\[WARNING STA-[0-9]+\] .* not found\.' $(2) || { echo "$(2): a constraint matches nothing"; exit 1; }
 endef
 
+# The timing-view sessions (flow/views.tcl) source this setting of the
+# layout tool's timer.
+export VIEWS_TIMER := tools/views_timer.tcl
+
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
