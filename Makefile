@@ -708,7 +708,7 @@ $(VIEWS_DIR)/model.sdc: $(SDC_FUNC)
 	sed '/^set_driving_cell/d' $< > $@
 
 # One session for each corner
-$(VIEWS_DIR)/lib/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/spef/$(DESIGN_TOP)_%.spef: flow/views.tcl $(VIEWS_DIR)/model.sdc $(VIEWS_INPUT)/copied $(LAYOUT_COMMON)
+$(VIEWS_DIR)/lib/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/spef/$(DESIGN_TOP)_%.spef: flow/views.tcl $(VIEWS_TIMER) $(VIEWS_DIR)/model.sdc $(VIEWS_INPUT)/copied $(LAYOUT_COMMON)
 	mkdir -p $(VIEWS_DIR)/lib $(VIEWS_DIR)/spef
 	export FLOW_DIR=$(VIEWS_INPUT) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_DIR)/model.sdc; \
 	    $(call run_layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)

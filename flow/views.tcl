@@ -134,8 +134,11 @@ if {$step eq "constraints"} {
 
 # The kit has one set of extraction rules, so every corner's file holds
 # the same wires. The platform's wire script is left out, because it
-# rewrites the via resistances that the database holds.
+# rewrites the via resistances that the database holds. The layout tool's
+# timer is set to time each input of a gate alone, as sign-off does
+# (VIEWS_TIMER).
 if {$step eq "timing"} {
+    source $::env(VIEWS_TIMER)
     set corner [lindex $corners 0]
     set spef   $views_dir/spef/${top}_$view.spef
     set model  $views_dir/lib/${top}_$view.lib
