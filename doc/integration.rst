@@ -546,7 +546,7 @@ sign-off timed.
    ``smp_i[0]``             1.1              -82.0 / 147.5   -71.3 / 120.0   -63.4 / 102.9
    ``smp_i[0]``             1.3              -70.7 / 140.9   -61.1 / 112.2   -52.3 / 95.0
    ``sts_ready``            1.1              182.7 / 137.2   122.4 / 109.9   93.3 / 94.7
-   ``sts_ready``            1.3              250.7 / 94.2    170.0 / 77.6    126.6 / 67.4
+   ``sts_ready``            1.3              250.7 / 88.6    165.0 / 73.5    121.5 / 64.9
    ``gain_code[0]``         1.1              440.9           313.6           240.2
    ``gain_code[0]``         1.3              491.0           343.1           259.6
    ``gain_strobe``          1.1              404.8           284.2           215.9
@@ -557,11 +557,17 @@ sign-off timed.
    ``ring_out[0]``          1.3              286.0           194.6           143.2
    ======================== ================ =============== =============== ===============
 
-The models agree with the layout's own timing within 1 ps of optimism
-and 5 ps of pessimism everywhere but at ``sts_ready``, whose hold arc at
-SS is 5.46 ps pessimistic and whose setup arcs at TT and FF are 4.93 and
-5.00 ps pessimistic (``make GRADE=lp compare-views``). A chip that takes
-the models there works with less margin than the block has.
+The models agree with the layout's own timing within 0.3 ps at every
+port and corner (``make GRADE=lp compare-views``, 54 of 54 figures). The
+first models of release 1.3 were written with the layout tool's timer
+taking the inputs of a gate that carry one signal as switching together,
+which sign-off does not do. They gave ``sts_ready`` 5.46 ps more hold at SS
+than the layout has, and a minimum period at SS of 892.1 ps where the
+models of this release give 879.6 ps. The views of every release are now
+written with each input of a gate timed alone. Written so, the committed
+models of releases 1.0, 1.1 and 1.2 move by at most 0.62 ps, within the
+1% that sign-off allows between a committed and a rebuilt view, so they
+stay as released.
 
 Hold at FF inside the block has 3.6 ps of margin, against 6.8 ps in
 release 1.1, and setup at SS 15.0 ps. A chip that adds its own hold
