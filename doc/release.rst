@@ -454,15 +454,25 @@ therefore SIGNOFF OPEN and not signed off on that goal, and every limit
 of the specification is met. The release bars on the configuration fail
 on that goal alone (run release_lp, 29 checks passed).
 
-One clean checkout of commit ``bee0ea9`` and one ``make signoff`` (run
-whole_7) rebuilt release 1.0, the ECO of release 1.1, the 1.25 GHz grade
-and release 1.3, and gave SIGNOFF PASS for the first three configurations
-and SIGNOFF OPEN for release 1.3, with the same figures as run lp_record.
-Every project check passed on the four layouts, and failed on its bad
-input, but one: the comparison of release 1.3's timing model with its
-layout (``make GRADE=lp compare-views``) finds the hold arc of
-``sts_ready`` at SS 5.46 ps pessimistic, over the 5 ps allowed, and it
-stands in ``signoff/pending`` too.
+A first whole run (run whole_7, commit ``bee0ea9``) passed every project
+check but the comparison of release 1.3's timing models with its layout
+(``make GRADE=lp compare-views``). Their hold arc of ``sts_ready`` at SS
+was 5.46 ps pessimistic, over the 5 ps allowed. The layout tool's timer
+takes the inputs of a gate that carry one signal as switching together,
+which sign-off does not, and the model writer counted that into the arc.
+The view sessions now time each input alone (``tools/views_timer.tcl``),
+and the models of release 1.3 were written again from the same layout,
+within 0.3 ps of its timing at every port.
+
+One clean checkout of commit ``6a7e072`` and one ``make signoff`` (run
+whole_8, 67.4 minutes) rebuilt release 1.0, the ECO of release 1.1, the
+1.25 GHz grade and release 1.3, and gave SIGNOFF PASS for the first three
+configurations and SIGNOFF OPEN for release 1.3, with the same figures as
+run lp_record. Every project check passed on the four layouts and failed
+on its bad input. The models of releases 1.0, 1.1 and 1.2, written the
+same way, stay within the 1% that the rebuilt check allows, so their
+committed models are unchanged. The release bars on release 1.3 fail on
+the open goal alone (run release_lp2, 29 checks passed).
 
 9.3 Deliverables
 ----------------
@@ -530,9 +540,9 @@ gate is LVT. In addition:
   slack above its floor.
 * The utilization band of 51.8% to 53.8% is the build's own, derived in
   specification 12.3 from the cell area that its synthesis saves.
-* The timing model's hold arc of ``sts_ready`` at SS is 5.46 ps
-  pessimistic against the layout (5 ps allowed), and its setup arcs at
-  TT and FF 4.93 and 5.00 ps. A chip that takes the model loses that
-  margin at ``sts_ready`` and gains none.
+* The layout stages time with the layout tool's default of inputs that
+  switch together. The recovery stage may therefore have stopped a few
+  picoseconds short of what sign-off allows; one trial with each input
+  timed alone kept about the same changes (run mis_recover).
 * The eleven mutants that rest on invariants without a finished proof
   carry over unchanged, since the RTL is release 1.1's.

@@ -255,8 +255,10 @@ Every internal class now ends at the recovery's floor of 10 ps, against
 repairs had left. The report times the slow corner alone, and it shows
 two accumulator endpoints at -3.1 ps and ``sts_ready`` at +0.6 ps where
 the recovery stage, which times both corners with the same extraction,
-ended at +10.0 ps. The sign-off times the layout at +15.0 ps. The
-difference between the two flow reports was not traced.
+ended at +10.0 ps. The sign-off times the layout at +15.0 ps, and
+``u_acc1.power_term[19]`` at +16.6 ps. Section 8 traces the accumulator
+endpoints to the layout tool's timer, which takes the inputs of a gate
+that carry one signal as switching together.
 
 7 Sign-off of the four builds
 =============================
@@ -296,8 +298,8 @@ drives the load enable of every status output register, are 4 to 5.5 ps
 pessimistic in release 1.3, and within 0.3 ps in the 1.25 GHz grade. The
 failure was first seen in run lp_record and missed there, because the
 run's log was read for the sign-off verdict only. Its cause in the
-recovered ``sts_ready`` cone was not traced, and it stands in
-``signoff/pending``. The release bars on the new configuration (run
+recovered ``sts_ready`` cone was not traced in this run, and it stood in
+``signoff/pending`` until section 8. The release bars on the new configuration (run
 release_lp, ``--release`` on the project's build of the same layout)
 fail on the open goal alone, with 29 checks passed and the record within
 its bounds.
@@ -319,13 +321,104 @@ and the grade's views started before its routed layout existed (``views
 need the routed layout``); it was stopped after 7 minutes, and each job's
 make now runs with ``-j1``.
 
-8 Not run, open and weak
-========================
+8 Timing models written again
+=============================
 
-* The timing model of release 1.3 is 5.46 ps pessimistic on the hold arc
-  of ``sts_ready`` at SS, over the 5 ps that the project's view
-  comparison allows, so ``make signoff`` ends with that check failed. It
-  stands in ``signoff/pending``; the cause was not traced.
+The hold arc of ``sts_ready`` at SS was traced to a single cell. The view
+session times ``u_sts.sts_subch[3]`` with 94.17 ps of hold, the
+comparison's flat timing of the same layout and SPEF in OpenROAD with
+88.71 ps at ``u_sts.sts_valid`` and 94.44 ps of slack at
+``sts_subch[3]``. Cell by cell the two paths agree up to the AO32x1
+(``_091978_``) ahead of that register. Its arc from B1 gives the same
+table values in both timers, but the layout tool's delay calculation
+adds a line that OpenROAD's does not::
+
+   B1 v -> Y v
+   Delay = 48.009
+   Inputs that switch together: delay -5.812, slew -1.286
+
+The layout tool takes the inputs of a gate that carry one signal as
+switching together, by default, which makes early edges faster and late
+ones slower. The sign-off timer takes each input alone. On the early side
+this took 5.5 ps off the path into ``sts_subch[3]``, and the model writer
+counted it into the hold arc. On the late side the same setting explains
+the accumulator endpoints of section 6. With it off, the same one-corner
+session reads its worst setup endpoint at +9.9 ps (``u_fft2.s2_re[17]``),
+the accumulators no longer among the worst, and the hold of
+``sts_ready`` at 94.05 ps of slack against 93.95 ps in OpenROAD.
+
+The timing-view sessions now set the layout tool's timer to take each
+input alone (``tools/views_timer.tcl``, sourced by ``flow/views.tcl``),
+and the models of release 1.3 were written again from the same layout
+(run views_lp2). The comparison before and after, in ps::
+
+   port       figure   SS model  layout   gap    TT model  layout   gap    FF model  layout   gap
+   before
+   sts_ready  setup      250.70  250.62  +0.08     169.99  165.06  +4.93     126.60  121.60  +5.00
+   sts_ready  hold        94.17   88.71  +5.46      77.62   73.46  +4.16      67.39   64.78  +2.61
+   after
+   sts_ready  setup      250.66  250.62  +0.04     165.00  165.06  -0.06     121.52  121.60  -0.08
+   sts_ready  hold        88.56   88.71  -0.15      73.49   73.46  +0.03      64.85   64.78  +0.07
+   54 passed, 0 failed
+
+The minimum period of the SS model fell from 892.1 to 879.6 ps, and no
+other arc moved by more than 0.3 ps. Written the same way from their own
+layouts (run whole_7's clone for release 1.0 and the ECO, the project's
+build for the 1.25 GHz grade), the models of releases 1.0, 1.1 and 1.2
+moved by 0.62 ps at most, within the 1% that sign-off's rebuilt check
+allows, and their comparisons pass 54 of 54. Their committed models stay
+as released.
+
+Run whole_8 is one clean checkout of commit ``6a7e072`` and one ``make
+signoff`` with an empty home folder, 67.4 minutes from the checkout to
+the last verdict. Its verdicts are listed below.
+
+.. table:: Verdicts of run whole_8 (commit ``6a7e072``)
+
+   ========================================= =============== ==================================
+   Configuration                             Verdict         Project checks
+   ========================================= =============== ==================================
+   ``signoff/duitama_agc.toml``              PASS, 29 passed pass, bad inputs fail
+   ``signoff/duitama_agc_gain_limit.toml``   PASS, 30 passed pass, bad inputs fail
+   ``signoff/duitama_agc_1250.toml``         PASS, 29 passed pass, bad inputs fail
+   ``signoff/duitama_agc_lp.toml``           OPEN, 28 passed pass (compare-views 54 of 54),
+                                             (goals open)    bad inputs fail
+   ========================================= =============== ==================================
+
+The rebuilt check passed in all four, so the committed models of
+releases 1.0, 1.1 and 1.2 hold against models written with the new
+setting. The record check of release 1.3 passed with the figures of run
+lp_record. The release bars on release 1.3 (run release_lp2, on the
+project's build, lock included) fail on the open goal alone::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 1 s
+   FAIL  goals        5 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL duitama_agc_lp (not signed off): 29 passed; failed: goals
+
+The layout stages keep the default. The recovery stage therefore judges
+its floors on a timer that can read a path some picoseconds worse than
+sign-off does. To see whether that held power back, the recovery stage
+was run once more from release 1.3's ``10_eco`` with each input timed
+alone (run mis_recover, a scratch copy of the stage). It kept about the
+same changes, so the setting is no lever on the standard-cell goal, and
+no fourth attempt was built on it. It also ended 0.07 ps under its setup
+floor, so the stage stopped and its power was not measured.
+
+.. table:: Recovery stage with the two timer settings (release 1.3's ``10_eco``)
+
+   ============================ =============== ===============
+   Figure                       Joint inputs    Each alone
+   ============================ =============== ===============
+   Buffers removed              1,234           1,240
+   Cells downsized              3,100           3,572
+   Cells swapped to RVT         12,457          12,039
+   Setup at SS at the end       +10.0 ps        +9.93 ps
+   ============================ =============== ===============
+
+9 Not run, open and weak
+========================
 
 * The standard-cell goal is missed (24.079 against 23.332 mW) and stands
   in ``signoff/pending``. The configuration's verdict is therefore
@@ -338,7 +431,10 @@ make now runs with ``-j1``.
 * The flow's path-class report of the final layout, which times the slow
   corner alone, shows two accumulator endpoints at -3.1 ps where the
   recovery stage and the sign-off time the same layout at +10.0 and
-  +15.0 ps. The cause was not traced.
+  +15.0 ps. The layout tool's joint switching of inputs explains the
+  one-corner figure (section 8). Why the recovery stage, with both
+  corners loaded and the same setting, read +10.0 ps there was not
+  traced. The path-class report keeps the setting.
 * The stage power report (``make power-stage``) is usable for the clock
   and the registers only on a new build, because its combinational figure
   with named pins alone is eight times the sign-off's. Every decision of

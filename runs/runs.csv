@@ -100,3 +100,11 @@ whole_7_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"same run for release 1.3: SIGNOFF O
 whole_7_first,signoff,,,,,,,,"first make signoff of the split on 85c7d31 (make -j3 without -j1 inside): the grade's views started before its layout; stopped after 7 min and fixed in bee0ea9"
 release_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"signoff run signoff/duitama_agc_lp.toml --release on the project's build: SIGNOFF FAIL, 29 passed, failed: goals (the open standard-cell goal); record 18 of 18"
 ci_529003f,ci,,,,,,,,".ci/run on a clean clone of 529003f with an empty HOME: exit 0 in 10.3 min"
+views_lp2,views,SS,,,,,,,"views of release 1.3 written again with the layout tool's timer taking each input of a gate alone (6a7e072): make GRADE=lp compare-views 54 of 54, largest gap 0.29 ps (sts_ready hold at SS 88.56 against 88.71 ps, was 94.17); models of 1.0, 1.1 and 1.2 written the same way move by 0.62 ps at most and pass 54 of 54"
+mis_recover,11_recover,SS,9.9,0.0,,,,,"recovery stage from release 1.3's 10_eco with the same timer setting in the stage: 1240 buffers removed, 3572 downsized, 12039 swapped to RVT (release 1.3: 1234, 3100, 12457); ended at 9.93 ps, under its 10 ps floor, so the stage stopped; power not measured, no fourth attempt"
+whole_8_1125,signoff,SS,28.8,0.0,7.1,0,0,,"make signoff of a clean checkout of 6a7e072 (three jobs side by side, sign-off runs in turn, 67.4 min): release 1.0 SIGNOFF PASS 29 passed; own checks pass, bad inputs fail"
+whole_8_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,,"same run for the ECO of release 1.1: SIGNOFF PASS 30 passed with frozen and record; own checks pass; the committed models written with joint inputs stay within the rebuilt check"
+whole_8_1250,signoff,SS,24.0,0.0,6.2,0,0,,"same run for the 1.25 GHz grade: SIGNOFF PASS 29 passed; own checks pass"
+whole_8_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"same run for release 1.3: SIGNOFF OPEN 28 passed, goals open (24.079 against 23.332 mW); record passes; own checks pass, compare-views 54 of 54"
+lock_7,signoff,,,,,,,,"signoff run --only lock on the project's checkout for releases 1.0, 1.1 and 1.2 (release 1.3 in release_lp2): PASS; the lock copy equals ../shared/lock"
+release_lp2,signoff,SS,15.0,0.0,3.6,0,0,9970,"signoff run signoff/duitama_agc_lp.toml --release on the project's build with the models written again: SIGNOFF FAIL, 29 passed (lock and rebuilt included), failed: goals (the open standard-cell goal)"
