@@ -108,3 +108,6 @@ whole_8_1250,signoff,SS,24.0,0.0,6.2,0,0,,"same run for the 1.25 GHz grade: SIGN
 whole_8_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"same run for release 1.3: SIGNOFF OPEN 28 passed, goals open (24.079 against 23.332 mW); record passes; own checks pass, compare-views 54 of 54"
 lock_7,signoff,,,,,,,,"signoff run --only lock on the project's checkout for releases 1.0, 1.1 and 1.2 (release 1.3 in release_lp2): PASS; the lock copy equals ../shared/lock"
 release_lp2,signoff,SS,15.0,0.0,3.6,0,0,9970,"signoff run signoff/duitama_agc_lp.toml --release on the project's build with the models written again: SIGNOFF FAIL, 29 passed (lock and rebuilt included), failed: goals (the open standard-cell goal)"
+ci_79d62d0,ci,,,,,,,,".ci/run on a clean clone of 79d62d0 with an empty HOME: exit 0 in 9.8 min"
+whole_9,signoff,,,,,,,,"make signoff of a clean checkout of 79d62d0 on a new machine with an empty HOME (three jobs side by side, 75 min, exit 0): releases 1.0, 1.1 (ECO) and 1.2 SIGNOFF PASS 29/30/29; release 1.3 SIGNOFF OPEN 28 passed, goals open; project checks pass, bad inputs fail"
+cg_synth,synth,,,,,,,,"scratch synthesis of release 1.3's RTL with clock gates inferred on register enables (ICGx2 LVT, groups of 4 bits or more): no gate inferred, because every enable holds the core reset, which the reset bypass drives from the ports rst_core_n and scan_mode; a small case with and without the bypass showed the same; the lever needs the RTL change of specification section 12.4.2"
