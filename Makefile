@@ -109,7 +109,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl grades/$(GRADE).mk | $(SYNT
 
 # Each stage reads the database of the stage before it, so make restarts
 # from the first stage whose script or input changed.
-LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) grades/$(GRADE).mk
+LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) grades/$(GRADE).mk $(LAYOUT_TIMER)
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) $(PIN_POSITIONS) | $(FLOW_DIR)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
@@ -337,30 +337,31 @@ early: $(PLACED_DEF)
 # SIGNOFF_ARGS passes options of the command, such as --record or
 # --release.
 FINAL_CHECKS := SCAN_NETLIST=$(FINAL).v RESET_NETLIST=$(FINAL).v \
-                FIGURE_DEF=$(FINAL).def FIGURE_DB=$(FINAL).odb
+                FIGURE_DEF=$(FINAL).def FIGURE_DB=$(FINAL).odb FIGURE_SPEF=$(FINAL).spef \
+                CLOCK_GATING_NETLIST=$(FINAL).v
 
 signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 	$(SIGNOFF_SERIAL) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)); verdict=$$?; \
 	    $(MAKE) --no-print-directory checks checks-cases views-checks $(FINAL_CHECKS); checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
-# Release 1.0 with its ECO, the 1.25 GHz grade and the low-power build go
-# side by side in three jobs, each building its layouts at THREADS and
-# then signing them off. Within a job the targets run in turn (-j1),
+# Release 1.0 with its ECO, the 1.25 GHz grade, the low-power build and
+# release 1.4 go side by side in four jobs, each building its layouts at
+# THREADS and then signing them off. Within a job the targets run in turn (-j1),
 # because the views take the layout as it stands and do not start it. The
 # sign-off command runs one at a time, since each run takes most of the
 # memory (SIGNOFF_SERIAL holds a lock), while the other jobs go on
-# building or checking. The patched copy that three of the builds read
-# is made first, so that no two jobs write it at once. Every
+# building or checking. The patched copies that the builds read are
+# made first, so that no two jobs write one at once. Every
 # configuration is signed off whatever the verdict of another.
 SIGNOFF_LOCK   := build/signoff.lock
 SIGNOFF_SERIAL  = mkdir -p build && flock $(SIGNOFF_LOCK)
-SIDE_BY_SIDE    = --no-print-directory -j1 -o $(GAIN_LIMIT_DESIGN)
+SIDE_BY_SIDE    = --no-print-directory -j1 -o $(GAIN_LIMIT_DESIGN) -o $(CLOCK_GATING_DESIGN)
 
-.PHONY: signoff signoff-1125 signoff-1250 signoff-lp
+.PHONY: signoff signoff-1125 signoff-1250 signoff-lp signoff-gated
 signoff:
-	$(MAKE) --no-print-directory gain-limit-source
-	$(MAKE) --no-print-directory -j3 -k -Orecurse signoff-1125 signoff-1250 signoff-lp
+	$(MAKE) --no-print-directory gain-limit-source clock-gating-source
+	$(MAKE) --no-print-directory -j4 -k -Orecurse signoff-1125 signoff-1250 signoff-lp signoff-gated
 
 signoff-1125:
 	$(MAKE) $(SIDE_BY_SIDE) signoff-base; base=$$?; \
@@ -373,6 +374,9 @@ signoff-1250:
 signoff-lp:
 	$(MAKE) $(SIDE_BY_SIDE) GRADE=lp signoff-base
 
+signoff-gated:
+	$(MAKE) $(SIDE_BY_SIDE) GRADE=gated signoff-base
+
 # ----------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------
@@ -382,17 +386,23 @@ ci-signoff: ci-signoff-gain-limit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_ci
 	$(MAKE) --no-print-directory GRADE=1250 ci-signoff-grade
 	$(MAKE) --no-print-directory GRADE=lp ci-signoff-grade
+	$(MAKE) --no-print-directory GRADE=gated ci-signoff-gated
 
 # A build of release 1.1's function differs from it at most in its design
 # description.
 ci-signoff-grade: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_ci_$(GRADE)
 
+# Release 1.4 has RTL of its own: the bench and coverage run on it too.
+.PHONY: ci-signoff-gated
+ci-signoff-gated: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_$(GRADE)
+
 # The flow through global placement stops on an untimed endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply.
 ci-flow: $(FLOW_DIR)/4_global.odb
 
-ci: ci-signoff ci-invariants ci-flow equiv early check-floorplan check-floorplan-case ci-checks
+ci: ci-signoff ci-invariants ci-flow equiv early check-floorplan check-floorplan-case ci-checks clock-gating-checks
 
 # The invariants on the RTL of releases 1.0 and 1.1, and their bad cases
 # on that of release 1.0
@@ -463,8 +473,8 @@ endef
 
 # A grade that holds its clock flavor also counts its clock cells.
 .PHONY: checks checks-cases
-checks:       check-scan check-reset check-figures $(if $(CLOCK_VT_KEEP),check-clock-flavour)
-checks-cases: check-scan-case check-reset-case check-figures-case $(if $(CLOCK_VT_KEEP),check-clock-flavour-case)
+checks:       check-scan check-reset check-figures $(if $(CLOCK_VT_KEEP),check-clock-flavour) $(GRADE_CHECKS)
+checks-cases: check-scan-case check-reset-case check-figures-case $(if $(CLOCK_VT_KEEP),check-clock-flavour-case) $(GRADE_CHECKS_CASES)
 
 # ----------------------------------------------------------------------
 # Scan shift
@@ -619,10 +629,31 @@ check-insertion: $(FIGURE_DB)
 	export FIGURE_DB=$(FIGURE_DB) FIGURE_LIMIT=$(INSERTION_LIMIT); \
 	    $(call run_figure,scripts/figure_insertion.tcl,$(FIGURE_DIR)/insertion.log)
 
+FIGURE_CASE_DIR := $(CHECK_DIR)/figures_case
+
+# Clock figures of a build with gated macro clock pins: the insertion,
+# slew and FF hold of the gated pins, the insertion of the registers
+# behind gates that release 1.1 does not have (its netlist gives its
+# gates), and the SS setup of the read data and of the gate enables
+GATES_REFERENCE ?= $(GAIN_LIMIT_NETLIST)
+
+.PHONY: gate-figures gate-figures-case
+gate-figures: $(FIGURE_DB) $(GATES_REFERENCE)
+	mkdir -p $(FIGURE_DIR)
+	export FIGURE_DB=$(FIGURE_DB) FIGURE_LIMIT=$(INSERTION_LIMIT) FIGURE_REFERENCE=$(GATES_REFERENCE) FIGURE_SPEF=$(FIGURE_SPEF); \
+	    $(call run_figure,scripts/figure_gates.tcl,$(FIGURE_DIR)/gates.log)
+
+# The figures must fail on a layout whose log RAM clock pin is taken off
+# its gate.
+gate-figures-case: $(FIGURE_DB) $(GATES_REFERENCE)
+	mkdir -p $(FIGURE_CASE_DIR)
+	BAD_DB_IN=$(FIGURE_DB) BAD_DB_OUT=$(FIGURE_CASE_DIR)/log_ungated.odb \
+	    $(LAYOUT) -exit -no_init tests/cases/gates_log_ungated.tcl > $(FIGURE_CASE_DIR)/log_ungated.log 2>&1 || { tail -20 $(FIGURE_CASE_DIR)/log_ungated.log; exit 1; }
+	$(call expect_failure,$(MAKE) --no-print-directory gate-figures FIGURE_DB=$(FIGURE_CASE_DIR)/log_ungated.odb FIGURE_SPEF= FIGURE_DIR=$(FIGURE_CASE_DIR),$(FIGURE_CASE_DIR)/gates_check.log,^FAIL  gates: u_sts\.u_log\.u_macro/clk is not behind a clock gate,1)
+
 # Each figure must fail on its bad input: the layout on a core 12% too
 # short and on one 12% too tall, the same layout with a third of its cells
 # in SLVT, and the database from before the clock tree.
-FIGURE_CASE_DIR := $(CHECK_DIR)/figures_case
 resized_core = BAD_DEF_IN=$(FIGURE_DEF) BAD_DEF_OUT=$(FIGURE_CASE_DIR)/$(1)_core.def BAD_CORE_SCALE=$(2) \
     openroad -exit -no_init tests/cases/utilization_core_resized.tcl > $(FIGURE_CASE_DIR)/$(1)_core.log 2>&1 || { tail -20 $(FIGURE_CASE_DIR)/$(1)_core.log; exit 1; }
 
@@ -829,6 +860,8 @@ compare-views-case: $(COMPARE_DIR)/layout_FF.txt $(VIEW_LIB_FF) $(VIEW_LIB_SS)
 # ----------------------------------------------------------------------
 
 include eco/gain_limit/gain_limit.mk
+include eco/clock_gating/clock_gating.mk
+include eco/clock_gating/checks.mk
 
 # ----------------------------------------------------------------------
 # Speed grades

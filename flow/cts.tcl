@@ -28,6 +28,13 @@ foreach inst [$block getInsts] {
 # routed on M5 at 19.
 set_wire_rc -clock -layer M5
 
+proc drives_block {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 # A build may move each clock gate to the middle of the registers that it
 # drives (CLOCK_GATE_PLACE), so that the gated branch is short; the
 # legalization behind the port buffers puts it on a row.
@@ -36,7 +43,7 @@ if {[info exists ::env(CLOCK_GATE_PLACE)] && $::env(CLOCK_GATE_PLACE) ne ""} {
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [drives_block $net]} continue
         set sum_x 0
         set sum_y 0
         set sinks 0
@@ -53,6 +60,66 @@ if {[info exists ::env(CLOCK_GATE_PLACE)] && $::env(CLOCK_GATE_PLACE) ne ""} {
     }
     puts "cts: $moved clock gates moved to the middle of their registers"
 }
+
+# ----------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------
+
+# Where the RTL gates a macro clock pin, the gate drives the pin through
+# a leaf of the tree's own size, and both stand beside the pin. The gate
+# is taken off the clock before the tree and hung on it after, one stage
+# above the register leaf nearest to the pin, so that the pin is clocked
+# with the registers that write the macro and read it.
+set dbu        [$block getDbUnitsPerMicron]
+set leaf_cell  BUFx12_ASAP7_75t_$clock_vt
+set root_nets  [lmap port {clk_core clk_ring} {[$block findBTerm $port] getNet}]
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_iterm [$inst findITerm CLK]
+    set root [$clock_iterm getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$root ni $root_nets || $gated eq "NULL" || ![drives_block $gated]} continue
+    set pins {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            error "cts: [$inst getName] drives [[$iterm getInst] getName] beside a macro clock pin"
+        }
+        lappend pins $iterm
+    }
+
+    # Leaf between the gate and the pin
+    set pin [lindex $pins 0]
+    set name "clkleaf_[string map {. _ / _} [$inst getName]]"
+    set leaf [odb::dbInst_create $block [$db findMaster $leaf_cell] $name]
+    set leaf_net [odb::dbNet_create $block "${name}_net"]
+    $leaf_net setSigType CLOCK
+    $gated setSigType CLOCK
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    [$leaf findITerm A] connect $gated
+    [$leaf findITerm Y] connect $leaf_net
+
+    # Both cells on the pin's side of the macro, at the pin's height, the
+    # gate a little further out; legalization puts them on rows.
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set macro_box [[$pin getInst] getBBox]
+    set outward [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x ? -1 : 1}]
+    set edge_x  [expr {$outward < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
+    $leaf setLocation [expr {$edge_x + $outward * 2 * $dbu}] $pin_y
+    $leaf setPlacementStatus PLACED
+    $inst setLocation [expr {$edge_x + $outward * 4 * $dbu}] $pin_y
+    $inst setPlacementStatus PLACED
+
+    $clock_iterm disconnect
+    lappend macro_gates $inst $root $pin
+    puts [format "cts: %s beside %s/%s through %s" [$inst getName] [[$pin getInst] getName] \
+              [[$pin getMTerm] getName] $name]
+}
+global_connect
 
 # ----------------------------------------------------------------------
 # Port buffers
@@ -184,6 +251,37 @@ dict for {key iterms} $macro_leaves {
     global_connect
     puts [format "cts: %s clocked by %s off the parent of %s, %.1f um from its pins" [$inst getName] $name \
               [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Each macro gate takes the clock from the net that drives the parent of
+# the register leaf nearest to its pin, since the gate and its leaf make
+# two stages where the register leaf and its parent make two.
+foreach {inst root pin} $macro_gates {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance inf
+    foreach net [register_leaves $root] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver findITerm Y] getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register leaf of [$root getName] for [$inst getName]"
+    }
+    set parent [net_driver [[$best findITerm A] getNet]]
+    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+        set source [[$best findITerm A] getNet]
+    } else {
+        set source [[$parent findITerm A] getNet]
+    }
+    [$inst findITerm CLK] connect $source
+    puts [format "cts: %s clocked from %s, above the leaf %s %.1f um from its pin" [$inst getName] \
+              [$source getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # ----------------------------------------------------------------------

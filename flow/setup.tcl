@@ -23,6 +23,13 @@ if {[info exists ::corners]} {
     }
 }
 
+# A build may give its stages the timer setting of the view sessions
+# (LAYOUT_TIMER), which times each input of a gate alone, as sign-off
+# does.
+if {[info exists ::env(LAYOUT_TIMER)] && $::env(LAYOUT_TIMER) ne ""} {
+    source $::env(LAYOUT_TIMER)
+}
+
 # Stage database and constraints. Cells listed in DONT_USE_EARLY stay out
 # of every stage that reads a database before EARLY_UNTIL (a stage
 # number).

@@ -43,16 +43,31 @@ set sinks {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
     dict set sinks [get_full_name $pin] $pin
 }
+set macros 0
+set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    incr macros
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
         if {[get_property $pin direction] ne "input"} continue
         foreach clock [get_property $pin clocks] {
             if {[get_full_name $clock] eq "clk_core"} {
                 dict set sinks [get_full_name $pin] $pin
+                if {[get_property $pin is_clock]} { lappend macro_clock_pins $pin }
             }
         }
     }
+}
+
+# Every macro clock pin counts, gated or not.
+if {$macros && ![llength $macro_clock_pins]} {
+    puts "FAIL  insertion_delay: no macro clock pin among the clk_core sinks"
+    exit 1
+}
+set macro_latest 0
+foreach pin $macro_clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $macro_latest} { set macro_latest $arrival }
 }
 
 # The late arrival of the rising edge at SS, derates included, which is
@@ -81,6 +96,8 @@ puts [format "insertion_delay: %d sinks, earliest %.1f ps, mean %.1f ps, latest 
 puts [format "FIGURE insertion_delay_ps %.0f" $latest]
 puts [format "FIGURE insertion_delay_mean_ps %.0f" $mean]
 puts [format "FIGURE clock_skew_ps %.0f" $skew]
+puts [format "FIGURE insertion_macro_clock_pins %d" [llength $macro_clock_pins]]
+puts [format "FIGURE insertion_macro_latest_ps %.0f" $macro_latest]
 
 if {$latest > $::env(FIGURE_LIMIT)} {
     puts [format "FAIL  insertion_delay: %.0f ps is above the limit of %s ps" $latest $::env(FIGURE_LIMIT)]

@@ -28,10 +28,13 @@ if {$wires eq "extracted"} {
 # Classes in the order they are tried: name, pattern of the start,
 # pattern of the end (Tcl regular expressions on the pin or port name).
 # Ports and the ring crossing come first, since their registers belong
-# to units too.
+# to units too. The enables of the macro clock gates (release 1.4) are a
+# class of their own, because the gate's latch is clocked a stage before
+# the registers.
 set classes {
     ring_crossing   {^u_ring\.}                     {.}
     ring_crossing   {.}                             {^u_ring\.}
+    macro_gate      {.}                             {^u_(buf_[eo][01]|acc[01]\.u_mem|sts\.u_log)\.u_cg_(w|r|)clk\.}
     port_in         {^[^/]+$}                       {.}
     port_out        {.}                             {^[^/]+$}
     macro_read      {^u_(buf_[eo][01]|acc[01]\.u_mem|sts\.u_log)\.u_macro/} {.}
