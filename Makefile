@@ -529,12 +529,15 @@ check-reset-netlist: $(RESET_NETLIST) $(CHECK_DIR)/cells/cells.v
 	$(call run_simulation,$(RESET_DIR)/netlist.f,reset_x_tb,$(RESET_DIR)/netlist.log,-nospecify)
 
 # The check must fail on the RTL under test once its gain code registers
-# lose their reset.
+# lose their reset. A build whose RTL moves those lines names its own
+# patch (RESET_CASE_PATCH).
+RESET_CASE_PATCH ?= tests/cases/reset_lost_gain_code.patch
+
 check-reset-case:
 	rm -rf $(CHECK_DIR)/reset_case
 	mkdir -p $(CHECK_DIR)/reset_case
 	cp -r $(RESET_RTL) $(CHECK_DIR)/reset_case/rtl
-	patch -s -p1 -d $(CHECK_DIR)/reset_case < tests/cases/reset_lost_gain_code.patch
+	patch -s -p1 -d $(CHECK_DIR)/reset_case < $(RESET_CASE_PATCH)
 	$(call expect_failure,$(MAKE) --no-print-directory check-reset-rtl RESET_RTL=$(CHECK_DIR)/reset_case/rtl RESET_DIR=$(CHECK_DIR)/reset_case,$(CHECK_DIR)/reset_case/check.log,^FAIL  gain_,1)
 
 # ----------------------------------------------------------------------

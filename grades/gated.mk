@@ -43,8 +43,10 @@ GRADE_DESIGN   := build/clock_gating/src/design.json
 UTILIZATION_MIN := 51.8
 UTILIZATION_MAX := 53.8
 
-# The four-state reset runs on the build's RTL.
-RESET_RTL := build/clock_gating/src/rtl
+# The four-state reset runs on the build's RTL, and its bad case takes
+# the gain code's reset out where this RTL has it.
+RESET_RTL        := build/clock_gating/src/rtl
+RESET_CASE_PATCH := tests/cases/reset_lost_gain_code_gated.patch
 
 # The checks of the gates: the lockstep comparison with release 1.1 and
 # the macro gate assertions on the RTL, every gate passing the clock in

@@ -4,6 +4,11 @@
 
 set_thread_count $::env(THREADS)
 
+# The build's timer setting of its layout stages, where it gives one
+if {[info exists ::env(LAYOUT_TIMER)] && $::env(LAYOUT_TIMER) ne ""} {
+    source $::env(LAYOUT_TIMER)
+}
+
 if {[catch {
     define_corners slow fast
     foreach corner {slow fast} {
