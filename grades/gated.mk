@@ -39,9 +39,12 @@ PICTURE_ROUTED    := doc/layout_gated_routed.png
 SIGNOFF_CONFIG := signoff/duitama_agc_gated.toml
 GRADE_DESIGN   := build/clock_gating/src/design.json
 
-# Utilization band: see the specification, section on release 1.4
-UTILIZATION_MIN := 51.8
-UTILIZATION_MAX := 53.8
+# Utilization band: release 1.3's band moved up by the cell area that
+# the gates add in synthesis (+27.2 um2, 0.27%), which on release 1.1's
+# routed cell area of 10,583.8 um2 is 28.5 um2, or 0.13 points of the
+# core of 22,245.2 um2
+UTILIZATION_MIN := 51.9
+UTILIZATION_MAX := 53.9
 
 # The four-state reset runs on the build's RTL, and its bad case takes
 # the gain code's reset out where this RTL has it.

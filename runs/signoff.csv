@@ -44,6 +44,22 @@ duitama_agc_gain_limit,setup_slack_ns,0.02878
 duitama_agc_gain_limit,synth_cells,62926
 duitama_agc_gain_limit,timed_endpoints,44515
 duitama_agc_gain_limit,wire_length_um,359426
+duitama_agc_gated,bench_clip_cycles,4
+duitama_agc_gated,bench_frame_cycles,48
+duitama_agc_gated,cell_area_um2,10044.8
+duitama_agc_gated,core_area_um2,22245.2
+duitama_agc_gated,die_area_um2,22907.5
+duitama_agc_gated,excepted_endpoints,344
+duitama_agc_gated,exceptions,17
+duitama_agc_gated,hold_slack_ns,0.003825
+duitama_agc_gated,max_delays_ns,0.889
+duitama_agc_gated,period_ns,0.889
+duitama_agc_gated,power_mw,59.7954
+duitama_agc_gated,setup_slack_ns,0.011244
+duitama_agc_gated,std_cell_power_mw,23.1686
+duitama_agc_gated,synth_cells,59363
+duitama_agc_gated,timed_endpoints,44627
+duitama_agc_gated,wire_length_um,336134
 duitama_agc_lp,bench_clip_cycles,4
 duitama_agc_lp,bench_frame_cycles,48
 duitama_agc_lp,cell_area_um2,9969.86
