@@ -14,7 +14,8 @@ before design work began, for normal operation, for limits with errors and
 mode changes, and for the budgets. A second reading of the
 architecture added cases S1 to S5, and a review of the implemented design
 at its first sign-off added V1 to V5. A review of release 1.0 added V6 to
-V8, and a review of release 1.1 added V9 and V10. Every finding below was
+V8, a review of release 1.1 added V9 and V10, and a review of the plan
+of release 1.4 (clock gates in the RTL) added G1 to G5. Every finding below was
 worked through on a concrete case.
 
 2 Findings
@@ -309,3 +310,65 @@ check-NAME``), flow run, query of the layout or sign-off configuration.
        renewal_s2 and renewal_gl_s2 (26 of 30, 19 of 20 in control
        logic, on release 1.0 and the ECO's copy); ``make invariants``
        and ``make invariants-cases``; run mutant_proofs.
+   * - G1
+     - The macro clock pins set the insertion delay, and a weak leaf put a
+       macro pin 364 ps late in a first tree. A gate in place of the
+       ``BUFx12`` leaf gave no figure against the 350 ps limit, and an
+       unbalanced gate delay would take FF hold at the macro pins below
+       zero.
+     - serious
+     - Each gate drives its pin through a ``BUFx12`` leaf, both beside the
+       pin, and hangs one stage above the nearest register leaf
+       (specification 13.1). A trial through the clock tree gave the
+       figures before the rest of the layout.
+     - Trial (run cg_trial, ``make gate-figures`` after the tree): gated
+       pins 242 to 289 ps against a register mean of 269 ps, slew 28 to
+       48 ps, FF hold into the macros +14.1 ps, read-data setup at SS
+       +29.2 ps. Final layout (run cg_record): pins by 272.8 ps, block
+       latest 286 ps, FF hold into the macros +5.6 ps by the flow and
+       +3.8 ps in sign-off. Insertion check counts the 13 pins.
+   * - G2
+     - A gate that opens more often than it must changes no port. A
+       delay-line write gate on the chain pair's sample valid passes
+       every port test and loses about 1.8 mW, and enable-stuck-open
+       mutants in the wrappers would survive.
+     - serious
+     - Macro gates held both ways to their enable pins with gated edges
+       counted, a cycle-by-cycle comparison of every register and macro
+       read with release 1.1, and goals on macro and total power
+       (specification 13.3, 13.5).
+     - ``make clock-gating-lockstep``: 12 of 12 runs pass in both
+       simulations, 11,215 bits a cycle, gated edges equal to the access
+       shares. Its bad cases fail (write gate on sample valid, register
+       gate on a wrong enable). Sign-off goals pass (run cg_record),
+       mutants pass.
+   * - G3
+     - Release 1.1 already passed the clock and leakage goals, so a tree
+       that gave back all of release 1.3's saving would still pass.
+     - minor
+     - Clock power bounded by release 1.3's 4.501 mW plus 2% and leakage
+       by release 1.1's 0.940 mW (specification 13.5).
+     - Sign-off power check: clock 4.445 mW, leakage 0.927 mW (run
+       cg_record).
+   * - G4
+     - A gate on the read-modify-write stage's write valid stays closed
+       through the clear sweep after a core reset, and the first window
+       reports stale sums.
+     - minor
+     - Each macro gate is enabled by the net on the macro's own enable
+       pin, after every multiplexer, and has no reset term.
+     - ``core_reset`` run of the lockstep comparison with the gate
+       assertion on: the first macro access one edge after the reset is
+       the sweep's write, and every register and read matches release
+       1.1.
+   * - G5
+     - The plan said every register group with an enable is gated and
+       that all 1,416 free-running registers change on at most 2% of
+       their edges, while 230 in ``u_coef`` and ``u_band`` change on 29%
+       to 57%.
+     - minor
+     - The specification lists every group left on the free clock with
+       its reason (specification 13.2).
+     - Table of free-clock registers in specification 13.2. Two gates
+       (``u_dlc.u_cg_index``, ``u_dlc.u_cg_branch``) fall just under the
+       rule's estimate and stay open there.

@@ -572,3 +572,62 @@ stay as released.
 Hold at FF inside the block has 3.6 ps of margin, against 6.8 ps in
 release 1.1, and setup at SS 15.0 ps. A chip that adds its own hold
 margin for the block's flops should allow for the smaller figure.
+
+15 Release 1.4
+==============
+
+Release 1.4 is release 1.1's function with clock gates inside the block:
+the same ports, pins, outline, macro places, grid, reset rule, scan
+chains, register map and port budgets. Every port sees the values and
+cycles of release 1.1, so a chip needs no change to its logic or tests.
+Its abstract equals release 1.1's but for its comment line, so it drops
+in for releases 1.1 and 1.3 without a change to the chip's floorplan or
+routing. Its views stand in ``views/gated/``, built by ``make GRADE=gated
+views``. What differs for the chip is given below, from run cg_record.
+
+The macro clocks are now gated inside the block: each macro clock pin is
+clocked only on the cycles on which the macro reads or writes, and in
+the shift mode, with ``scan_en`` high, on every edge as before. The block
+draws 59.80 mW at TT with the workload, against 83.76 mW for release 1.1
+and 81.92 mW for release 1.3: 23.17 mW in the standard cells, 36.63 mW in
+the macros, 4.445 mW in the clock and 0.927 mW leakage. The power in the
+Liberty views is therefore lower, and a chip's power budget should take
+these figures. The macro figures rest on placeholder views that charge
+an idle edge like an access, so they are estimates, and the saving must be
+measured again with the real memories. The static drop is 1.50% on VDD and
+1.66% on VSS with the same bumps.
+
+The latest ``clk_core`` arrival is 286 ps and the latest gated macro pin
+273 ps at SS, within the limit of 350 ps. Sign-off measured a clock skew
+of 49.2 ps, the port registers within 27.8 ps of the mean, and a clock
+slew of 32.2 ps. The mean arrivals that the port budgets count from are
+236.9 ps at SS, 170.2 ps at TT and 133.2 ps at FF on ``clk_core``, and
+160.2, 115.4 and 90.5 ps on ``clk_ring``. The port budgets of section 5
+hold unchanged. The timing models' arcs differ from release 1.1's as
+listed below (ps, as in section 14), so a chip that timed release 1.1 by
+its models must time release 1.4 again.
+
+.. table:: Arcs of the timing models, release 1.1 against release 1.4 (ps)
+
+   ======================== ================ =============== =============== ===============
+   Arc                      Release          SS              TT              FF
+   ======================== ================ =============== =============== ===============
+   ``clk_core`` tree        1.1              193.1 / 268.9   145.3 / 196.8   117.8 / 157.6
+   ``clk_core`` tree        1.4              180.2 / 257.7   132.5 / 189.5   105.6 / 152.7
+   ``smp_i[0]``             1.1              -82.0 / 147.5   -71.3 / 120.0   -63.4 / 102.9
+   ``smp_i[0]``             1.4              -45.9 / 123.8   -47.7 / 103.5   -46.1 / 90.7
+   ``sts_ready``            1.1              182.7 / 137.2   122.4 / 109.9   93.3 / 94.7
+   ``sts_ready``            1.4              248.8 / 102.6   166.4 / 81.1    123.9 / 69.8
+   ``gain_code[0]``         1.1              440.9           313.6           240.2
+   ``gain_code[0]``         1.4              427.0           300.1           228.4
+   ``gain_strobe``          1.1              404.8           284.2           215.9
+   ``gain_strobe``          1.4              424.4           292.8           218.4
+   ``sts_rssi[0]``          1.1              484.9           337.8           255.4
+   ``sts_rssi[0]``          1.4              483.7           332.8           248.1
+   ``ring_out[0]``          1.1              325.9           226.0           169.4
+   ``ring_out[0]``          1.4              328.8           227.1           169.4
+   ======================== ================ =============== =============== ===============
+
+Hold at FF inside the block has 3.8 ps of margin, against 6.8 ps in
+release 1.1, and setup at SS 11.2 ps. A chip that adds its own hold
+margin for the block's flops should allow for the smaller figure.

@@ -15,6 +15,11 @@ ring ports to ``clk_ring``. Widths, bit positions and port budgets are
 given in the Duitama-AGC block specification, section 3, and the
 arithmetic behind every value in its section 5.
 
+Release 1.4 adds clock gates inside the block (specification section
+13) and changes no port. Every port sees the same values on the same
+cycles as in release 1.1, for every input sequence, in both modes, and
+everything below holds for it unchanged.
+
 1.1 Samples
 -----------
 

@@ -546,3 +546,106 @@ gate is LVT. In addition:
   timed alone kept about the same changes (run mis_recover).
 * The eleven mutants that rest on invariants without a finished proof
   carry over unchanged, since the RTL is release 1.1's.
+
+10 Release 1.4
+==============
+
+10.1 Change
+-----------
+
+Release 1.4 adds clock gates to release 1.1's RTL: one on each of the 13
+macro clock pins, enabled by the macro's own enable, and 43 on register
+groups of the free clock, on their load enables (697 bits). It changes no
+port, memory, pipeline stage or latency, and every port sees the values
+and cycles of release 1.1. The change is the patch
+``eco/clock_gating/rtl.patch`` on release 1.1's patched copy, and the
+build is ``make GRADE=gated`` (``grades/gated.mk``) with the low-power
+build's measures on release 1.1's die, pins and macro places. Releases 1.0
+to 1.3 stay as released, and the same checkout builds and signs off all
+five. Specification section 13 gives the gates, the registers left on the
+free clock, the checks and the goals.
+
+10.2 Build and sign-off
+-----------------------
+
+A trial through the clock tree gave the gated pins' insertion, slew and
+FF hold and the read-data setup before the rest of the layout (run
+cg_trial), and nothing missed. The sign-off of the build
+(``signoff/duitama_agc_gated.toml``, run cg_record) gave SIGNOFF PASS with
+29 checks and every goal met, and every project check passed and failed
+on its bad input, the lockstep comparison with release 1.1, the macro
+gate assertions and the shift check of the gated clocks among them.
+
+10.3 Deliverables
+-----------------
+
+``make GRADE=gated views`` builds the views from the routed layout: GDS,
+abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at the three
+corners and the SDC of both modes. The LEF and the Liberty models stand
+in ``views/gated/``. The LEF equals release 1.1's but for its comment
+line (the same 224 signal pins and two supplies on the same layers and
+rectangles, and the same obstructions), so release 1.4 drops in for
+releases 1.1 and 1.3. The pictures are ``doc/layout_gated.png`` and
+``doc/layout_gated_routed.png``.
+
+10.4 Figures
+------------
+
+Each figure is given below for release 1.4 (run cg_record) beside
+releases 1.1 and 1.3.
+
+.. table:: Targets and results of release 1.4
+
+   ==================================== ====================== ===================== ===================== =====================
+   Target                               Limit                  Release 1.1           Release 1.3           Release 1.4
+   ==================================== ====================== ===================== ===================== =====================
+   ``clk_core`` setup, SS / TT / FF     slack >= 0             +28.8 / +201.9 /      +15.0 / +169.8 /      +11.2 / +165.2 /
+                                                               +269.6 ps             +242.7 ps             +245.8 ps
+   Setup TNS, every corner              0                      0                     0                     0
+   Hold, SS / FF, both modes            slack >= 0             +18.7 / +6.8 ps       +24.3 / +3.6 ps       +19.4 / +3.8 ps
+   Shift setup at 100 MHz, SS           slack >= 0             +686.7 ps             +714.5 ps             +710.1 ps
+   ``clk_core`` insertion delay, SS     350 ps                 320 ps latest         299 ps latest         286 ps latest
+   Gated macro clock pins, SS           350 ps                 none gated            none gated            273 ps latest
+   Clock skew, SS                       none set               26.2 ps               30.7 ps               49.2 ps
+   SLVT share                           25%                    0%                    0%                    0%
+   Clock gates                          LVT                    238, 13 RVT           238, all LVT          294, all LVT
+   Utilization                          54%                    54.3%                 52.0%                 52.3% (band 51.9
+                                                                                                           to 53.9%)
+   Power at TT, workload                61.017 mW (1.4)        83.76 mW              81.92 mW              59.80 mW
+   Macros at TT                         37.685 mW (1.4)        57.84 mW              57.84 mW              36.63 mW
+   Standard cells at TT                 23.332 mW              25.925 mW             24.079 mW (open)      23.169 mW
+   Clock power at TT                    4.591 mW (1.4)         5.446 mW              4.501 mW              4.445 mW
+   Leakage at TT                        0.940 mW (1.4)         0.940 mW              0.927 mW              0.927 mW
+   Static IR drop, TT, VDD / VSS        3%                     2.26% / 2.33%         2.14% / 2.32%         1.50% / 1.66%
+   DRC                                  stock block's classes  0 violations          0 violations          0 violations
+   LVS                                  clean                  0 opens               0 opens               0 opens of 71,117
+   Cycles per frame                     48                     48                    48                    48
+   Clip to backoff                      7 cycles               4 cycles              4 cycles              4 cycles
+   ==================================== ====================== ===================== ===================== =====================
+
+The standard cells of release 1.4 are 51,174 RVT and 13,811 LVT (64,985
+placed cells, 10,044.8 um2 of cell area), with 294 clock gates and 622
+tree cells, all LVT. The power figures include the macros' stated power
+as estimates: the placeholder views charge an idle clock edge like an
+access, so the macro saving must be measured again on any view that
+replaces them.
+
+10.5 Known limitations
+----------------------
+
+The limitations of release 1.3 (section 9.5) apply, except that the
+standard-cell goal is met and the stages time each input of a gate alone.
+In addition:
+
+* Hold at FF has 3.8 ps of margin, at the write data of ``u_acc1``'s
+  register file, whose gated write clock arrives 23.7 ps after the data
+  registers' clock against a 50 ps hold time.
+* Two register gates, ``u_dlc.u_cg_index`` and ``u_dlc.u_cg_branch``, do
+  not pay: the first saves 0.7 uW net and the second loses 0.4 uW.
+* No sequential equivalence proof of release 1.1's and release 1.4's RTL
+  was attempted. The lockstep comparison of every register and macro read
+  on every run stands for it, and a gate that opens more often than it
+  must on a register group changes no register and is not seen by it.
+* Sign-off's mutant draw on the new RTL left mutants 29, 96 and 103
+  without a test that catches them (a ``u_dec`` gate enable stuck open, a
+  bit of the ``event_last`` count and an FFT delay register).

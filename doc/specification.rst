@@ -1569,3 +1569,271 @@ filter lanes, rotators and FFTs, whose operands change on nearly every
 cycle that their results are captured. The tree buffers' switching power (2.72 of
 their 3.80 mW) is the charge of the register clock pins and the tree's
 wires.
+
+13 Release 1.4: clock gates in the RTL
+=======================================
+
+Release 1.4 adds clock gates to release 1.1's RTL, on the 13 macro clock
+pins and on 43 register groups of the free clock, and is built with the
+low-power build's flow on release 1.1's die, pins and macro places. Every
+port sees the values and cycles of release 1.1, so the block drops in for
+releases 1.1 and 1.3. The change is the patch ``eco/clock_gating/rtl.patch``,
+which make applies after the GAIN limit patches to a copy in
+``build/clock_gating/src`` (``make clock-gating-source``), and the build
+is ``make GRADE=gated``. The RTL of the checkout and release 1.1's patch
+stay as they are.
+
+13.1 Macro clock gates
+----------------------
+
+Each macro clock pin has its own gate inside its memory wrapper. The gate
+is enabled by the net on the macro's own enable pin for that port, after
+every multiplexer, so the accumulators' clear sweep after a core reset
+opens the write gate through the write enable. A macro gate has no reset
+term and takes ``scan_en`` as its test enable, so in ``shift`` the macros
+are clocked on every edge as in release 1.1. The gates are listed below
+with the share of workload cycles on which each passes the clock and the
+saving expected from section 12.4.1 (run power_11).
+
+.. table:: Macro clock gates of release 1.4
+
+   ============================ ====== ============== ===== ===============
+   Gate                         Pin    Enable         Pass  Expected saving
+                                                      share (mW)
+   ============================ ====== ============== ===== ===============
+   ``u_buf_e0/e1.u_cg_wclk``    wclk   write_enable   0.148 2.578 each
+   ``u_buf_e0/e1.u_cg_rclk``    rclk   read_enable    0.736 0.799 each
+   ``u_buf_o0/o1.u_cg_wclk``    wclk   write_enable   0.148 2.578 each
+   ``u_buf_o0/o1.u_cg_rclk``    rclk   read_enable    0.734 0.805 each
+   ``u_acc0/1.u_mem.u_cg_wclk`` wclk   write_enable   0.594 1.228 each
+   ``u_acc0/1.u_mem.u_cg_rclk`` rclk   read_enable    0.592 1.234 each
+   ``u_sts.u_log.u_cg_clk``     clk    ce             0.086 2.765
+   Total, 13 gates                                          21.21
+   ============================ ====== ============== ===== ===============
+
+In the layout each gate drives its pin through a ``BUFx12`` leaf, the
+size of the leaf that clocks an ungated macro, and the gate and the leaf
+stand beside the pin. The clock tree stage takes each gate off the clock
+before the tree is built and connects it afterwards to the net that
+drives the parent of the register leaf nearest to the pin, so that the
+gate and its leaf make the same two stages as a register leaf and its
+parent (``flow/cts.tcl``).
+
+13.2 Register clock gates
+-------------------------
+
+A register group on the free clock gets a gate on its load enable where
+it holds four bits or more that change on under about half of their
+edges, and where an enable is in the RTL or the same cycle's logic gives
+it exactly. The enable is the OR of every condition under which the group
+loads in release 1.1, and the reset term is the unit's synchronous reset,
+so that reset values load (review finding R4). The 43 gates are listed
+below with the registers behind them and the saving expected from section
+12.4.2, which is the least saving of the group's words, less 2.66 uW for
+the gate (run power_11, uW).
+
+.. table:: Register clock gates of release 1.4 (expected saving, run power_11)
+
+   ================================= ============================================ ==== ===== ========
+   Gate                              Registers                                    Bits Pass  Expected
+                                                                                       share (uW)
+   ================================= ============================================ ==== ===== ========
+   ``u_acc0/1.u_cg_frame``           ``frame_number``, ``window_position``,       50   0.022 61.7 each
+                                     ``window_w``, ``window_a``,
+                                     ``window_first``, ``frame_last``
+   ``u_acc0.u_cg_close``             ``close_*``, ``acc_window_first_frame``      27   0.006 32.3
+   ``u_acc1.u_cg_close``             ``close_*``                                  11   0.006 11.3
+   ``u_acc0/1.u_cg_sweep``           ``sweep_active``, ``sweep_address``          6    0.005 5.5 each
+   ``u_acc0/1.u_cg_bin_b``           ``subch_b``, ``last_b``                      5    0.299 1.4 each
+   ``u_dec.u_cg_delta``              ``update_delta``, ``window_map``             48   0.006 59.6
+   ``u_dec.u_cg_wideband``           ``wideband``                                 36   0.014 42.7
+   ``u_dec.u_cg_decide``             ``decide_margin``, ``decide_target``,        32   0.006 40.8
+                                     ``decide_mask``
+   ``u_dec.u_cg_window``             ``window_margin``, ``window_target``,        32   0.006 40.6
+                                     ``window_mask``
+   ``u_dec.u_cg_level``              ``chain_level``                              32   0.011 36.5
+   ``u_dec.u_cg_max``                ``chain_max``                                32   0.027 36.3
+   ``u_dec.u_cg_first_frame``        ``decide_first_frame``                       16   0.090 18.5
+   ``u_dec.u_cg_map``                ``map``                                      16   0.046 14.3
+   ``u_dec.g_queue[*].u_cg_pointer`` ``write_ptr``, ``read_ptr``, ``count``       13   0.134 11.6 each
+   ``u_dec.u_cg_phase``              ``phase``, ``running``                       8    0.251 3.4
+   ``u_dec.u_cg_votes``              ``votes``                                    4    0.006 2.6
+   ``u_gain.g_chain[*].u_cg_holdoff`` ``holdoff_count``                           16   0.003 20.0 each
+   ``u_gain.g_chain[*].u_cg_event``  ``event_last``                               16   0.004 18.6 each
+   ``u_sts.u_cg_wdata``              ``mem_wdata``                                32   0.046 27.1
+   ``u_sts.u_cg_pop``                ``prefetch_read_ptr``, ``out_word``,         11   0.046 10.8
+                                     ``out_slot``
+   ``u_sts.u_cg_read``               ``read_slot``, ``read_word``                 8    0.046 7.2
+   ``u_sts.u_cg_address``            ``mem_addr``                                 8    0.090 5.9
+   ``u_sts.u_cg_queued``             ``queued``                                   5    0.009 4.1
+   ``u_sts.u_cg_windows``            ``read_windows``                             5    0.009 4.1
+   ``u_sts.u_cg_tail``               ``tail_slot``                                4    0.006 2.3
+   ``u_dlc.u_cg_count``              ``frames_written``                           16   0.022 17.4
+   ``u_dlc.u_cg_written``            ``slot_written``                             8    0.299 8.1
+   ``u_dlc.u_cg_slot``               ``read_valid``, ``read_real``,               5    0.127 3.7
+                                     ``read_frame``
+   ``u_dlc.u_cg_start``              ``write_block``, ``frame_accepted``,         4    0.168 2.4
+                                     ``frame_parity``
+   ``u_dlc.u_cg_index``              ``write_index``                              4    0.299 -0.5
+   ``u_dlc.u_cg_branch``             ``read_branch``                              4    0.406 -0.4
+   ``u_regs.u_cg_log_addr``          ``log_read_addr``                            8    0.003 8.2
+   ``u_regs.u_cg_hold``              ``reset_hold``                               5    0.005 4.1
+   Total, 43 gates                                                                697        758
+   ================================= ============================================ ==== ===== ========
+
+Two gates do not meet the rule by this estimate. ``u_dlc.u_cg_index`` and
+``u_dlc.u_cg_branch`` sit on words of four bits that change on 30% and
+41% of their edges, and their least saving lies just under a gate's power
+(their most, 3.5 and 3.0 uW, just over it). Measured in release 1.4, the
+index gate saves 0.7 uW net and the branch gate loses 0.4 uW, since the
+repair gave it an ``ICGx5p33DC`` (section 13.6). Both stay in release 1.4
+and are listed as open.
+
+The groups that stay on the free clock are listed below with their
+reason (719 bits in all).
+
+.. table:: Free-clock registers of release 1.4
+
+   ======================== ================================================ ==============================
+   Unit                     Registers                                        Reason
+   ======================== ================================================ ==============================
+   ``u_band``               ``band_i``, ``band_q``, ``band_ovl`` and the     change on 29% to 57% of edges,
+                            write flags (103 bits)                           no enable
+   ``u_coef``               ``mid_coef_*``, ``lane*_coef_*`` (127 bits)      change on 29% to 57% of edges
+   ``u_trk0..3``,           ``clip_flag``, valid bits, ``clip_mid``,         clip to backoff path, which
+   ``u_clip_relay``,        ``g_chain[*].code``, ``gain_strobe``             keeps its 4 cycles and its
+   ``u_gain``                                                                registers
+   ``u_gain``               ``frames_relay`` (16 bits)                       an exact enable needs a new
+                                                                             register
+   ``u_dec``                ``u_log2`` pipeline (93 bits), ``sweep_word``,   no enable, and a valid as
+                            ``sweep_subch``                                  enable would change their
+                                                                             values on idle cycles
+   ``u_sts``                ``sts_rssi``, ``sts_occupancy``, ``sts_subch``,  the load enable
+                            ``sts_valid``, ``sts_last`` (54 bits)            ``~sts_valid | sts_ready`` is
+                                                                             high on every edge without
+                                                                             back-pressure
+   ``u_sts``                ``read_data`` (32 bits)                          no enable, and the tag valid
+                                                                             misses the first edge after
+                                                                             a core reset
+   ``u_dlc``                read and coefficient addresses (24 bits)         no enable, and they follow
+                                                                             the read cycle
+   every unit               single bits, two- and three-bit words, valid     narrower than four bits
+                            chains, reset synchronizers
+   ======================== ================================================ ==============================
+
+13.3 Function and checks
+------------------------
+
+Every port sees exactly the values and cycles of release 1.1, so the
+locked testbench, its vectors and its model run unchanged on release
+1.4's RTL and netlists. Three checks of the project's own cover the gates
+themselves, because a gate that opens more often than it must changes no
+port.
+
+* ``make clock-gating-lockstep`` runs release 1.1's RTL, under prefixed
+  module names, beside release 1.4's on every run of the locked bench.
+  Every register bit of both clocks (10,677 on ``clk_core``, 158 on
+  ``clk_ring``, listed from release 1.1's RTL by synthesis), the 380 read
+  data bits of the seven macros and every output are compared on every
+  cycle, once from a zero start and once in four states. The runs hold a
+  core reset and a ring reset alone in traffic, each with a macro access
+  one edge after it ends, and status back-pressure (``registers``,
+  ``backpressure`` and ``settle``). A sequential equivalence proof of the
+  two RTLs was not attempted.
+* In the same runs each of the 13 macro clock pins is held, on every
+  ``clk_core`` edge with ``scan_en`` low, reset included once the enable
+  is known, to rise exactly when its enable pin is high. On the workload
+  the gated edges of each pin are counted and printed.
+* ``make clock-gating-scan`` shifts the stitched netlist for as many
+  cycles as the longest chain takes and more, and every clock gate found
+  in the netlist must pass the clock on every shift cycle.
+
+Each has a bad case that must fail (``make clock-gating-lockstep-case``
+and ``clock-gating-scan-case``): delay-line write gates enabled by the
+chain pair's sample valid, which only the gate assertion sees, the gate of
+``u_dec``'s window settings on the window close instead of the window
+start, which only the comparison sees, and a netlist with the test enable
+of one gate tied low. The four-state reset check runs on release 1.4's
+RTL and final netlist, with its bad case patched into that RTL, and
+sign-off proves the final netlist equal to that RTL.
+
+13.4 Clock tree and timing
+--------------------------
+
+The gate's latch takes the clock one gate delay before the pins behind
+it, so the enables of the 13 macro gates are a path class of their own
+(``macro_gate``) in the path-class report. ``make gate-figures`` gives
+the insertion and slew of the 13 gated pins, the insertion of the
+registers behind the 43 new register gates, FF hold into the macros and
+SS setup of the read data into the lane multipliers and of the macro gate
+enables, and fails on an insertion over 350 ps or a negative slack. Its
+bad case is the layout with the log RAM's clock pin moved off its gate.
+The insertion check counts every macro clock pin, gated or not.
+
+The layout stages of this build time each input of a gate alone, as
+sign-off and the timing-view sessions do (``LAYOUT_TIMER``). Release 1.3's
+stages timed inputs that carry one signal as switching together, and its
+one-corner path-class report read -3.1 ps at two accumulator endpoints
+(``u_acc1.low_im`` to ``u_acc1.power_term``) against +10.0 ps in the
+recovery stage. The same report with each input alone reads +10.3 ps
+there, so the setting is the whole gap. The two-corner session of the
+recovery stage did not show the joint timing on these paths, and why was
+not traced inside the layout tool.
+
+13.5 Targets
+------------
+
+The goals of release 1.4 stand in ``signoff/duitama_agc_gated.toml``,
+measured by the sign-off's power check at TT on the workload at 889 ps.
+
+.. table:: Goals of release 1.4
+
+   ============================== ================= =============================================
+   Figure                         Bound             Derivation
+   ============================== ================= =============================================
+   Macro power                    at most 37.685 mW release 1.1's 57.835 mW less 95% of the
+                                                    21.21 mW that exact gating saves (run power_11)
+   Standard-cell power            at most 23.332 mW 90% of release 1.1's 25.925 mW
+   Total power                    at most 61.017 mW the sum of the two bounds above
+   Clock power                    at most 4.591 mW  release 1.3's 4.501 mW plus 2% (run lp_record)
+   Leakage power                  at most 0.940 mW  release 1.1's figure (run power_11)
+   ============================== ================= =============================================
+
+The macro figures rest on placeholder views that charge an idle edge like
+an access, so the macro saving is an estimate and must be measured again
+on any view that replaces them. Every limit of the 1.125 GHz grade holds.
+The utilization is reported against 54%. Synthesis of release 1.4 gives
+10,121.7 um2 of cells against 10,094.5 um2 for release 1.3 (+0.27%),
+which on release 1.1's routed cell area of 10,583.8 um2 is 28.5 um2, or
+0.13 points of the core, so the build's band is release 1.3's band of
+51.8% to 53.8% moved up by 0.1 points, 51.9% to 53.9%.
+
+13.6 Results of release 1.4
+---------------------------
+
+Release 1.4 draws 59.80 mW at TT on the workload, against 83.76 mW for
+release 1.1 and 81.92 mW for release 1.3 (run cg_record of the sign-off's
+power check, against runs power_11 and lp_record). Every goal is met, as
+listed below.
+
+.. table:: Goals of release 1.4 against the result (run cg_record, mW)
+
+   ============================== ========== ======= ======= =======
+   Figure                         Bound      1.1     1.3     1.4
+   ============================== ========== ======= ======= =======
+   Macro power                    37.685     57.835  57.841  36.627
+   Standard-cell power            23.332     25.925  24.079  23.169
+   Total power                    61.017     83.760  81.920  59.795
+   Clock power                    4.591      5.446   4.501   4.445
+   Leakage power                  0.940      0.940   0.927   0.927
+   ============================== ========== ======= ======= =======
+
+The 13 macro gates saved 21.208 mW in the macros' table figures, the
+estimate of section 12.4.1 within 0.01 mW at each macro, and the gated
+edges of each pin on the workload equal the access shares of that
+section. The register gates took 0.881 mW from the register clock pins
+for about 0.07 mW of their own, and the tree drew 0.145 mW less than in
+release 1.3. The repair buffers drew 0.297 mW more. The standard cells
+save 2.756 mW against release 1.1 (10.6%) and 0.910 mW against release
+1.3. The run record "Clock gates in the RTL, release 1.4" gives the
+breakdown by class and every run.

@@ -111,3 +111,11 @@ release_lp2,signoff,SS,15.0,0.0,3.6,0,0,9970,"signoff run signoff/duitama_agc_lp
 ci_79d62d0,ci,,,,,,,,".ci/run on a clean clone of 79d62d0 with an empty HOME: exit 0 in 9.8 min"
 whole_9,signoff,,,,,,,,"make signoff of a clean checkout of 79d62d0 on a new machine with an empty HOME (three jobs side by side, 75 min, exit 0): releases 1.0, 1.1 (ECO) and 1.2 SIGNOFF PASS 29/30/29; release 1.3 SIGNOFF OPEN 28 passed, goals open; project checks pass, bad inputs fail"
 cg_synth,synth,,,,,,,,"scratch synthesis of release 1.3's RTL with clock gates inferred on register enables (ICGx2 LVT, groups of 4 bits or more): no gate inferred, because every enable holds the core reset, which the reset bypass drives from the ports rst_core_n and scan_mode; a small case with and without the bypass showed the same; the lever needs the RTL change of specification section 12.4.2"
+warm_1,signoff,,,,,,,,"make signoff of eb7a192 on an empty build folder of this machine: releases 1.0, 1.1 (ECO) and 1.2 SIGNOFF PASS 30/31/30, release 1.3 SIGNOFF OPEN 29 passed, goals open; view checks of two layouts failed because flow scripts were edited during the run (GDS older than DEF), so not a verdict; gave the power_11 proposals table again"
+cg_trial,7_cts,SS,17.9,0.0,6.2,,,,"release 1.4 through the clock tree: 13 gated macro pins 242 to 289 ps (register mean 269 ps), newly gated registers by 294 ps, block latest 304 ps, gated-pin slew 28 to 48 ps, FF hold into the macros +14.1 ps, read-data setup at SS +29.2 ps, gate enables +251 ps; 2021 hold buffers"
+cg_flow,11_recover,SS,10.0,0.0,5.5,0,0,10045,"release 1.4 routed, ECO (nothing under 16 ps) and recovery stage; gate figures with SPEF: gated pins by 272.8 ps, FF hold into macros +5.6 ps, read-data setup +10.0 ps; path classes with each input alone agree with the recovery at +10.0 ps"
+lp_classes,11_recover,SS,-3.1,-4.7,,,,,"release 1.3 routed layout, one-corner path classes: power_acc -3.1 ps with joint gate inputs, +10.3 ps with each input alone; the setting is the whole gap to the recovery stage's +10.0 ps"
+ci_ac8b38d,ci,,,,,,,,".ci/run on a clean clone of ac8b38d with an empty HOME, beside a sign-off run: exit 0 in 17.3 min (lockstep checks and the gated bench and coverage added)"
+cg_signoff1,signoff,SS,11.2,0.0,3.8,0,0,10045,"signoff run signoff/duitama_agc_gated.toml: SIGNOFF FAIL 29 passed, failed: record (no figures yet); goals 8 of 8; project checks stopped at the reset bad case, whose patch did not apply to the gated RTL"
+cg_record,signoff,SS,11.2,0.0,3.8,0,0,10045,"commit d54e25c: signoff run signoff/duitama_agc_gated.toml --record: SIGNOFF PASS 29; 59.795 mW total, macros 36.627, standard cells 23.169, clock 4.445, leakage 0.927; setup SS/TT/FF +11.2/+165.2/+245.8 ps, hold SS/FF +19.4/+3.8 ps; IR VDD/VSS 1.50/1.66%; every project check and bad case passes"
+mutant14,rtl,,,,,,,,"sign-off survivor 14 (clock gate wrapper held open) on release 1.4's RTL under make lockstep-runs: all 12 runs fail at the first edge (u_regs.core_rdata loads before release 1.1's)"
