@@ -183,9 +183,13 @@ A sequential equivalence proof of release 1.1's and release 1.4's RTL was
 not attempted; the lockstep comparison stands for it. Sign-off's mutant
 draw on the new RTL caught 27 of 30 and 18 of 20 in control logic, and
 five survived. Mutant 5 (``u_acc0.low_re[1]`` stuck at 0) is the bit that
-the invariant ``square_bit1`` holds at zero. Mutant 14, every clock gate
-held open, is caught by the lockstep comparison at the first edge (run
-mutant14), which sign-off's mutant check does not run. Mutants 29 (one
-``u_dec`` gate enable stuck open), 96 (a bit of the ``event_last`` count)
-and 103 (an FFT delay register) have no better test yet. Two register
-gates stay although they do not pay (section 7).
+the invariant ``square_bit1`` holds at zero. Three were written into
+copies of the RTL and run through ``make lockstep-runs``, and the
+comparison with release 1.1 caught each (runs mutant14, mutant29 and
+mutant96): mutant 14, every clock gate held open, at the first edge of
+every run; mutant 29, the gate of one ``u_dec`` RSSI register held open on
+power levels, at edge 786 of the workload; and mutant 96, a bit of the
+``event_last`` count inverted, at edge 798,803 of ``settle``. Sign-off's
+mutant check runs only the locked bench, so they stay survivors there.
+Mutant 103 (an FFT delay register) was not tried and has no better test
+yet. Two register gates stay although they do not pay (section 7).

@@ -119,3 +119,5 @@ ci_ac8b38d,ci,,,,,,,,".ci/run on a clean clone of ac8b38d with an empty HOME, be
 cg_signoff1,signoff,SS,11.2,0.0,3.8,0,0,10045,"signoff run signoff/duitama_agc_gated.toml: SIGNOFF FAIL 29 passed, failed: record (no figures yet); goals 8 of 8; project checks stopped at the reset bad case, whose patch did not apply to the gated RTL"
 cg_record,signoff,SS,11.2,0.0,3.8,0,0,10045,"commit d54e25c: signoff run signoff/duitama_agc_gated.toml --record: SIGNOFF PASS 29; 59.795 mW total, macros 36.627, standard cells 23.169, clock 4.445, leakage 0.927; setup SS/TT/FF +11.2/+165.2/+245.8 ps, hold SS/FF +19.4/+3.8 ps; IR VDD/VSS 1.50/1.66%; every project check and bad case passes"
 mutant14,rtl,,,,,,,,"sign-off survivor 14 (clock gate wrapper held open) on release 1.4's RTL under make lockstep-runs: all 12 runs fail at the first edge (u_regs.core_rdata loads before release 1.1's)"
+mutant29,rtl,,,,,,,,"sign-off survivor 29 (a u_dec RSSI register gate enable held open on power levels) under make lockstep-runs: caught at edge 786 of the workload (u_dec.g_rssi_chain[0].g_rssi_subch[0].stored)"
+mutant96,rtl,,,,,,,,"sign-off survivor 96 (bit 5 of u_gain.g_chain[1].event_last inverted in its increment) under make lockstep-runs: caught at edge 798803 of settle, 11 of 12 runs pass"
