@@ -576,6 +576,22 @@ cg_trial), and nothing missed. The sign-off of the build
 on its bad input, the lockstep comparison with release 1.1, the macro
 gate assertions and the shift check of the gated clocks among them.
 
+One clean checkout of commit ``1288011`` and one ``make signoff`` with an
+empty HOME (run whole_10, 88.2 minutes, four jobs side by side with four
+threads each and the sign-off command one run at a time) rebuilt release
+1.0, the ECO of release 1.1, the 1.25 GHz grade, release 1.3 and release
+1.4. It gave SIGNOFF PASS for ``signoff/duitama_agc.toml`` (29 checks),
+``duitama_agc_gain_limit.toml`` (30), ``duitama_agc_1250.toml`` (29) and
+``duitama_agc_gated.toml`` (29), and SIGNOFF OPEN for
+``duitama_agc_lp.toml`` on its listed goal alone (28), with the lock
+check not applicable in a clone without the lock beside it. Release 1.4's
+figures equal those of run cg_record. Every project check passed on the
+five layouts and failed on its bad input. The release bars on the new
+configuration then passed with nothing open (run release_gated, 30
+checks, lock and record included), and ``--only lock`` passes for the
+other four configurations (run lock_8). Commits after ``1288011`` change
+only documents and records.
+
 10.3 Deliverables
 -----------------
 
