@@ -106,7 +106,7 @@ whole_8_1125,signoff,SS,28.8,0.0,7.1,0,0,,"make signoff of a clean checkout of 6
 whole_8_gain_limit,signoff,SS,28.8,0.0,6.8,0,0,,"same run for the ECO of release 1.1: SIGNOFF PASS 30 passed with frozen and record; own checks pass; the committed models written with joint inputs stay within the rebuilt check"
 whole_8_1250,signoff,SS,24.0,0.0,6.2,0,0,,"same run for the 1.25 GHz grade: SIGNOFF PASS 29 passed; own checks pass"
 whole_8_lp,signoff,SS,15.0,0.0,3.6,0,0,9970,"same run for release 1.3: SIGNOFF OPEN 28 passed, goals open (24.079 against 23.332 mW); record passes; own checks pass, compare-views 54 of 54"
-lock_7,signoff,,,,,,,,"signoff run --only lock on the project's checkout for releases 1.0, 1.1 and 1.2 (release 1.3 in release_lp2): PASS; the lock copy equals ../shared/lock"
+lock_7,signoff,,,,,,,,"signoff run --only lock on the project's checkout for releases 1.0, 1.1 and 1.2 (release 1.3 in release_lp2): PASS"
 release_lp2,signoff,SS,15.0,0.0,3.6,0,0,9970,"signoff run signoff/duitama_agc_lp.toml --release on the project's build with the models written again: SIGNOFF FAIL, 29 passed (lock and rebuilt included), failed: goals (the open standard-cell goal)"
 ci_79d62d0,ci,,,,,,,,".ci/run on a clean clone of 79d62d0 with an empty HOME: exit 0 in 9.8 min"
 whole_9,signoff,,,,,,,,"make signoff of a clean checkout of 79d62d0 on a new machine with an empty HOME (three jobs side by side, 75 min, exit 0): releases 1.0, 1.1 (ECO) and 1.2 SIGNOFF PASS 29/30/29; release 1.3 SIGNOFF OPEN 28 passed, goals open; project checks pass, bad inputs fail"
