@@ -124,3 +124,4 @@ mutant96,rtl,,,,,,,,"sign-off survivor 96 (bit 5 of u_gain.g_chain[1].event_last
 whole_10,signoff,,,,,,,,"make signoff of a clean checkout of 1288011 with an empty HOME (four jobs side by side, 88.2 min, exit 0): releases 1.0, 1.1 (ECO), 1.2 and 1.4 SIGNOFF PASS 29/30/29/29, release 1.3 SIGNOFF OPEN 28 passed, goals open; lock not applicable in the clone; release 1.4 figures equal cg_record; every project check passes and every bad input fails"
 release_gated,signoff,SS,11.2,0.0,3.8,0,0,10045,"signoff run signoff/duitama_agc_gated.toml --release on the project's build of d54e25c's layout: SIGNOFF PASS, 30 passed (rebuilt 4/4, lock 2/2, record 18/18, goals 8/8)"
 lock_8,signoff,,,,,,,,"signoff run --only lock for releases 1.0, 1.1, 1.2 and 1.3 on the project's checkout: PASS each"
+ci_44d90bb,ci,,,,,,,,".ci/run on a clean clone of 44d90bb with an empty HOME: exit 0 in 14.5 min (lockstep checks, their bad cases and the gated bench and coverage included)"
