@@ -46,6 +46,21 @@ if {[info exists ::env(TAPS)] && $::env(TAPS) ne ""} {
 read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# A build's settings may name instances that must stay as the RTL places
+# them (SYNTH_DONT_TOUCH, patterns of flattened names). A pattern that
+# matches nothing stops the run, so that a renamed instance is not lost
+# silently.
+if {[info exists ::env(SYNTH_DONT_TOUCH)] && $::env(SYNTH_DONT_TOUCH) ne ""} {
+    foreach pattern $::env(SYNTH_DONT_TOUCH) {
+        set cells [get_cells -quiet $pattern]
+        if {[llength $cells] == 0} {
+            error "SYNTH_DONT_TOUCH: no instance matches $pattern"
+        }
+        set_dont_touch $cells
+        puts "SYNTH_DONT_TOUCH: [llength $cells] instances kept by $pattern"
+    }
+}
+
 # A build's settings may raise the mapping effort (SYNTH_EFFORT: high or
 # max), which spends run time on fewer cells at the same clock.
 set effort {}
