@@ -109,7 +109,7 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl grades/$(GRADE).mk | $(SYNT
 
 # Each stage reads the database of the stage before it, so make restarts
 # from the first stage whose script or input changed.
-LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) grades/$(GRADE).mk $(LAYOUT_TIMER)
+LAYOUT_COMMON := flow/setup.tcl flow/checks.tcl $(SDC_FUNC) grades/$(GRADE).mk $(LAYOUT_TIMER) $(GRADE_LAYOUT_INPUTS)
 
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(NETLIST) $(LAYOUT_COMMON) $(PIN_POSITIONS) | $(FLOW_DIR)
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
@@ -345,8 +345,9 @@ signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 	    $(MAKE) --no-print-directory checks checks-cases views-checks $(FINAL_CHECKS); checks=$$?; \
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
-# Release 1.0 with its ECO, the 1.25 GHz grade, the low-power build and
-# release 1.4 go side by side in four jobs, each building its layouts at
+# Release 1.0 with its ECO, the 1.25 GHz grade, the low-power build,
+# release 1.4 and release 1.5 go side by side in five jobs, each building
+# its layouts at
 # THREADS and then signing them off. Within a job the targets run in turn (-j1),
 # because the views take the layout as it stands and do not start it. The
 # sign-off command runs one at a time, since each run takes most of the
@@ -356,12 +357,12 @@ signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 # configuration is signed off whatever the verdict of another.
 SIGNOFF_LOCK   := build/signoff.lock
 SIGNOFF_SERIAL  = mkdir -p build && flock $(SIGNOFF_LOCK)
-SIDE_BY_SIDE    = --no-print-directory -j1 -o $(GAIN_LIMIT_DESIGN) -o $(CLOCK_GATING_DESIGN)
+SIDE_BY_SIDE    = --no-print-directory -j1 -o $(GAIN_LIMIT_DESIGN) -o $(CLOCK_GATING_DESIGN) -o $(SPARE_CELLS_DESIGN)
 
-.PHONY: signoff signoff-1125 signoff-1250 signoff-lp signoff-gated
+.PHONY: signoff signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare
 signoff:
-	$(MAKE) --no-print-directory gain-limit-source clock-gating-source
-	$(MAKE) --no-print-directory -j4 -k -Orecurse signoff-1125 signoff-1250 signoff-lp signoff-gated
+	$(MAKE) --no-print-directory gain-limit-source clock-gating-source spare-cells-source
+	$(MAKE) --no-print-directory -j5 -k -Orecurse signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare
 
 signoff-1125:
 	$(MAKE) $(SIDE_BY_SIDE) signoff-base; base=$$?; \
@@ -377,6 +378,9 @@ signoff-lp:
 signoff-gated:
 	$(MAKE) $(SIDE_BY_SIDE) GRADE=gated signoff-base
 
+signoff-spare:
+	$(MAKE) $(SIDE_BY_SIDE) GRADE=spare signoff-base
+
 # ----------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------
@@ -387,13 +391,15 @@ ci-signoff: ci-signoff-gain-limit
 	$(MAKE) --no-print-directory GRADE=1250 ci-signoff-grade
 	$(MAKE) --no-print-directory GRADE=lp ci-signoff-grade
 	$(MAKE) --no-print-directory GRADE=gated ci-signoff-gated
+	$(MAKE) --no-print-directory GRADE=spare ci-signoff-gated
 
 # A build of release 1.1's function differs from it at most in its design
 # description.
 ci-signoff-grade: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_ci_$(GRADE)
 
-# Release 1.4 has RTL of its own: the bench and coverage run on it too.
+# Releases 1.4 and 1.5 have RTL of their own: the bench and coverage run
+# on it too.
 .PHONY: ci-signoff-gated
 ci-signoff-gated: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_ci_$(GRADE)
@@ -404,10 +410,10 @@ ci-flow: $(FLOW_DIR)/4_global.odb
 
 ci: ci-signoff ci-invariants ci-flow equiv early check-floorplan check-floorplan-case ci-checks clock-gating-checks
 
-# The invariants on the RTL of releases 1.0 and 1.1, and their bad cases
-# on that of release 1.0
+# The invariants on the RTL of releases 1.0, 1.1 and 1.4, and their bad
+# cases on that of release 1.0
 .PHONY: ci-invariants
-ci-invariants: invariants invariants-cases gain-limit-invariants
+ci-invariants: invariants invariants-cases gain-limit-invariants clock-gating-invariants
 
 # The scan shift on the placed netlist and the four-state reset of the RTL,
 # each with its bad case; the layout figures wait for the clock tree.
@@ -565,13 +571,19 @@ $(INVARIANT_BENCH): $(INVARIANT_FILES)
 	verilator --binary --timing --assert -Wno-fatal -j $(THREADS) -CFLAGS $(INVARIANT_OPT) --top-module duitama_agc_tb -Mdir $(@D) $^ \
 	    > $(INVARIANT_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(INVARIANT_DIR)/build.log; exit 1; }
 
-.PHONY: invariants invariants-cases invariants-kept gain-limit-invariants
+.PHONY: invariants invariants-cases invariants-kept gain-limit-invariants clock-gating-invariants
 invariants: $(INVARIANT_BENCH) scripts/run_invariants.py
 	python3 scripts/run_invariants.py $(INVARIANT_BENCH) $(INVARIANT_SRC)/design.json --out $(INVARIANT_DIR) $(INVARIANT_ARGS)
 
 gain-limit-invariants:
 	$(MAKE) --no-print-directory gain-limit-source
 	$(MAKE) --no-print-directory invariants INVARIANT_SRC=$(GAIN_LIMIT_SRC) INVARIANT_DIR=$(GAIN_LIMIT_DIR)/invariants
+
+# The sign-off survivors of release 1.4 rest on the same invariants as
+# those of release 1.0, so the invariants run on its RTL too.
+clock-gating-invariants:
+	$(MAKE) --no-print-directory clock-gating-source
+	$(MAKE) --no-print-directory invariants INVARIANT_SRC=$(CLOCK_GATING_SRC) INVARIANT_DIR=$(CLOCK_GATING_DIR)/invariants
 
 # Each patch of tests/cases/mutants, applied to a copy of the RTL, must
 # make a run fail, which ends the case. The mutants in INVARIANT_KEPT are
@@ -865,6 +877,14 @@ compare-views-case: $(COMPARE_DIR)/layout_FF.txt $(VIEW_LIB_FF) $(VIEW_LIB_SS)
 include eco/gain_limit/gain_limit.mk
 include eco/clock_gating/clock_gating.mk
 include eco/clock_gating/checks.mk
+include eco/spare_cells/spare_cells.mk
+include eco/spare_cells/checks.mk
+
+# Release 1.5 also hands off the digests of its base layers.
+ifeq ($(GRADE),spare)
+views: $(BASE_LAYERS)
+views-abstracts: base-layers-view
+endif
 
 # ----------------------------------------------------------------------
 # Speed grades

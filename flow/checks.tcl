@@ -131,3 +131,10 @@ proc report_corner_slacks {corners} {
     report_tns -digits 1
     report_tns -min -digits 1
 }
+
+# Spare cell clusters and revision pairs, in a build that has them
+proc check_spares {} {
+    if {![info exists ::env(SPARE_COLUMNS)] || $::env(SPARE_COLUMNS) eq ""} return
+    uplevel #0 source flow/spare_cells.tcl
+    check_spare_cells
+}

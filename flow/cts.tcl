@@ -346,6 +346,7 @@ report_clock_skew -digits 1
 report_insertion clk_core slow 350
 report_insertion clk_ring slow 0
 report_design_area
+check_spares
 
 write_db  $flow_dir/7_cts.odb
 write_def $flow_dir/7_cts.def

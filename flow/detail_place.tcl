@@ -12,6 +12,7 @@ check_placement -verbose
 
 check_macros
 check_supplies
+check_spares
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -digits 1 > $flow_dir/6_setup.rpt

@@ -25,6 +25,7 @@ puts "antenna: [check_antennas -report_file $flow_dir/9_antenna.rpt] nets over t
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+check_spares
 
 # ----------------------------------------------------------------------
 # Results

@@ -29,6 +29,17 @@ set setup_margin [env_number ECO_SETUP_MARGIN 0]
 set hold_margin  [env_number ECO_HOLD_MARGIN 0]
 set rounds       [env_number ECO_ROUNDS 3]
 
+# The control units (CONTROL_UNITS, prefixes of instance names) may keep
+# a larger setup margin of their own (ECO_UNIT_MARGIN, ps).
+set unit_margin [env_number ECO_UNIT_MARGIN ""]
+
+# A build may price a period's worth of slack higher for the repairs
+# (ECO_AREA_PER_PERIOD, percent of area for 1 % of the period), where the
+# tool's own price stops them short of the margins.
+if {[info exists ::env(ECO_AREA_PER_PERIOD)] && $::env(ECO_AREA_PER_PERIOD) ne ""} {
+    set_opt_config -area_per_period [env_number ECO_AREA_PER_PERIOD 0]
+}
+
 # Layers as in global routing
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -51,6 +62,83 @@ proc time_extracted {} {
     read_sdc $::env(SDC_FUNC)
     set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
+    tighten_units
+}
+
+# ----------------------------------------------------------------------
+# Control units
+# ----------------------------------------------------------------------
+
+# Each clock pin that captures a unit endpoint takes the setup
+# uncertainty of its clock plus the difference between the unit margin
+# and the stage's margin. The timer puts a pin's uncertainty in place of
+# the clock's, so repair and the counts below take a unit endpoint under
+# the unit margin as a miss. The clock's own uncertainty is read once, as
+# the change of a slack when its pin's uncertainty is set to 0.
+set unit_base {}
+set unit_clock_pins {}
+
+proc tighten_units {} {
+    if {$::unit_margin eq ""} return
+    set extra [expr {$::unit_margin - $::setup_margin}]
+    if {$extra <= 0} return
+
+    set pattern "^([join $::env(CONTROL_UNITS) |])\\."
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
+        }
+    }
+    # Paths under set_max_delay take no uncertainty and are left out.
+    set by_clock {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -to $pins \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {$clock_pin eq "" || [sta::PathEnd_is_path_delay $path]} continue
+        set clock [get_full_name [get_property $path endpoint_clock]]
+        if {![dict exists $::unit_base $clock]} {
+            set end   [get_property $path endpoint]
+            set slack [get_property $path slack]
+            set_clock_uncertainty -setup 0 $clock_pin
+            foreach open [find_timing_paths -path_delay max -scenes slow -to $end] {
+                if {![sta::PathEnd_is_path_delay $open]} {
+                    dict set ::unit_base $clock [expr {[get_property $open slack] - $slack}]
+                }
+            }
+        }
+        dict set by_clock $clock [get_full_name $clock_pin] $clock_pin
+    }
+    set told [llength $::unit_clock_pins]
+    set ::unit_clock_pins {}
+    dict for {clock pins} $by_clock {
+        set uncertainty [expr {[dict get $::unit_base $clock] + $extra}]
+        set_clock_uncertainty -setup $uncertainty [dict values $pins]
+        lappend ::unit_clock_pins {*}[dict values $pins]
+        if {!$told} {
+            puts [format "eco: %d clock pins of the units on %s take %.1f ps of setup uncertainty" \
+                      [dict size $pins] $clock $uncertainty]
+        }
+    }
+}
+
+# The results are timed with the clocks' own uncertainty.
+proc release_units {} {
+    if {![llength $::unit_clock_pins]} return
+    unset_clock_uncertainty -setup $::unit_clock_pins
+
+    set pattern "^([join $::env(CONTROL_UNITS) |])\\."
+    set worst inf
+    set under {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $::unit_margin \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![regexp $pattern $name]} continue
+        set worst [expr {min($worst, [get_property $path slack])}]
+        dict set under $name 1
+    }
+    puts [format "eco: %d unit endpoints under %.1f ps, worst %.1f ps" [dict size $under] $::unit_margin $worst]
 }
 
 # Endpoints under the margin at one corner, as count, worst slack and
@@ -341,12 +429,14 @@ if {[violation_count $found]} {
 # Results
 # ----------------------------------------------------------------------
 
+release_units
 report_corner_slacks $corners
 report_checks -path_delay max -group_path_count 5 -digits 1 > $flow_dir/10_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $flow_dir/10_hold.rpt
 report_insertion clk_core slow 350
 puts "antenna: [check_antennas -report_file $flow_dir/10_antenna.rpt] nets over the rules"
 report_design_area
+check_spares
 
 write_db      $flow_dir/10_eco.odb
 write_def     $flow_dir/10_eco.def

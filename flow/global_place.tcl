@@ -232,6 +232,22 @@ stitch $core_chains $ring_flops
 check_constrained $flow_dir/4_unconstrained.rpt
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# A build with spare cells (SPARE_COLUMNS, SPARE_ROWS) gets them here,
+# after the chains, so that every later stage legalizes, times and fills
+# around them. Its revision cells (REVISION_CELLS) are placed in pairs.
+if {[info exists ::env(SPARE_COLUMNS)] && $::env(SPARE_COLUMNS) ne ""} {
+    source flow/spare_cells.tcl
+    insert_spare_cells
+    if {[info exists ::env(REVISION_CELLS)] && $::env(REVISION_CELLS) ne ""} {
+        place_revision_cells
+    }
+    check_spare_cells
+}
+
+# ----------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------
 

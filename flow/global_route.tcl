@@ -55,5 +55,6 @@ report_insertion clk_core slow 350
 report_insertion clk_ring slow 0
 puts "antenna: [check_antennas -report_file $flow_dir/8_antenna.rpt] nets over the rules"
 report_design_area
+check_spares
 
 write_db  $flow_dir/8_global_route.odb

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import math
 import re
 import sys
 from collections import Counter
@@ -29,6 +30,10 @@ UNITS = [
     ("clock tree, resets, other", r"clkbuf\w*|u_reset_core",             "#a0a0a0"),
 ]
 OTHER = len(UNITS) - 1
+
+# Spare and revision cells are painted over the units in a color of their
+# own, and take a legend entry only in a layout that has them.
+MARKED = ("spare and revision cells", r"spare_\d+_\d+_\w+|.*g_revision.*", "#ff00ff")
 
 PORT_GROUPS = [
     ("samples",              r"smp_\w+"),
@@ -339,9 +344,7 @@ def main():
     scale = (args.width - 2 * MARGIN) / (die_x1 - die_x0)
     die_width = round((die_x1 - die_x0) * scale)
     die_height = round((die_y1 - die_y0) * scale)
-    legend_rows = len(UNITS) // LEGEND_COLUMNS + 1
     page_width = die_width + 2 * MARGIN
-    page_height = die_height + 2 * MARGIN + legend_rows * LEGEND_ROW
 
     def on_page(x, y):
         return MARGIN + (x - die_x0) * scale, MARGIN + (die_y1 - y) * scale
@@ -351,7 +354,8 @@ def main():
         return (x0 - die_x0) * scale, (die_y1 - y1) * scale, (x1 - die_x0) * scale, (die_y1 - y0) * scale
 
     # Cells and macros
-    cells, boxes, macros = [], [], []
+    marked_pattern = re.compile(MARKED[1])
+    cells, boxes, macros, marked = [], [], [], []
     for name, master, x, y, orient in design["components"]:
         lef = masters.get(master)
         if lef is None:
@@ -363,15 +367,22 @@ def main():
             width, height = height, width
         if lef["class"] == "BLOCK":
             macros.append((name, (x, y, x + width, y + height)))
+        elif marked_pattern.fullmatch(name):
+            marked.append((x, y, x + width, y + height))
         else:
             cells.append(name)
             boxes.append((x, y, x + width, y + height))
     unit, named, lost = assign_units(cells, design["nets"])
+    legend = UNITS + [MARKED] if marked else UNITS
+    legend_rows = len(legend) // LEGEND_COLUMNS + 1
+    page_height = die_height + 2 * MARGIN + legend_rows * LEGEND_ROW
 
     counts = Counter(unit)
     print(f"{len(cells)} cells, {named} by name, {lost} in no unit; {len(macros)} macros; {len(design['pins'])} pins")
     for number, (title, _, _) in enumerate(UNITS):
         print(f"{counts[number]:8d}  {title}")
+    if marked:
+        print(f"{len(marked):8d}  {MARKED[0]}")
 
     # Raster of the cells, with the core shaded
     owner = cell_raster(boxes, unit, die_width, die_height, in_die)
@@ -392,6 +403,14 @@ def main():
                 continue
             at = 3 * ((MARGIN + row) * page_width + MARGIN + column)
             raster[at:at + 3] = color
+
+    # Spare and revision cells over the units, each at least a pixel
+    for box in marked:
+        left, top, right, bottom = in_die(box)
+        for row in range(max(int(top), 0), min(max(math.ceil(bottom), int(top) + 1), die_height)):
+            for column in range(max(int(left), 0), min(max(math.ceil(right), int(left) + 1), die_width)):
+                at = 3 * ((MARGIN + row) * page_width + MARGIN + column)
+                raster[at:at + 3] = rgb(MARKED[2])
     with open(args.raster, "wb") as out:
         out.write(f"P6\n{page_width} {page_height}\n255\n".encode())
         out.write(raster)
@@ -458,13 +477,13 @@ def main():
     column_width = die_width / LEGEND_COLUMNS
     legend_top = MARGIN + die_height + MARGIN
     draw.append("text-anchor start")
-    for number, (title, _, color) in enumerate(UNITS):
+    for number, (title, _, color) in enumerate(legend):
         x = MARGIN + round((number % LEGEND_COLUMNS) * column_width)
         y = legend_top + (number // LEGEND_COLUMNS) * LEGEND_ROW
         draw += [f"fill {color}", f"stroke {INK}", f"rectangle {x},{y} {x + 12},{y + 12}",
                  f"fill {INK}", "stroke none", f"text {x + 18},{y + 11} {quote(title)}"]
-    x = MARGIN + round((len(UNITS) % LEGEND_COLUMNS) * column_width)
-    y = legend_top + (len(UNITS) // LEGEND_COLUMNS) * LEGEND_ROW
+    x = MARGIN + round((len(legend) % LEGEND_COLUMNS) * column_width)
+    y = legend_top + (len(legend) // LEGEND_COLUMNS) * LEGEND_ROW
     size = f"die {(die_x1 - die_x0) / dbu:.2f} x {(die_y1 - die_y0) / dbu:.2f} um"
     draw.append(f"text {x},{y + 11} {quote(size)}")
 

@@ -44,6 +44,14 @@ set hold_margin [env_number RECOVER_HOLD_MARGIN 10]
 # routed slack came 0.7 ps under and 2 ps over the estimate.
 set route_margin [env_number RECOVER_ROUTE_MARGIN 5]
 
+# Endpoints of the control units (CONTROL_UNITS, prefixes of instance
+# names) may keep a setup margin of their own (RECOVER_UNIT_MARGIN, ps).
+# An endpoint that starts under it is held where it starts.
+set unit_margin [env_number RECOVER_UNIT_MARGIN ""]
+if {$unit_margin ne "" && (![info exists ::env(CONTROL_UNITS)] || $::env(CONTROL_UNITS) eq "")} {
+    error "recover: RECOVER_UNIT_MARGIN is set, but CONTROL_UNITS names no unit"
+}
+
 set batch_size [env_number RECOVER_BATCH 500]
 if {![string is integer -strict $batch_size] || $batch_size < 1} {
     error "recover: RECOVER_BATCH is '$batch_size', not a count of cells"
@@ -133,6 +141,124 @@ proc setup_ends_under {margin} {
     return $ends
 }
 
+# ----------------------------------------------------------------------
+# Control units
+# ----------------------------------------------------------------------
+
+# Every setup endpoint of the control units at the slow corner, found
+# anew after each extraction, with its slack
+proc unit_slacks {} {
+    set pattern "^([join $::env(CONTROL_UNITS) |])\\."
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
+        }
+    }
+    set slacks {}
+    set ::unit_pins {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -to $pins \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin   [get_property $path endpoint]
+        set name  [get_full_name $pin]
+        set slack [get_property $path slack]
+        if {![dict exists $slacks $name]} {
+            lappend ::unit_pins $pin
+        } elseif {[dict get $slacks $name] <= $slack} {
+            continue
+        }
+        dict set slacks $name $slack
+    }
+    if {![dict size $slacks]} {
+        error "recover: CONTROL_UNITS ($::env(CONTROL_UNITS)) have no setup endpoint"
+    }
+    return $slacks
+}
+
+proc unit_ends_under {margin} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -to $::unit_pins -slack_max $margin \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set name  [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+            dict set ends $name $slack
+        }
+    }
+    return $ends
+}
+
+# Whether every unit endpoint keeps the unit margin and the steps' margin
+# (ps) on top, or, where it stood under that, its slack of the start of
+# the step, to a hundredth of a ps for the timer's rounding. The trials
+# keep 0.1 ps more, because the extraction after the flavor step moved an
+# endpoint left at the margin by 0.01 ps.
+proc units_meet {{margin 0}} {
+    if {$::unit_margin eq ""} { return 1 }
+    set floor [expr {$::unit_margin + $margin + 0.1}]
+    dict for {pin slack} [unit_ends_under $floor] {
+        if {![dict exists $::unit_start $pin]} { return 0 }
+        set start [dict get $::unit_start $pin]
+        if {$start >= $floor || $slack < $start - 0.01} { return 0 }
+    }
+    return 1
+}
+
+# The unit endpoints that miss their routed floor: the unit margin, or
+# 0.5 ps under where they started, for those that started within the
+# routing margin of it
+proc unit_misses {} {
+    set misses {}
+    if {$::unit_margin eq ""} { return $misses }
+    dict for {pin slack} [unit_ends_under $::unit_margin] {
+        set first [expr {[dict exists $::unit_first $pin] ? [dict get $::unit_first $pin] : $::unit_margin}]
+        set floor [expr {$first < $::unit_margin + $::route_margin ? min($first, $::unit_margin) - 0.5 : $::unit_margin}]
+        if {$slack < $floor} { lappend misses [format "%s %.2f under %.2f" $pin $slack $floor] }
+    }
+    return $misses
+}
+
+# Cells in the input cones of the unit endpoints, back to the registers,
+# macros and ports. These are tried only where their slack keeps the
+# unit margin.
+proc unit_cone {} {
+    set pattern "^([join $::env(CONTROL_UNITS) |])\\."
+    set queue {}
+    foreach inst [$::block getInsts] {
+        if {![regexp $pattern [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend queue $iterm }
+        }
+    }
+    set cone {}
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        set net [[lindex $queue $next] getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        foreach source [$net getITerms] {
+            if {![$source isOutputSignal]} continue
+            set inst [$source getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $cone [$inst getName]]} continue
+            dict set cone [$inst getName] 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { lappend queue $iterm }
+            }
+        }
+    }
+    return $cone
+}
+
+# Least slack (ps) through a cell for a step to try it, with the step's
+# margin
+proc setup_floor {name margin} {
+    set floor [expr {[dict get $::limits setup] + $margin}]
+    if {[dict exists $::unit_cells $name]} {
+        set floor [expr {max($floor, $::unit_margin + $margin)}]
+    }
+    return $floor
+}
+
 proc report_timing_state {label} {
     set state [timing_state]
     set tns 0.0
@@ -144,6 +270,11 @@ proc report_timing_state {label} {
               $label [dict get $state setup] $tns $under $::setup_floor]
     puts [format "recover: %-7s hold slow %6.1f ps, hold fast %6.1f ps" \
               $label [dict get $state hold_slow] [dict get $state hold_fast]]
+    if {$::unit_margin ne ""} {
+        set worst [tcl::mathfunc::min {*}[dict values [unit_slacks]]]
+        puts [format "recover: %-7s units worst %6.1f ps, %d ends under %.1f ps" \
+                  $label $worst [dict size [unit_ends_under $::unit_margin]] $::unit_margin]
+    }
     set misses [limit_misses]
     puts [format "recover: %-7s slew %d, cap %d, fanout %d over the limit, worst %.0f%%, %.0f%% and %.0f%% under it" \
               $label [dict get $misses slew] [dict get $misses cap] [dict get $misses fanout] \
@@ -331,7 +462,7 @@ proc meets_limits {{margin 0}} {
         if {$item eq "setup"} { set limit [expr {$limit + $margin}] }
         if {[dict get $state $item] < $limit} { return 0 }
     }
-    return 1
+    units_meet $margin
 }
 
 # A step STEP has the procs STEP_candidates, STEP_apply, STEP_check,
@@ -429,7 +560,7 @@ proc flavor_candidates {refused} {
         set inst [$::block findInst $name]
         if {[rvt_twin [$inst getMaster]] eq ""} continue
         set slack [slack_through $name max]
-        if {$slack > [dict get $::limits setup]} { lappend found [list $name $slack] }
+        if {$slack > [setup_floor $name 0]} { lappend found [list $name $slack] }
     }
     return $found
 }
@@ -468,7 +599,7 @@ proc size_candidates {refused} {
         set item [list $name [$target getName]]
         if {[dict exists $refused $item]} continue
         set slack [slack_through $name max]
-        if {$slack > [dict get $::limits setup] + $::route_margin} { lappend found [list $item $slack] }
+        if {$slack > [setup_floor $name $::route_margin]} { lappend found [list $item $slack] }
     }
     return $found
 }
@@ -561,7 +692,7 @@ proc buffers_candidates {refused} {
         }
         if {$joined} continue
         set slack [slack_through $name max]
-        if {$slack <= [dict get $::limits setup] + $::route_margin} continue
+        if {$slack <= [setup_floor $name $::route_margin]} continue
         if {[string match hold* $name] && [slack_through $name min] <= $::hold_floor + $::hold_margin} continue
         lappend found [list $name $slack]
     }
@@ -806,6 +937,13 @@ proc report_typical_power {label {full 0}} {
 
 set started [clock milliseconds]
 time_extracted
+set unit_cells {}
+if {$unit_margin ne ""} {
+    set unit_first [unit_slacks]
+    set unit_start $unit_first
+    set unit_cells [unit_cone]
+    puts "recover: [dict size $unit_first] endpoints of $::env(CONTROL_UNITS), [dict size $unit_cells] cells in their cones"
+}
 set start [report_timing_state before]
 report_cells before
 if {$activity_file ne ""} {
@@ -962,6 +1100,13 @@ foreach step $steps {
             }
             dict set limits $item [expr {min([dict get $limits $item], [dict get $routed $item])}]
         }
+        if {$unit_margin ne ""} {
+            lappend misses {*}[unit_misses]
+            dict for {pin slack} [unit_slacks] {
+                if {[dict exists $unit_start $pin]} { set slack [expr {min([dict get $unit_start $pin], $slack)}] }
+                dict set unit_start $pin $slack
+            }
+        }
         if {[llength $misses]} {
             error "recover: the routed layout misses its limits: [join $misses {; }]"
         }
@@ -1012,6 +1157,7 @@ dict for {item limit} $routed_limits {
         lappend misses [format "%s %.2f under %.2f" $item [dict get $final $item] $limit]
     }
 }
+lappend misses {*}[unit_misses]
 dict for {item count} [limit_misses] {
     if {$count > [dict get $start_misses $item]} {
         lappend misses "$item over the limit at $count pins, [dict get $start_misses $item] before"
@@ -1020,6 +1166,7 @@ dict for {item count} [limit_misses] {
 if {[llength $misses]} {
     error "recover: the recovered layout misses its limits: [join $misses {; }]"
 }
+check_spares
 
 write_db      $flow_dir/11_recover.odb
 write_def     $flow_dir/11_recover.def

@@ -19,6 +19,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="design description of the checkout")
     parser.add_argument("copy", help="folder of the patched copy, from the project's root")
+    parser.add_argument("--bench-file", action="append", default=[],
+                        help="a file that the patches add to the bench, from the copy's root")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -45,6 +47,18 @@ def main():
     design["model"] = moved(design["model"])
     bench = design["bench"]
     bench["files"] = moved_list(bench["files"])
+
+    # Models of kit cells that the patches instantiate go after the cells
+    # that the bench already names.
+    cells = [index for index, path in enumerate(bench["files"]) if "/tb/cells/" in path]
+    place = cells[-1] + 1 if cells else len(bench["files"])
+    for path in args.bench_file:
+        inside = os.path.join(args.copy, path)
+        if not os.path.exists(inside):
+            missing.append(path)
+        bench["files"].insert(place, inside)
+        place += 1
+
     bench["data"] = moved_list(bench["data"])
 
     # The bench takes its vector folder from +cases.

@@ -53,6 +53,16 @@ set classes {
     other           {.}                             {.}
 }
 
+# The control units are also reported by the unit of the endpoint, apart
+# from the classes, with the endpoints under their recovery margin.
+set units [expr {[info exists ::env(CONTROL_UNITS)] && $::env(CONTROL_UNITS) ne "" ?
+                 $::env(CONTROL_UNITS) : {u_gain u_dec u_regs u_ring u_sts}}]
+set unit_margin [expr {[info exists ::env(RECOVER_UNIT_MARGIN)] && $::env(RECOVER_UNIT_MARGIN) ne "" ?
+                       $::env(RECOVER_UNIT_MARGIN) : 50}]
+foreach unit $units {
+    dict set unit_ends $unit {}
+}
+
 set order {}
 foreach {name start end} $classes {
     if {$name ni $order} { lappend order $name }
@@ -79,6 +89,14 @@ foreach path $paths {
     if {$found eq ""} {
         error "path_classes: no class takes $from -> $to"
     }
+    foreach unit $units {
+        if {[string match $unit.* $to]} {
+            set ends [dict get $unit_ends $unit]
+            if {![dict exists $ends $to] || $slack < [lindex [dict get $ends $to] 0]} {
+                dict set unit_ends $unit $to [list $slack "$from -> $to"]
+            }
+        }
+    }
     incr seen
     if {$slack < [dict get $worst $found]} {
         dict set worst $found $slack
@@ -103,4 +121,29 @@ foreach name $order {
         puts [format "%-15s %9.1f %7d %10.1f  %s" $name $value [dict get $count $name] \
                   [dict get $total $name] [dict get $example $name]]
     }
+}
+
+puts ""
+puts [format "UNITS %s, setup endpoints of the control units under %s ps" $stage $threshold]
+puts [format "%-15s %9s %9s %7s %10s  %s" unit worst_ps under_$unit_margin failing tns_ps "worst path"]
+foreach unit $units {
+    set worst inf
+    set example -
+    set under 0
+    set failing 0
+    set tns 0.0
+    foreach {to entry} [dict get $unit_ends $unit] {
+        lassign $entry slack path
+        if {$slack < $worst} {
+            set worst $slack
+            set example $path
+        }
+        if {$slack < $unit_margin} { incr under }
+        if {$slack < 0} {
+            incr failing
+            set tns [expr {$tns + $slack}]
+        }
+    }
+    set value [expr {$worst == inf ? "> $threshold" : [format %.1f $worst]}]
+    puts [format "%-15s %9s %9d %7d %10.1f  %s" $unit $value $under $failing $tns $example]
 }

@@ -60,7 +60,8 @@ def pass_inversion(cell):
 
 
 def trace(instances, assigns):
-    """Each chain's flops in order and its inversion from scan_in to scan_out."""
+    """Each chain's flops in order, the inversion from scan_in to each
+    flop's scan input, and the chain's inversion from scan_in to scan_out."""
     loads = defaultdict(list)
     for cell, name, pins in instances:
         is_flop = cell.startswith("SDFH")
@@ -77,6 +78,7 @@ def trace(instances, assigns):
     for index in range(CHAINS):
         port = f"scan_out[{index}]"
         flops = []
+        parities = []
         inversion = 0
         problem = ""
         net = f"scan_in[{index}]"
@@ -107,9 +109,10 @@ def trace(instances, assigns):
                 problem = f"the chain loops back to {name}"
                 break
             flops.append(name)
+            parities.append(inversion)
             inversion ^= 1
             net = out
-        chains.append({"flops": flops, "inversion": inversion, "problem": problem})
+        chains.append({"flops": flops, "parities": parities, "inversion": inversion, "problem": problem})
     return chains
 
 

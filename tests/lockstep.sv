@@ -156,7 +156,7 @@ module lockstep_check (
     mismatches++;
     cycle_failed = 1'b1;
     if (mismatches <= SHOWN)
-      $display("LOCKSTEP MISMATCH %s edge %0d: %s is %s, release 1.1 has %s", domain,
+      $display("LOCKSTEP MISMATCH %s edge %0d: %s is %s, the reference has %s", domain,
                domain == "clk_core" ? core_edges : ring_edges, name, dut_value, reference_value);
   endfunction
 

@@ -19,13 +19,18 @@ CLOCK_GATING_CHECKS ?= $(CLOCK_GATING_DIR)/checks
 # description is made twice: built with Verilator from a zero start, and
 # in the simulator in four states, where a register that misses its
 # reset differs as X. LOCKSTEP_GATES=0 leaves the gate checks out, for an
-# RTL without macro gates.
+# RTL without macro gates. Another pair of releases names its reference
+# copy (LOCKSTEP_REFERENCE), the design description whose runs are made
+# (LOCKSTEP_DESIGN) and the cell models that the RTL under test needs
+# (LOCKSTEP_CELLS).
 LOCKSTEP_DIR       ?= $(CLOCK_GATING_CHECKS)/lockstep
 LOCKSTEP_RTL       ?= $(CLOCK_GATING_SRC)/rtl
 LOCKSTEP_GATES     ?= 1
 LOCKSTEP_OPT       ?= -O1
-LOCKSTEP_REFERENCE := $(GAIN_LIMIT_SRC)
-LOCKSTEP_SHARED    := $(CLOCK_GATING_CHECKS)/lockstep_reference
+LOCKSTEP_REFERENCE ?= $(GAIN_LIMIT_SRC)
+LOCKSTEP_DESIGN    ?= $(GAIN_LIMIT_DESIGN)
+LOCKSTEP_CELLS     ?= $(LOCKSTEP_REFERENCE)/tb/cells
+LOCKSTEP_SHARED    ?= $(CLOCK_GATING_CHECKS)/lockstep_reference
 LOCKSTEP_BENCH     := $(LOCKSTEP_DIR)/obj/Vduitama_agc_tb
 LOCKSTEP_HEADER    := $(LOCKSTEP_SHARED)/lockstep_registers.svh
 LOCKSTEP_RENAMED   := $(LOCKSTEP_SHARED)/renamed/files.f
@@ -34,7 +39,7 @@ LOCKSTEP_NO_GATES  := $(if $(filter 0,$(LOCKSTEP_GATES)),--no-gates)
 
 LOCKSTEP_SOURCES   = $(filter %_pkg.sv,$(wildcard $(1)/*.sv)) $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv))
 LOCKSTEP_FILES     = $(call LOCKSTEP_SOURCES,$(LOCKSTEP_RTL)) $(wildcard $(LOCKSTEP_RTL)/models/*.v) \
-                     $(wildcard $(LOCKSTEP_REFERENCE)/tb/cells/*.sv) $(INVARIANT_KIT) $(LOCKSTEP_REFERENCE)/tb/duitama_agc_tb.sv
+                     $(wildcard $(LOCKSTEP_CELLS)/*.sv) $(INVARIANT_KIT) $(LOCKSTEP_REFERENCE)/tb/duitama_agc_tb.sv
 
 # The copies are made and the bench is run in sub-makes that name the
 # default copy of release 1.4, because a CLOCK_GATING_SRC set to release
@@ -75,7 +80,7 @@ clock-gating-lockstep:
 lockstep-check: lockstep-runs lockstep-four-state
 
 lockstep-runs: $(LOCKSTEP_BENCH) scripts/run_lockstep.py
-	python3 scripts/run_lockstep.py $(GAIN_LIMIT_DESIGN) --bench $(LOCKSTEP_BENCH) --out $(LOCKSTEP_DIR)/runs \
+	python3 scripts/run_lockstep.py $(LOCKSTEP_DESIGN) --bench $(LOCKSTEP_BENCH) --out $(LOCKSTEP_DIR)/runs \
 	    --jobs $(THREADS) $(LOCKSTEP_NO_GATES)
 
 # One simulator run at a time, each judged by its exit and closing line
@@ -83,11 +88,11 @@ lockstep-four-state: $(LOCKSTEP_FILES) tests/lockstep.sv $(LOCKSTEP_RENAMED) $(L
 	rm -rf $(LOCKSTEP_DIR)/four_state
 	mkdir -p $(LOCKSTEP_DIR)/four_state
 	printf '%s\n' $(LOCKSTEP_FILES) $$(cat $(LOCKSTEP_RENAMED)) tests/lockstep.sv > $(LOCKSTEP_DIR)/four_state/files.f
-	python3 scripts/run_lockstep.py $(GAIN_LIMIT_DESIGN) --list | while read -r plusargs; do \
+	python3 scripts/run_lockstep.py $(LOCKSTEP_DESIGN) --list | while read -r plusargs; do \
 	    name=$${plusargs#+test=}; name=$${name%% *}; \
 	    { $(call run_simulation,$(LOCKSTEP_DIR)/four_state/files.f,duitama_agc_tb,$(LOCKSTEP_DIR)/four_state/$$name.log,-nospecify +incdir+$(LOCKSTEP_SHARED) $$plusargs +period_ns=0.889 $(if $(LOCKSTEP_NO_GATES),+lockstep_no_gates)); } \
 	        > /dev/null; echo $$? > $(LOCKSTEP_DIR)/four_state/$$name.status; done
-	python3 scripts/run_lockstep.py $(GAIN_LIMIT_DESIGN) --logs $(LOCKSTEP_DIR)/four_state --figures none $(LOCKSTEP_NO_GATES)
+	python3 scripts/run_lockstep.py $(LOCKSTEP_DESIGN) --logs $(LOCKSTEP_DIR)/four_state --figures none $(LOCKSTEP_NO_GATES)
 
 # Two bad copies of the RTL under test, each of which must fail: a
 # delay-line write gate enabled by the chain pair's sample valid, which
@@ -112,16 +117,20 @@ clock-gating-lockstep-case:
 	$(call lockstep_case,clock_gating_register_enable,^FAIL  [a-z_]+: clk_core edge [0-9]+: u_dec\.)
 
 # ----------------------------------------------------------------------
-# Gated clocks in the shift mode
+# Gated clocks in the shift and capture cycles
 # ----------------------------------------------------------------------
 
 # On a netlist with its scan chains stitched, every clock gate found in
 # it must pass the clock in every shift cycle, for as many cycles as the
-# longest chain takes and more. CLOCK_GATING_NETLIST takes release 1.4's
-# routed netlist once it exists. The netlist is not a prerequisite, so
-# that a check never starts a layout.
-CLOCK_GATING_NETLIST ?= $(GAIN_LIMIT_FINAL).v
-SCAN_GATES_DIR       ?= $(CLOCK_GATING_CHECKS)/scan_gates
+# longest chain takes and more. Each load ends in a capture cycle with
+# scan_en low and scan_mode high, where a gate must pass the clock exactly
+# when its enable is high, and every gate must be seen closed there at
+# least once. The netlist is the grade's final one (release 1.4 with
+# GRADE=gated, release 1.5 with GRADE=spare), and the work files go to the
+# grade's check folder, so that two grades can run side by side. The
+# netlist is not a prerequisite, so that a check never starts a layout.
+CLOCK_GATING_NETLIST ?= $(FINAL).v
+SCAN_GATES_DIR       ?= $(CHECK_DIR)/scan_gates
 
 .PHONY: clock-gating-scan clock-gating-scan-case
 clock-gating-scan: $(CHECK_DIR)/cells/cells.v
@@ -131,17 +140,22 @@ clock-gating-scan: $(CHECK_DIR)/cells/cells.v
 	$(call physical_cells,$(CLOCK_GATING_NETLIST),$(SCAN_GATES_DIR)/physical_cells.v)
 	printf '%s\n' $(SIM_CELL_MODELS) $(SCAN_GATES_DIR)/physical_cells.v $(RTL_MODELS) $(CLOCK_GATING_NETLIST) tests/scan_gates_tb.sv > $(SCAN_GATES_DIR)/files.f
 	python3 scripts/scan_gates.py $(CLOCK_GATING_NETLIST) --out $(SCAN_GATES_DIR)
-	$(call run_simulation,$(SCAN_GATES_DIR)/files.f,scan_gates_tb,$(SCAN_GATES_DIR)/shift.log,-nospecify +incdir+$(SCAN_GATES_DIR))
+	$(call run_simulation,$(SCAN_GATES_DIR)/files.f,scan_gates_tb,$(SCAN_GATES_DIR)/shift.log,-nospecify +incdir+$(SCAN_GATES_DIR)); \
+	    status=$$?; grep -h '^FIGURE ' $(SCAN_GATES_DIR)/shift.log; exit $$status
 
-# The check must fail on the netlist with the test enable of one clock
-# gate tied low.
+# The check must fail on two netlists: one with the test enable of one
+# clock gate tied low, which stops its clock in shift, and one with that
+# test enable on scan_mode, which opens the gate in capture.
 SCAN_GATES_CASE_GATE := u_buf_e0.u_cg_data.u_icg
+SCAN_GATES_CASE_DIR  := $(CHECK_DIR)/scan_gates_case
 
 clock-gating-scan-case: $(CHECK_DIR)/cells/cells.v
 	test -f $(CLOCK_GATING_NETLIST) || { echo "FAIL  clock gates: no netlist $(CLOCK_GATING_NETLIST)"; exit 1; }
-	mkdir -p $(CLOCK_GATING_CHECKS)/scan_gates_case
-	python3 tests/cases/clock_gating_scan_tie_se.py $(CLOCK_GATING_NETLIST) $(CLOCK_GATING_CHECKS)/scan_gates_case/tied.v --gate $(SCAN_GATES_CASE_GATE)
-	$(call expect_failure,$(MAKE) --no-print-directory clock-gating-scan CLOCK_GATING_NETLIST=$(CLOCK_GATING_CHECKS)/scan_gates_case/tied.v SCAN_GATES_DIR=$(CLOCK_GATING_CHECKS)/scan_gates_case,$(CLOCK_GATING_CHECKS)/scan_gates_case/check.log,^FAIL  $(subst .,\.,$(SCAN_GATES_CASE_GATE)): ,1)
+	mkdir -p $(SCAN_GATES_CASE_DIR)/tied $(SCAN_GATES_CASE_DIR)/mode
+	python3 tests/cases/clock_gating_scan_tie_se.py $(CLOCK_GATING_NETLIST) $(SCAN_GATES_CASE_DIR)/tied.v --gate $(SCAN_GATES_CASE_GATE)
+	$(call expect_failure,$(MAKE) --no-print-directory clock-gating-scan CLOCK_GATING_NETLIST=$(SCAN_GATES_CASE_DIR)/tied.v SCAN_GATES_DIR=$(SCAN_GATES_CASE_DIR)/tied,$(SCAN_GATES_CASE_DIR)/tied/check.log,^FAIL  $(subst .,\.,$(SCAN_GATES_CASE_GATE)): not high ,1)
+	python3 tests/cases/clock_gating_scan_tie_se.py $(CLOCK_GATING_NETLIST) $(SCAN_GATES_CASE_DIR)/mode.v --gate $(SCAN_GATES_CASE_GATE) --net scan_mode
+	$(call expect_failure,$(MAKE) --no-print-directory clock-gating-scan CLOCK_GATING_NETLIST=$(SCAN_GATES_CASE_DIR)/mode.v SCAN_GATES_DIR=$(SCAN_GATES_CASE_DIR)/mode,$(SCAN_GATES_CASE_DIR)/mode/check.log,^FAIL  $(subst .,\.,$(SCAN_GATES_CASE_GATE)): passed the clock ,1)
 
 # ----------------------------------------------------------------------
 # Groups
