@@ -76,3 +76,19 @@ duitama_agc_lp,std_cell_power_mw,24.0794
 duitama_agc_lp,synth_cells,58675
 duitama_agc_lp,timed_endpoints,44515
 duitama_agc_lp,wire_length_um,338105
+duitama_agc_spare,bench_clip_cycles,4
+duitama_agc_spare,bench_frame_cycles,48
+duitama_agc_spare,cell_area_um2,10216.7
+duitama_agc_spare,core_area_um2,22245.2
+duitama_agc_spare,die_area_um2,22907.5
+duitama_agc_spare,excepted_endpoints,344
+duitama_agc_spare,exceptions,17
+duitama_agc_spare,hold_slack_ns,0.004037
+duitama_agc_spare,max_delays_ns,0.889
+duitama_agc_spare,period_ns,0.889
+duitama_agc_spare,power_mw,59.8083
+duitama_agc_spare,setup_slack_ns,0.013785
+duitama_agc_spare,std_cell_power_mw,23.1831
+duitama_agc_spare,synth_cells,59186
+duitama_agc_spare,timed_endpoints,44627
+duitama_agc_spare,wire_length_um,331510
