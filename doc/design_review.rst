@@ -15,8 +15,10 @@ mode changes, and for the budgets. A second reading of the
 architecture added cases S1 to S5, and a review of the implemented design
 at its first sign-off added V1 to V5. A review of release 1.0 added V6 to
 V8, a review of release 1.1 added V9 and V10, and a review of the plan
-of release 1.4 (clock gates in the RTL) added G1 to G5. Every finding below was
-worked through on a concrete case.
+of release 1.4 (clock gates in the RTL) added G1 to G5. A review of the
+plan of releases 1.5 and 1.5.1 (spare cells and a metal-only ECO) added
+the findings of section 3. Every finding was worked through on a
+concrete case.
 
 2 Findings
 ==========
@@ -372,3 +374,77 @@ check-NAME``), flow run, query of the layout or sign-off configuration.
      - Table of free-clock registers in specification 13.2. Two gates
        (``u_dlc.u_cg_index``, ``u_dlc.u_cg_branch``) fall just under the
        rule's estimate and stay open there.
+
+3 Review of releases 1.5 and 1.5.1
+==================================
+
+The plan of release 1.5 (spare and revision cells) and of the metal-only
+ECO of release 1.5.1 was read, not run, by a reviewer outside it, and its
+findings are numbered S1 to S5 in their own series, apart from the
+architecture's S1 to S5 above. They are listed below with the test or
+run that covers each. The rows for release 1.5.1 are covered once that
+release is built.
+
+.. list-table:: Findings of the review of releases 1.5 and 1.5.1
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run and result
+   * - S1
+     - The recovery stage takes every endpoint down to 10 ps of setup at
+       SS, gain control included, while a spare gate and its detour cost
+       about 30 to 40 ps at SS ahead of ``gain_strobe``. The ECO could
+       not close by construction.
+     - serious
+     - The ECO stage repairs the endpoints of the control units up to
+       50 ps and the recovery stops there (specification 14.3).
+     - Path-class report of the final layout (run spare_flow):
+       ``u_gain`` 38.9 ps, ``u_dec`` 50.1, ``u_regs`` 50.4, ``u_ring``
+       over 200, ``u_sts`` 47.5 ps, against 7.0 to 10.2 ps in release
+       1.4. Four ``u_gain`` endpoints stay under 50 ps. Power: 59.808
+       against 59.795 mW (runs spare_record and cg_record); the stop costs
+       0.27 mW at the stage's own report. Setup of the ECO's endpoints
+       in 1.5.1: open until release 1.5.1.
+   * - S2
+     - The router also moves neighbouring nets and clock trunks, so an
+       ECO can change every signal mask and shift clock arrival where FF
+       hold has a few ps, and still pass ``[frozen]``.
+     - serious
+     - Every net whose pins do not change is held as special wiring
+       while the changed nets are routed, ``clock_tree`` joins ``keep``,
+       and a goal bounds ``nets_rerouted``.
+     - Release 1.5.1; not run yet.
+   * - S3
+     - A 15 um grid with halo points dropped leaves channels and core
+       edges 14 to 20 um from a cluster.
+     - serious
+     - 13 columns and 9 rows anchored at the core edges, a point in a
+       halo moved outside it (specification 14.2).
+     - ``make GRADE=spare check-spares`` (run spare_flow): 117 complete
+       clusters, reach 8.64 um. It fails with cluster ``spare_6_4``
+       removed (reach 12.05 um) and with one spare input floating.
+   * - S4
+     - A plain spare flop used by an ECO sits on no scan chain, and the
+       block ships below full scan with nothing reporting it.
+     - serious
+     - The spare flop is ``SDFHx1`` with clock, data, scan input and
+       scan enable tied low, and an ECO that uses it joins ``scan_en``
+       and a chain (specification 14.2).
+     - ``make GRADE=spare check-spares``: every flop ``SDFHx1`` with
+       its four inputs on the cluster's low net, on no clock net and in
+       no chain. Scan shift of release 1.5.1: open until that release.
+   * - S5
+     - An edit of a shared flow script that moves one cell of release 1.5
+       leaves release 1.5.1 passing ``[frozen]`` against a base that was
+       never released.
+     - serious
+     - Digests of release 1.5's GDS layers up to ``M1`` are committed as
+       a view and compared by sign-off's ``[[rebuilt]]``
+       (specification 14.4).
+     - ``[[rebuilt]]`` of ``signoff/duitama_agc_spare.toml`` passes on
+       the rebuilt layout and fails on the layout with one cell moved by
+       one site (run spare_moved). Whole clean run: run whole_11.

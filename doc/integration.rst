@@ -631,3 +631,57 @@ its models must time release 1.4 again.
 Hold at FF inside the block has 3.8 ps of margin, against 6.8 ps in
 release 1.1, and setup at SS 11.2 ps. A chip that adds its own hold
 margin for the block's flops should allow for the smaller figure.
+
+16 Release 1.5
+==============
+
+Release 1.5 is release 1.4's function with spare-cell clusters and a
+metal revision field: the same ports, pins, outline, macro places, grid,
+reset rule, scan chains, register map and port budgets. Every port sees
+the values and cycles of release 1.4. Its abstract equals release 1.1's
+but for its comment line, so it drops in for releases 1.1, 1.3 and 1.4
+without a change to the chip's floorplan or routing. Its views stand in
+``views/spare/``, built by ``make GRADE=spare views``, beside the
+digests of its base layers (``views/spare/base_layers.txt``). What
+differs for the chip is given below, from run spare_record.
+
+``ID`` bits 3 to 0 are now the metal revision, 1 in release 1.5, set by
+tie cells that a metal-only change can move (interface notes, section
+2). Software that checks the block's identity should compare bits 31 to
+4 alone, and read the revision from bits 3 to 0. A later metal-only
+release of the block keeps bits 31 to 4 and every base layer, and changes
+only the metal masks that its release notes list.
+
+The block carries 117 clusters of 15 spare cells (1,755 cells,
+199.6 um2) on a 13 by 9 grid, each with its inputs tied low and its
+outputs open, under ``dont_touch``. They leak 1.7 uW at TT and are on no
+clock or scan net, so they change neither the power budget nor the scan
+chains. The block draws 59.81 mW at TT with the workload (23.18 mW in the
+standard cells, 36.63 mW in the macros, 4.43 mW of clock, 0.93 mW of
+leakage), within 0.02 mW of release 1.4. The static drop is within 3%
+per rail with the same bumps.
+
+The latest ``clk_core`` arrival is 284 ps at SS and the latest gated
+macro pin 250 ps, within the limit of 350 ps. Hold at FF inside the
+block has 4.0 ps of margin and setup at SS 13.8 ps. The timing models
+differ from release 1.4's as listed below (model figures at SS, TT and
+FF in ps, from ``make GRADE=spare compare-views``, each within 0.6 ps of
+the layout's own timing), so a chip that timed release 1.4 by its models
+must time release 1.5 again.
+
+.. table:: Model figures, release 1.4 against release 1.5 (ps)
+
+   ================ =============== ====== ====== ====== ====== ====== ======
+   Port             Figure          1.4 SS 1.5 SS 1.4 TT 1.5 TT 1.4 FF 1.5 FF
+   ================ =============== ====== ====== ====== ====== ====== ======
+   ``smp_i[0]``     setup           -45.9  -54.2  -47.7  -54.2  -46.1  -50.2
+   ``smp_i[0]``     hold            123.8  134.3  103.5  111.7  90.7   95.9
+   ``sts_ready``    setup           248.8  216.1  166.4  144.1  123.9  107.2
+   ``sts_ready``    hold            102.6  107.4  81.1   82.7   69.8   70.0
+   ``gain_strobe``  clock to output 482.4  465.3  330.9  320.4  245.6  239.1
+   ``gain_code[0]`` clock to output 485.1  443.1  338.6  310.9  256.2  236.8
+   ``sts_rssi[0]``  clock to output 526.9  571.4  361.8  389.1  269.2  288.2
+   ``ring_in[0]``   setup           2.2    37.5   -10.2  14.5   -16.1  5.0
+   ``ring_in[0]``   hold            61.8   25.0   54.5   27.2   47.2   26.5
+   ``ring_out[0]``  clock to output 364.4  356.8  250.5  242.5  186.2  178.6
+   ================ =============== ====== ====== ====== ====== ====== ======

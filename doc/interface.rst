@@ -20,6 +20,10 @@ Release 1.4 adds clock gates inside the block (specification section
 cycles as in release 1.1, for every input sequence, in both modes, and
 everything below holds for it unchanged.
 
+Release 1.5 adds spare cells and a metal revision (specification section
+14) and changes no port either. Its ports see the values and cycles of
+release 1.4.
+
 1.1 Samples
 -----------
 
@@ -89,6 +93,26 @@ comes just before it (section 4). The ring may carry only one
 outstanding request. A second request that arrives before the first is
 answered is discarded without a response. Register fields and reset values
 are in specification 5.11.
+
+``ID`` (address ``0x000``) identifies the block and its metal revision.
+Software should compare bits 31 to 4 with ``0x4441470`` to find the block,
+and read bits 3 to 0 as the revision of the metal layers.
+
+.. table:: Fields of ID
+
+   ======= ============== ==========================================================
+   Bits    Field          Value
+   ======= ============== ==========================================================
+   31:4    block          ``0x4441470`` in every release
+   3:0     revision       1 in releases 1.0 to 1.5; set by the metal layers from
+                          release 1.5, and changed only by a metal revision
+   ======= ============== ==========================================================
+
+In releases 1.0 to 1.4 the revision is a constant of the RTL. From
+release 1.5 each bit comes from its own tie cell, so a metal-only change
+moves it without a new base layer, and a chip with the same ``ID`` in
+bits 31 to 4 and another revision carries a metal-only change of function
+that its release notes describe.
 
 3 Requests that meet
 ====================

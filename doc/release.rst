@@ -663,6 +663,136 @@ In addition:
   on every run stands for it, and a gate that opens more often than it
   must on a register group changes no register and is not seen by it.
 * Sign-off's mutant draw on the new RTL caught 27 of 30 and 18 of 20.
-  The lockstep comparison catches survivors 14, 29 and 96, but sign-off's
-  mutant check runs only the locked bench. Survivor 103 (an FFT delay
-  register) has no test that catches it.
+  The lockstep comparison catches survivors 14, 96 and 103 in a register,
+  none of them at a port, and it cannot serve as a second bench of
+  sign-off, whose mutant check builds every bench on a flat netlist.
+  Survivor 29 opens the gate of one RSSI register for power levels of
+  subchannel 13, which never come (invariant ``power_level_subch``), and
+  survivor 5 is the bit that ``square_bit1`` holds at zero.
+
+11 Release 1.5
+==============
+
+11.1 Change
+-----------
+
+Release 1.5 adds 117 spare-cell clusters and a metal revision field to
+release 1.4. ``ID`` bits 3 to 0 are driven by four pairs of tie cells in
+the register file, so that a metal-only change can move the revision, and
+the spare clusters (two NAND2, two NOR2, two inverters, AOI21, OAI21,
+AOI22, OAI22, XOR2, a buffer, a scan flop and a tie pair, all LVT) stand
+on a 13 by 9 grid over the standard-cell area with their inputs tied and
+outputs open. It changes no port, memory, pipeline stage or latency, and
+``ID`` still reads ``0x44414701``. The revision cells are the patch
+``eco/spare_cells/rtl.patch`` on release 1.4's patched copy, and the build
+is ``make GRADE=spare`` (``grades/spare.mk``) with release 1.4's measures
+on release 1.1's die, pins and macro places. The ECO and recovery stages
+keep 50 ps of setup at SS on the control units, so that a later
+metal-only fix has room. Releases 1.0 to 1.4 stay as released, and the
+same checkout builds and signs off all six builds. Specification section
+14 gives the cells, the grid, the checks and the goals.
+
+11.2 Build and sign-off
+-----------------------
+
+The sign-off of the build (``signoff/duitama_agc_spare.toml``, run
+spare_record) gave SIGNOFF PASS with 29 checks and every goal met, and
+every project check passed and failed on its bad input: the spare check,
+the revision trial, the lockstep comparison with release 1.4, the
+gated-clock shift check with its new capture cycles, the gate figures and
+the base-layer digests among them. Sign-off's comparison of the committed
+digests failed once, as it should, on a layout with one cell moved by one
+site (run spare_moved).
+
+One clean checkout of commit ``0aeb066`` and one ``make signoff`` with an
+empty HOME (run whole_11, 95.5 minutes, exit 0) rebuilt release 1.0, the
+ECO of release 1.1, the 1.25 GHz grade, release 1.3, release 1.4 and
+release 1.5 in five jobs side by side, each building its layouts at four
+threads, with the sign-off command one run at a time under a lock. It
+gave SIGNOFF PASS for ``signoff/duitama_agc.toml`` (29 checks),
+``duitama_agc_gain_limit.toml`` (30), ``duitama_agc_1250.toml`` (29),
+``duitama_agc_gated.toml`` (29) and ``duitama_agc_spare.toml`` (29), and
+SIGNOFF OPEN for ``duitama_agc_lp.toml`` on its listed goal alone (28),
+with the lock check not applicable in a clone without the lock beside
+it. Release 1.5's figures equal those of run spare_record, the rebuilt
+base-layer digests among its views. Every project check passed on the six
+layouts and failed on its bad input. The release bars on the new
+configuration then passed with nothing open (run release_spare, 30
+checks, lock and record included), and ``--only lock`` passes for the
+other five configurations (run lock_9).
+
+11.3 Deliverables
+-----------------
+
+``make GRADE=spare views`` builds the views from the routed layout: GDS,
+abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at the three
+corners, the SDC of both modes and the digests of the GDS layers up to
+``M1``. The LEF, the Liberty models and the digests stand in
+``views/spare/``. The LEF equals release 1.1's but for its comment line
+(the same 224 signal pins and two supplies on the same layers and
+rectangles, and the same obstructions), so release 1.5 drops in for
+releases 1.1, 1.3 and 1.4. The pictures are ``doc/layout_spare.png``, with
+the spare and revision cells in magenta, and ``doc/layout_spare_routed.png``.
+
+11.4 Figures
+------------
+
+Each figure is given below for release 1.5 (run spare_record) beside
+release 1.4 (run cg_record).
+
+.. table:: Targets and results of release 1.5
+
+   ==================================== ====================== ===================== =====================
+   Target                               Limit                  Release 1.4           Release 1.5
+   ==================================== ====================== ===================== =====================
+   ``clk_core`` setup, SS / TT / FF     slack >= 0             +11.2 / +165.2 /      +13.8 / +170.7 /
+                                                               +245.8 ps             +240.4 ps
+   Setup TNS, every corner              0                      0                     0
+   Hold, SS / FF, both modes            slack >= 0             +19.4 / +3.8 ps       +26.3 / +4.0 ps
+   Shift setup at 100 MHz, SS           slack >= 0             +710.1 ps             +661.6 ps
+   Control units, worst setup at SS     50 ps (1.5, recovery)  7.0 ps                38.9 ps (``u_gain``)
+   ``clk_core`` insertion delay, SS     350 ps                 286 ps latest         284 ps latest
+   Gated macro clock pins, SS           350 ps                 273 ps latest         250 ps latest
+   Clock skew, SS                       none set               49.2 ps               41.2 ps
+   SLVT share                           25%                    0%                    0%
+   Utilization                          54%                    52.3% (band 51.9      53.1% (band 52.8
+                                                               to 53.9%)             to 54.8%)
+   Power at TT, workload                61.017 mW              59.80 mW              59.81 mW
+   Macros at TT                         37.685 mW              36.63 mW              36.63 mW
+   Standard cells at TT                 23.332 mW              23.169 mW             23.183 mW
+   Clock power at TT                    4.591 mW               4.445 mW              4.432 mW
+   Leakage at TT                        0.940 mW               0.927 mW              0.929 mW
+   Static IR drop, TT, VDD / VSS        3%                     1.50% / 1.66%         1.51% / 1.67%
+   Spare cells                          reach 12 um            none                  1,755 in 117
+                                                                                     clusters, 8.64 um
+   DRC                                  stock block's classes  0 violations          0 violations
+   LVS                                  clean                  0 opens of 71,117     0 opens of 70,298
+   Cycles per frame                     48                     48                    48
+   Clip to backoff                      7 cycles               4 cycles              4 cycles
+   ==================================== ====================== ===================== =====================
+
+The standard cells of release 1.5 are 50,409 RVT and 15,299 LVT (65,708
+placed cells, 10,216.7 um2 of cell area), the 1,755 spare cells and eight
+revision cells among them, with 294 clock gates and 603 tree cells, all
+LVT. The spares leak 1.7 uW of the 0.929 mW at TT. The power figures
+include the macros' stated power as estimates, as for release 1.4.
+
+11.5 Known limitations
+----------------------
+
+The limitations of release 1.4 (section 10.5) apply. In addition:
+
+* Four endpoints of ``u_gain`` (the enables of three chain clock gates at
+  38.9 to 41.3 ps and ``event_clean_held`` at 46.2 ps) and 11 endpoints
+  reached from the ``sts_ready`` port (47.5 ps) keep less than the 50 ps
+  that the control units were to keep for a late fix. The ``gain_strobe``
+  register keeps 56.1 ps.
+* The spare flops carry ``dont_touch``, which the plan had kept off them
+  because the tree builder stops on such a flop. With their clock pins
+  tied low they are no sinks, and the tree was built without a stop.
+* The layout that reaches the recovery stage with its worst setup between
+  10 and 15 ps skips the recovery's size and buffer steps.
+* The lockstep comparison cannot run as a second bench of sign-off, so
+  sign-off's mutant check on release 1.5's RTL keeps the survivors of
+  release 1.4 (5, 14, 29, 96 and 103). Survivor 103 is caught by the
+  comparison with release 1.4 as a bad case of ``make spare-lockstep-case``.

@@ -520,7 +520,8 @@ ADDRESS and changes nothing. The registers are listed below.
    ========== ============ ===== =========================================================
    Address    Name         Type  Fields (reset value)
    ========== ============ ===== =========================================================
-   0x000      ID           RO    0x44414701
+   0x000      ID           RO    0x44414701; [3:0] is the metal revision (1), set by the
+                                 revision cells from release 1.5 (section 14.1)
    0x001      CTRL         RW    [3:0] agc_enable (0xF), [7:4] clip_enable (0xF)
    0x002      STATUS       W1C   [0] overrun, [1] log_drop (write 1 to clear);
                                  [2] commit_pending, [12:8] queued windows (read only)
@@ -1634,52 +1635,52 @@ the gate (run power_11, uW).
 
 .. table:: Register clock gates of release 1.4 (expected saving, run power_11)
 
-   ================================= ============================================ ==== ===== ========
-   Gate                              Registers                                    Bits Pass  Expected
-                                                                                       share (uW)
-   ================================= ============================================ ==== ===== ========
-   ``u_acc0/1.u_cg_frame``           ``frame_number``, ``window_position``,       50   0.022 61.7 each
-                                     ``window_w``, ``window_a``,
-                                     ``window_first``, ``frame_last``
-   ``u_acc0.u_cg_close``             ``close_*``, ``acc_window_first_frame``      27   0.006 32.3
-   ``u_acc1.u_cg_close``             ``close_*``                                  11   0.006 11.3
-   ``u_acc0/1.u_cg_sweep``           ``sweep_active``, ``sweep_address``          6    0.005 5.5 each
-   ``u_acc0/1.u_cg_bin_b``           ``subch_b``, ``last_b``                      5    0.299 1.4 each
-   ``u_dec.u_cg_delta``              ``update_delta``, ``window_map``             48   0.006 59.6
-   ``u_dec.u_cg_wideband``           ``wideband``                                 36   0.014 42.7
-   ``u_dec.u_cg_decide``             ``decide_margin``, ``decide_target``,        32   0.006 40.8
-                                     ``decide_mask``
-   ``u_dec.u_cg_window``             ``window_margin``, ``window_target``,        32   0.006 40.6
-                                     ``window_mask``
-   ``u_dec.u_cg_level``              ``chain_level``                              32   0.011 36.5
-   ``u_dec.u_cg_max``                ``chain_max``                                32   0.027 36.3
-   ``u_dec.u_cg_first_frame``        ``decide_first_frame``                       16   0.090 18.5
-   ``u_dec.u_cg_map``                ``map``                                      16   0.046 14.3
-   ``u_dec.g_queue[*].u_cg_pointer`` ``write_ptr``, ``read_ptr``, ``count``       13   0.134 11.6 each
-   ``u_dec.u_cg_phase``              ``phase``, ``running``                       8    0.251 3.4
-   ``u_dec.u_cg_votes``              ``votes``                                    4    0.006 2.6
-   ``u_gain.g_chain[*].u_cg_holdoff`` ``holdoff_count``                           16   0.003 20.0 each
-   ``u_gain.g_chain[*].u_cg_event``  ``event_last``                               16   0.004 18.6 each
-   ``u_sts.u_cg_wdata``              ``mem_wdata``                                32   0.046 27.1
-   ``u_sts.u_cg_pop``                ``prefetch_read_ptr``, ``out_word``,         11   0.046 10.8
-                                     ``out_slot``
-   ``u_sts.u_cg_read``               ``read_slot``, ``read_word``                 8    0.046 7.2
-   ``u_sts.u_cg_address``            ``mem_addr``                                 8    0.090 5.9
-   ``u_sts.u_cg_queued``             ``queued``                                   5    0.009 4.1
-   ``u_sts.u_cg_windows``            ``read_windows``                             5    0.009 4.1
-   ``u_sts.u_cg_tail``               ``tail_slot``                                4    0.006 2.3
-   ``u_dlc.u_cg_count``              ``frames_written``                           16   0.022 17.4
-   ``u_dlc.u_cg_written``            ``slot_written``                             8    0.299 8.1
-   ``u_dlc.u_cg_slot``               ``read_valid``, ``read_real``,               5    0.127 3.7
-                                     ``read_frame``
-   ``u_dlc.u_cg_start``              ``write_block``, ``frame_accepted``,         4    0.168 2.4
-                                     ``frame_parity``
-   ``u_dlc.u_cg_index``              ``write_index``                              4    0.299 -0.5
-   ``u_dlc.u_cg_branch``             ``read_branch``                              4    0.406 -0.4
-   ``u_regs.u_cg_log_addr``          ``log_read_addr``                            8    0.003 8.2
-   ``u_regs.u_cg_hold``              ``reset_hold``                               5    0.005 4.1
-   Total, 43 gates                                                                697        758
-   ================================= ============================================ ==== ===== ========
+   ================================== ============================================ ==== ===== ========
+   Gate                               Registers                                    Bits Pass  Expected
+                                                                                        share (uW)
+   ================================== ============================================ ==== ===== ========
+   ``u_acc0/1.u_cg_frame``            ``frame_number``, ``window_position``,       50   0.022 61.7 each
+                                      ``window_w``, ``window_a``,
+                                      ``window_first``, ``frame_last``
+   ``u_acc0.u_cg_close``              ``close_*``, ``acc_window_first_frame``      27   0.006 32.3
+   ``u_acc1.u_cg_close``              ``close_*``                                  11   0.006 11.3
+   ``u_acc0/1.u_cg_sweep``            ``sweep_active``, ``sweep_address``          6    0.005 5.5 each
+   ``u_acc0/1.u_cg_bin_b``            ``subch_b``, ``last_b``                      5    0.299 1.4 each
+   ``u_dec.u_cg_delta``               ``update_delta``, ``window_map``             48   0.006 59.6
+   ``u_dec.u_cg_wideband``            ``wideband``                                 36   0.014 42.7
+   ``u_dec.u_cg_decide``              ``decide_margin``, ``decide_target``,        32   0.006 40.8
+                                      ``decide_mask``
+   ``u_dec.u_cg_window``              ``window_margin``, ``window_target``,        32   0.006 40.6
+                                      ``window_mask``
+   ``u_dec.u_cg_level``               ``chain_level``                              32   0.011 36.5
+   ``u_dec.u_cg_max``                 ``chain_max``                                32   0.027 36.3
+   ``u_dec.u_cg_first_frame``         ``decide_first_frame``                       16   0.090 18.5
+   ``u_dec.u_cg_map``                 ``map``                                      16   0.046 14.3
+   ``u_dec.g_queue[*].u_cg_pointer``  ``write_ptr``, ``read_ptr``, ``count``       13   0.134 11.6 each
+   ``u_dec.u_cg_phase``               ``phase``, ``running``                       8    0.251 3.4
+   ``u_dec.u_cg_votes``               ``votes``                                    4    0.006 2.6
+   ``u_gain.g_chain[*].u_cg_holdoff`` ``holdoff_count``                            16   0.003 20.0 each
+   ``u_gain.g_chain[*].u_cg_event``   ``event_last``                               16   0.004 18.6 each
+   ``u_sts.u_cg_wdata``               ``mem_wdata``                                32   0.046 27.1
+   ``u_sts.u_cg_pop``                 ``prefetch_read_ptr``, ``out_word``,         11   0.046 10.8
+                                      ``out_slot``
+   ``u_sts.u_cg_read``                ``read_slot``, ``read_word``                 8    0.046 7.2
+   ``u_sts.u_cg_address``             ``mem_addr``                                 8    0.090 5.9
+   ``u_sts.u_cg_queued``              ``queued``                                   5    0.009 4.1
+   ``u_sts.u_cg_windows``             ``read_windows``                             5    0.009 4.1
+   ``u_sts.u_cg_tail``                ``tail_slot``                                4    0.006 2.3
+   ``u_dlc.u_cg_count``               ``frames_written``                           16   0.022 17.4
+   ``u_dlc.u_cg_written``             ``slot_written``                             8    0.299 8.1
+   ``u_dlc.u_cg_slot``                ``read_valid``, ``read_real``,               5    0.127 3.7
+                                      ``read_frame``
+   ``u_dlc.u_cg_start``               ``write_block``, ``frame_accepted``,         4    0.168 2.4
+                                      ``frame_parity``
+   ``u_dlc.u_cg_index``               ``write_index``                              4    0.299 -0.5
+   ``u_dlc.u_cg_branch``              ``read_branch``                              4    0.406 -0.4
+   ``u_regs.u_cg_log_addr``           ``log_read_addr``                            8    0.003 8.2
+   ``u_regs.u_cg_hold``               ``reset_hold``                               5    0.005 4.1
+   Total, 43 gates                                                                 697        758
+   ================================== ============================================ ==== ===== ========
 
 Two gates do not meet the rule by this estimate. ``u_dlc.u_cg_index`` and
 ``u_dlc.u_cg_branch`` sit on words of four bits that change on 30% and
@@ -1746,16 +1747,22 @@ port.
   the gated edges of each pin are counted and printed.
 * ``make clock-gating-scan`` shifts the stitched netlist for as many
   cycles as the longest chain takes and more, and every clock gate found
-  in the netlist must pass the clock on every shift cycle.
+  in the netlist must pass the clock on every shift cycle. Each of 16
+  loads ends in a capture cycle with ``scan_en`` low and ``scan_mode``
+  high, in which a gate must pass the clock exactly when its enable is
+  high. Two loads leave every flop at 0 and at 1 and the others are
+  random, and every gate must be seen with its enable low in at least
+  one capture cycle, so that a test enable on ``scan_mode`` cannot pass.
 
 Each has a bad case that must fail (``make clock-gating-lockstep-case``
 and ``clock-gating-scan-case``): delay-line write gates enabled by the
 chain pair's sample valid, which only the gate assertion sees, the gate of
 ``u_dec``'s window settings on the window close instead of the window
-start, which only the comparison sees, and a netlist with the test enable
-of one gate tied low. The four-state reset check runs on release 1.4's
-RTL and final netlist, with its bad case patched into that RTL, and
-sign-off proves the final netlist equal to that RTL.
+start, which only the comparison sees, and two netlists with the test
+enable of one gate tied low and on ``scan_mode``. The four-state reset
+check runs on release 1.4's RTL and final netlist, with its bad case
+patched into that RTL, and sign-off proves the final netlist equal to
+that RTL.
 
 13.4 Clock tree and timing
 --------------------------
@@ -1837,3 +1844,176 @@ release 1.3. The repair buffers drew 0.297 mW more. The standard cells
 save 2.756 mW against release 1.1 (10.6%) and 0.910 mW against release
 1.3. The run record "Clock gates in the RTL, release 1.4" gives the
 breakdown by class and every run.
+
+14 Release 1.5: spare and revision cells
+========================================
+
+Release 1.5 is release 1.4 with spare-cell clusters over the standard-cell
+area and a metal-programmable revision field in the ``ID`` register, so
+that a change of function found after tape-out can be made in the metal
+layers alone and read back by software. Its function, die, pins, macro
+places, flow and power goals are those of release 1.4, and every port sees
+the values and cycles of release 1.4. The revision cells are the patch
+``eco/spare_cells/rtl.patch``, which make applies after release 1.4's
+patches to a copy in ``build/spare_cells/src`` (``make
+spare-cells-source``). The spare cells are placed by the layout flow, and
+the build is ``make GRADE=spare``.
+
+14.1 Revision cells
+-------------------
+
+The low four bits of ``ID`` are the metal revision. Each bit is driven by
+its own net from one cell of a pair of kit tie cells in the register file,
+``u_regs.g_revision[i].u_high`` (``TIEHIx1``) and
+``u_regs.g_revision[i].u_low`` (``TIELOx1``), and the other cell of the
+pair is left unloaded. A metal change moves a bit by moving its net to
+the other cell of the pair. Release 1.5 reads ``0x44414701``, as every
+release before it.
+
+.. table:: Revision cells of release 1.5
+
+   ===== ====================== =================================
+   Bit   Loaded cell            Unloaded cell
+   ===== ====================== =================================
+   0     ``u_high`` (1)         ``u_low``
+   1     ``u_low`` (0)          ``u_high``
+   2     ``u_low`` (0)          ``u_high``
+   3     ``u_low`` (0)          ``u_high``
+   ===== ====================== =================================
+
+Synthesis keeps all eight cells with ``dont_touch``, and the read logic of
+``ID`` takes each bit from its cell's net as a signal. Without the keep,
+synthesis removed the four unloaded cells. The layout flow places the
+unloaded cell of each pair against the right edge of the loaded one,
+fixes both, and keeps them through repair and recovery. A trial edit of
+the final netlist that moves bit 0 to its ``u_low`` and changes nothing
+else reads ``0x44414700`` in gate-level simulation (``make GRADE=spare
+revision-trial``). The trial fails on a netlist whose bit 0 loads are tied
+to a constant with both cells in place, where the edit changes nothing.
+
+14.2 Spare cells
+----------------
+
+Spare cells stand in 117 clusters on a grid of 13 columns and 9 rows, one
+cluster at the middle of each tile of the core, a pitch of 14.05 um by
+13.53 um. A cluster whose point falls in a macro halo is moved to the
+nearest place outside it (13 clusters, by 2.9 to 7.3 um), and a cluster
+in the input or output band joins that band's region. Each cluster holds
+the LVT cells listed below, named ``spare_<column>_<row>_<cell>`` with
+columns counted from the west edge and rows from the south edge.
+
+.. table:: Contents of a spare cluster
+
+   ============= ============ ======= ==========================================
+   Cell          Kit cell     Count   Names
+   ============= ============ ======= ==========================================
+   NAND2         ``NAND2x1``  2       ``nand2_0``, ``nand2_1``
+   NOR2          ``NOR2x1``   2       ``nor2_0``, ``nor2_1``
+   Inverter      ``INVx1``,   2       ``inv_0``, ``inv_1``
+                 ``INVx2``
+   AOI21, OAI21  ``x1``       2       ``aoi21``, ``oai21``
+   AOI22, OAI22  ``x1``       2       ``aoi22``, ``oai22``
+   XOR2          ``XOR2x1``   1       ``xor2``
+   Buffer        ``BUFx4``    1       ``buf``
+   Scan flop     ``SDFHx1``   1       ``flop``
+   Tie cells     ``TIEHIx1``, 2       ``tiehi``, ``tielo``
+                 ``TIELOx1``
+   ============= ============ ======= ==========================================
+
+Every spare input is on the cluster's own low net
+(``spare_<column>_<row>_low``), the flop's clock, data, scan input and
+scan enable included, and every spare output is open, so the tie-high
+cell is free for an ECO. The flop is therefore no sink of the clock tree,
+draws no clock power and stands outside the scan chains. An ECO that uses
+it joins its clock to a ``clk_core`` leaf and its scan enable to
+``scan_en`` and splices it into the nearest chain, so that the block stays
+full scan.
+
+Every spare carries ``dont_touch``, the flop included. The plan kept the
+flop free of it because the tree builder stops on a ``dont_touch`` flop,
+but with its clock pin tied low the flop is no sink and the tree was built
+without a stop, while the setup repair after placement swapped a free
+flop to RVT. Each stage after the insertion also counts the clusters,
+their flavour and their ties, and stops on any change.
+
+The 117 clusters hold 1,755 cells and 199.6 um2 (0.90 points of the
+core), and leak 1.69 uW at TT on the workload (run spare_record). The
+farthest standard-cell row site lies 8.64 um from the nearest cell of a
+complete cluster. ``make GRADE=spare check-spares`` checks the final layout:
+every cluster present with its full contents and masters, inputs on its
+own tie nets, outputs open, the flop's four inputs low, no spare on a
+clock net or in a scan chain, and the reach within 12 um. It fails on the
+layout with cluster ``spare_6_4`` removed (reach 12.05 um) and on the
+layout with one spare input left floating.
+
+14.3 Layout and timing
+----------------------
+
+A metal-only fix can neither add nor resize a cell, so the control units
+keep room for one. The ECO stage repairs every endpoint of ``u_gain``,
+``u_dec``, ``u_regs``, ``u_ring`` and ``u_sts`` up to 50 ps of setup at
+SS, and the recovery stage stops at 50 ps on them, against 16 ps and
+10 ps elsewhere. An endpoint that enters the recovery below 50 ps keeps
+its slack. The worst setup of each control unit at SS is listed below
+from the path-class report of the final layout.
+
+.. table:: Worst setup at SS of the control units (run spare_flow)
+
+   ============ ============ =============================================
+   Unit         Release 1.5  Release 1.4
+   ============ ============ =============================================
+   ``u_gain``   38.9 ps      10.0 ps
+   ``u_dec``    50.1 ps      10.2 ps
+   ``u_regs``   50.4 ps      10.2 ps
+   ``u_ring``   over 200 ps  over 200 ps
+   ``u_sts``    47.5 ps      7.0 ps
+   ============ ============ =============================================
+
+Four endpoints of ``u_gain`` stay below 50 ps: the enables of the three
+chain clock gates (38.9 to 41.3 ps) and ``event_clean_held`` (46.2 ps).
+The repair did not lift them. The ``u_sts`` figure is the ``sts_ready``
+input port path, where 11 endpoints stay under 50 ps. The ``gain_strobe``
+register, where the change of release 1.5.1 lands, keeps 56.1 ps at SS
+with sign-off's extraction (run spare_record), and the gain code registers
+60.3 ps or more.
+
+14.4 Targets
+------------
+
+The goals of release 1.5 are release 1.4's, unchanged, in
+``signoff/duitama_agc_spare.toml`` (section 13.5). Every limit of the
+1.125 GHz grade holds. The committed abstract, timing models and
+base-layer digests are checked against the rebuilt layout by sign-off.
+The digests cover every GDS layer up to and including ``M1`` (wells, fins,
+gates, diffusion contacts, ``V0``, ``M1``, the implant and flavour
+layers and the cell boundaries), so a clean checkout proves that it
+rebuilds the base layers that were released. The utilization is reported
+against 54%, and the build's band is release 1.4's moved up by the
+199.6 um2 of the spares (0.90 points), 52.8% to 54.8%. The eight revision
+cells add 0.35 um2.
+
+14.5 Results of release 1.5
+---------------------------
+
+Release 1.5 draws 59.81 mW at TT on the workload, against 59.80 mW for
+release 1.4 (run spare_record of the sign-off's power check, against run
+cg_record), and meets every goal, as listed below.
+
+.. table:: Goals of release 1.5 against the result (run spare_record, mW)
+
+   ============================== ========== ======= =======
+   Figure                         Bound      1.4     1.5
+   ============================== ========== ======= =======
+   Macro power                    37.685     36.627  36.625
+   Standard-cell power            23.332     23.169  23.183
+   Total power                    61.017     59.795  59.808
+   Clock power                    4.591      4.445   4.432
+   Leakage power                  0.940      0.927   0.929
+   ============================== ========== ======= =======
+
+The standard cells draw 0.014 mW more than in release 1.4, of which
+1.7 uW is the spares' leakage. A recovery of the same ECO result without
+the 50 ps stop drew 0.27 mW less at the stage's own power report with
+release 1.4's activity, which is the cost of the control units' margin
+on that measure. The abstract equals release 1.1's in pins, size and
+obstructions, so release 1.5 drops in for releases 1.1, 1.3 and 1.4.

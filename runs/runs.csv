@@ -125,3 +125,21 @@ whole_10,signoff,,,,,,,,"make signoff of a clean checkout of 1288011 with an emp
 release_gated,signoff,SS,11.2,0.0,3.8,0,0,10045,"signoff run signoff/duitama_agc_gated.toml --release on the project's build of d54e25c's layout: SIGNOFF PASS, 30 passed (rebuilt 4/4, lock 2/2, record 18/18, goals 8/8)"
 lock_8,signoff,,,,,,,,"signoff run --only lock for releases 1.0, 1.1, 1.2 and 1.3 on the project's checkout: PASS each"
 ci_44d90bb,ci,,,,,,,,".ci/run on a clean clone of 44d90bb with an empty HOME: exit 0 in 14.5 min (lockstep checks, their bad cases and the gated bench and coverage included)"
+mutant103_lockstep,rtl,,,,,,,,"sign-off survivor 103 (u_fft0.delay1_re[4] shifts in reset, patch fft_shift_in_reset) on release 1.4's copy under the lockstep comparison with release 1.1: caught in core_reset (edge 1478 from zero start, edge 1 in four states), 11 of 12 runs pass"
+cg_invariants,rtl,,,,,,,,"make clock-gating-invariants on release 1.4's copy: 12 of 12 runs pass every invariant; kept patches fft_shift_in_reset, rssi_gate_power, acc_square_bit1 pass; bad inputs fail"
+extra_bench_trial,signoff,,,,,,,,"lockstep bench as [[extra_bench]] of a copy of the gated configuration: design and bench judge only the design's bench, coverage passes, mutants refuse it (the bench does not build on the flat mutated netlist: no u_acc0 inside dut)"
+rev_synth,synth,,,,,,,10117,"release 1.5 RTL with SYNTH_DONT_TOUCH on the eight revision cells: 59193 cells, all eight kept, ID bits read through logic; without the keep 58524 cells and the four unloaded cells removed"
+rev_trial,gatesim,,,,,,,,"make GRADE=spare revision-trial on the synthesized netlist: ID 0x44414701, 0x44414700 with bit 0 moved to its TIELO; constant-bit case fails"
+spare_lockstep,rtl,,,,,,,,"make spare-lockstep (release 1.4 reference, release 1.5 under test): 12 of 12 runs in both passes, 11215 bits a cycle, no difference; revision-2 and fft_shift_in_reset cases fail"
+spare_trial,10_eco,SS,13.7,0.0,,,,,"spare flow trials: clusters outside band regions left a site 35 um from a cluster; a free spare flop was swapped to RVT by repair; ECO at the default price stopped at 13.7 ps with 19 control-unit endpoints under 50 ps"
+spare_eco_price,10_eco,SS,17.3,0.0,,,,,"ECO_AREA_PER_PERIOD 20: 518 buffers (+48 um2), 4 control-unit endpoints under 50 ps (worst 38.3 ps)"
+spare_recover_50,11_recover,SS,,,,,,,"recovery stopping at 50.0 ps on the control units failed: final extraction left one endpoint at 49.99 ps; trials now keep 50.1 ps"
+spare_flow,11_recover,SS,10.0,0.0,4.6,,0,11803,"release 1.5 final layout: 117 clusters, 1755 spare cells (199.6 um2), 4 revision pairs side by side; u_gain 38.9 ps, u_dec 50.1, u_regs 50.4, u_sts 47.5 at SS; reach 8.64 um"
+spare_nomargin,11_recover,SS,,,,,,,"recovery of spare_flow's ECO result without the 50 ps stop: 111.80 mW against 112.07 mW with it at the stage's named-only power report, a cost of 0.27 mW"
+spare_1,signoff,SS,13.8,0.0,4.0,0,0,10217,"first sign-off of release 1.5: FAIL on record alone (no row yet), 29 passed, goals met (59.808 mW total, 23.183 std, 0.929 leakage)"
+spare_moved,signoff,,,,,,,,"signoff --only rebuilt with the digests of the layout with one inverter moved one site: FAIL, views/spare/base_layers.txt differs"
+spare_record,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run signoff/duitama_agc_spare.toml --record on the rebuilt layout (same DEF as spare_flow): SIGNOFF PASS, 29 passed; every project check passed and every bad input failed (45.1 min with the rebuild)"
+ci_0aeb066,ci,,,,,,,,".ci/run on a clean clone of 0aeb066 beside the whole run (load about 20 on 15 cores): exit 0 in 20.3 min, with release 1.5's bench and coverage and the invariants of release 1.4's copy added"
+whole_11,signoff,,,,,,,,"make signoff of a clean checkout of 0aeb066 with an empty HOME (five jobs side by side, 95.5 min, exit 0): releases 1.0, 1.1 (ECO), 1.2, 1.4 and 1.5 SIGNOFF PASS 29/30/29/29/29, release 1.3 SIGNOFF OPEN 28 passed, goals open; lock not applicable in the clone; release 1.5 figures equal spare_record, digests rebuilt equal; every project check passes and every bad input fails"
+lock_9,signoff,,,,,,,,"signoff run --only lock for releases 1.0, 1.1, 1.2, 1.3 and 1.4 on the project's checkout: PASS each"
+release_spare,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run signoff/duitama_agc_spare.toml --release on the project's build of 0aeb066's layout: SIGNOFF PASS, 30 passed (rebuilt 5/5 with the base-layer digests, lock 2/2, record 18/18, goals 8/8)"
