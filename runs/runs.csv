@@ -143,3 +143,4 @@ ci_0aeb066,ci,,,,,,,,".ci/run on a clean clone of 0aeb066 beside the whole run (
 whole_11,signoff,,,,,,,,"make signoff of a clean checkout of 0aeb066 with an empty HOME (five jobs side by side, 95.5 min, exit 0): releases 1.0, 1.1 (ECO), 1.2, 1.4 and 1.5 SIGNOFF PASS 29/30/29/29/29, release 1.3 SIGNOFF OPEN 28 passed, goals open; lock not applicable in the clone; release 1.5 figures equal spare_record, digests rebuilt equal; every project check passes and every bad input fails"
 lock_9,signoff,,,,,,,,"signoff run --only lock for releases 1.0, 1.1, 1.2, 1.3 and 1.4 on the project's checkout: PASS each"
 release_spare,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run signoff/duitama_agc_spare.toml --release on the project's build of 0aeb066's layout: SIGNOFF PASS, 30 passed (rebuilt 5/5 with the base-layer digests, lock 2/2, record 18/18, goals 8/8)"
+ci_5278659,ci,,,,,,,,".ci/run on a clean clone of 5278659 with an empty HOME on an idle machine: exit 0 in 16.8 min"
