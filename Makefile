@@ -879,6 +879,7 @@ include eco/clock_gating/clock_gating.mk
 include eco/clock_gating/checks.mk
 include eco/spare_cells/spare_cells.mk
 include eco/spare_cells/checks.mk
+include eco/gain_strobe/gain_strobe.mk
 
 # Release 1.5 also hands off the digests of its base layers.
 ifeq ($(GRADE),spare)
