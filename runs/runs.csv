@@ -144,3 +144,4 @@ whole_11,signoff,,,,,,,,"make signoff of a clean checkout of 0aeb066 with an emp
 lock_9,signoff,,,,,,,,"signoff run --only lock for releases 1.0, 1.1, 1.2, 1.3 and 1.4 on the project's checkout: PASS each"
 release_spare,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run signoff/duitama_agc_spare.toml --release on the project's build of 0aeb066's layout: SIGNOFF PASS, 30 passed (rebuilt 5/5 with the base-layer digests, lock 2/2, record 18/18, goals 8/8)"
 ci_5278659,ci,,,,,,,,".ci/run on a clean clone of 5278659 with an empty HOME on an idle machine: exit 0 in 16.8 min"
+ci_cda93a3,ci,,,,,,,,".ci/run on a clean clone of cda93a3 with an empty HOME: exit 0 in 17.3 min"
