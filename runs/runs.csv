@@ -145,3 +145,4 @@ lock_9,signoff,,,,,,,,"signoff run --only lock for releases 1.0, 1.1, 1.2, 1.3 a
 release_spare,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run signoff/duitama_agc_spare.toml --release on the project's build of 0aeb066's layout: SIGNOFF PASS, 30 passed (rebuilt 5/5 with the base-layer digests, lock 2/2, record 18/18, goals 8/8)"
 ci_5278659,ci,,,,,,,,".ci/run on a clean clone of 5278659 with an empty HOME on an idle machine: exit 0 in 16.8 min"
 ci_cda93a3,ci,,,,,,,,".ci/run on a clean clone of cda93a3 with an empty HOME: exit 0 in 17.3 min"
+eco_trial1,eco,SS,2.7,0.0,4.6,,0,,"first trial of the release 1.5.1 ECO on release 1.5's routed layout: spare_11_5 NAND2 and INV on the strobe, revision bits 0 and 1 moved; 9 nets rerouted, every other net held as special wiring, 0 cells added/removed/moved, router DRC 0; gain_strobe setup at SS 50.4 -> 2.7 ps (0.7 ps without M1)"
