@@ -19,17 +19,20 @@ set core  [$block getCoreArea]
 
 # The registers whose names match, and the logic of their input cones back
 # to the previous registers, are held between x0 and x1 (um from the
-# core's west edge) over the full height. Synthesis keeps only register
+# core's west edge) over the full height, or between y0 and y1 where a
+# band runs along x. Synthesis keeps only register
 # names, so the cones stand in for each unit's logic. The regions are
 # inclusive, so repair buffers may still use their rows.
-proc hold_band {name pattern x0 x1} {
+proc hold_band {name pattern x0 x1 {y0 ""} {y1 ""}} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
     set dbu   [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {[$core xMin] + round($x0 * $dbu)}] [$core yMin] \
-        [expr {[$core xMin] + round($x1 * $dbu)}] [$core yMax]
+    set low  [expr {$y0 eq "" ? [$core yMin] : [$core yMin] + round($y0 * $dbu)}]
+    set high [expr {$y1 eq "" ? [$core yMax] : [$core yMin] + round($y1 * $dbu)}]
+    odb::dbBox_create $region [expr {[$core xMin] + round($x0 * $dbu)}] $low \
+        [expr {[$core xMin] + round($x1 * $dbu)}] $high
     set group [odb::dbGroup_create $region $name]
 
     set queue {}
@@ -64,9 +67,10 @@ proc hold_band {name pattern x0 x1} {
 # core, because the sample inputs have over 500 ps to spare. The ring node
 # and the register file are left free, because held to the north edge they
 # drew the coefficient bank off the midline.
-set core_width [expr {[$core dx] / double($dbu)}]
-hold_band input_band  {^u_(band|trk\d|dlc)\.} 0.0 15.0
-hold_band output_band {^u_(dec|gain|sts)\.} 154.4 $core_width
+set core_width  [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+source $::env(FLOORPLAN_PLAN)
+hold_bands
 
 # ----------------------------------------------------------------------
 # Placement

@@ -70,9 +70,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -off
 
 # The filter band draws about twice the mean current density (four
 # buffers and both multiplier arrays), so M7 gets a second set of straps
-# halfway between the first from x = 15 to 81.0 um.
-set filter_west 15.0
-set filter_east 81.0
+# halfway between the first from filter_west to filter_east of the plan.
+source $::env(FLOORPLAN_PLAN)
 set filter_first [expr {1.000 + 5.4}]
 while {$filter_first < $filter_west} {
     set filter_first [expr {$filter_first + 10.8}]

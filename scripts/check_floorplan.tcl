@@ -7,6 +7,9 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(CHECK_DEF)
 
+# The outline, pin edges and shape of the build's plan
+source $::env(FLOORPLAN_PLAN)
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -32,7 +35,20 @@ proc um {value} { expr {$value / double($::dbu)} }
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
-judge outline/aspect [expr {abs($aspect - 1.5) <= 0.02}] [format "core %.1f x %.1f um is %.3f:1, not 1.5:1" $core_width $core_height $aspect]
+if {$plan_shape eq "wide"} {
+    judge outline/aspect [expr {abs($aspect - 1.5) <= 0.02}] [format "core %.1f x %.1f um is %.3f:1, not 1.5:1" $core_width $core_height $aspect]
+} else {
+    # Width and height within one row height plus one site, and the die
+    # within the specification's 22,950 um2
+    judge outline/square [expr {abs($core_width - $core_height) <= 0.270 + 0.054 + 1e-6}] \
+        [format "core %.3f x %.3f um differs by more than a row and a site" $core_width $core_height]
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    judge outline/die [expr {$die_area <= 22950.0}] [format "die of %.1f um2 above 22,950 um2" $die_area]
+}
+set sites [expr {round($core_width / 0.054)}]
+set rows  [expr {round($core_height / 0.270)}]
+judge outline/plan [expr {$sites == $plan_sites && $rows == $plan_rows}] \
+    "core of $sites sites by $rows rows, planned $plan_sites by $plan_rows"
 
 set cell_area  0.0
 set macro_area 0.0
@@ -63,10 +79,33 @@ proc pin_side {inst} {
 }
 
 set mid [expr {([$core yMin] + [$core yMax]) / 2}]
+set mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach inst $macros {
     set name [$inst getName]
     set box  [$inst getBBox]
     set north [expr {([$box yMin] + [$box yMax]) / 2 > $mid}]
+    set west  [expr {([$box xMin] + [$box xMax]) / 2 < $mid_x}]
+    if {$plan_shape eq "square"} {
+        # Lane 0 in the west half, lane 1 in the east. Buffers face their
+        # lane's multipliers, the accumulators their lane's logic, and the
+        # log stands in the east half, clear of the east edge's pins.
+        if {[regexp {u_buf_([eo])([01])} $name -> parity lane]} {
+            set want [expr {$lane == 0 ? "east" : "west"}]
+            judge macro/$name/side [expr {[pin_side $inst] eq $want}] "pins face [pin_side $inst], not $want"
+            judge macro/$name/lane [expr {$west == ($lane == 0)}] "lies in the wrong half"
+        } elseif {[regexp {u_acc([01])} $name -> lane]} {
+            set want [expr {$lane == 0 ? "west" : "east"}]
+            judge macro/$name/side [expr {[pin_side $inst] eq $want}] "pins face [pin_side $inst], not $want"
+            judge macro/$name/lane [expr {$west == ($lane == 0)}] "lies in the wrong half"
+        } elseif {[regexp {u_log} $name]} {
+            set east_gap [um [expr {[$core xMax] - [$box xMax]}]]
+            judge macro/$name/east [expr {!$west && $east_gap >= 14.95}] \
+                [format "stands %s, %.1f um from the east edge, not in the east half 15 um or more in from it" [expr {$west ? "west" : "east"}] $east_gap]
+        } else {
+            judge macro/$name/known 0 "no place is planned for it"
+        }
+        continue
+    }
     if {[regexp {u_buf_([eo])([01])} $name -> parity lane]} {
         set want [expr {$parity eq "e" ? "east" : "west"}]
         judge macro/$name/side [expr {[pin_side $inst] eq $want}] "pins face [pin_side $inst], not $want"
@@ -136,20 +175,21 @@ proc edge_of {bterm} {
     return $best
 }
 
-set sides {
-    smp_*      west
-    gain_*     east
-    sts_*      east
-    ring_*     north
-    clk_ring   north
-    rst_ring_n north
-    clk_core   south
-    rst_core_n south
-    scan_*     south
-}
-# Bits of chains 0 and 1 face lane 0 in the north half of their edge.
+set sides $plan_pin_sides
+
+# On the 1.5:1 die the bits of chains 0 and 1 face lane 0 in the north
+# half of their edge; on the square the sample bits of chains 0 and 1
+# lie in the west half of the south edge.
 set lanes {smp_i 12 smp_q 12 smp_ovl 1 gain_code 7 sts_rssi 8}
+if {$plan_shape eq "square"} {
+    set lanes {smp_i 12 smp_q 12 smp_ovl 1}
+}
 set die_mid [expr {([$die yMin] + [$die yMax]) / 2}]
+set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2}]
+proc pin_centre {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -163,8 +203,10 @@ foreach bterm [$block getBTerms] {
     if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] && [dict exists $lanes $bus]} {
         set box [$bterm getBBox]
         set north [expr {([$box yMin] + [$box yMax]) / 2 > $die_mid}]
+        set west  [expr {([$box xMin] + [$box xMax]) / 2 < $die_mid_x}]
         set lane [expr {$bit / [dict get $lanes $bus] < 2 ? 0 : 1}]
-        judge pin/$name/lane [expr {$north == ($lane == 0)}] "lane $lane bit in the wrong half"
+        set first [expr {$plan_shape eq "square" ? $west : $north}]
+        judge pin/$name/lane [expr {$first == ($lane == 0)}] "lane $lane bit in the wrong half"
     }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
@@ -172,6 +214,68 @@ foreach bterm [$block getBTerms] {
             if {$layer ni {M4 M5}} { judge pin/$name/layer 0 "on $layer, not M4 or M5" }
         }
     }
+}
+
+# The square's pin map: each chain's sample bits together, gain and
+# status on the east edge's northern two thirds with gain north of
+# status, the ring within 25 um of the north edge's middle, the core
+# clock and reset within 10 um of the west edge's middle, and every pin
+# at least 5 um clear of every macro.
+if {$plan_shape eq "square"} {
+    set spans {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^smp_(i|q|ovl)\[(\d+)\]$} [$bterm getName] -> bus bit]} {
+            set chain [expr {$bus eq "ovl" ? $bit : $bit / 12}]
+            lassign [pin_centre $bterm] x y
+            dict lappend spans $chain $x
+        }
+    }
+    dict for {chain xs} $spans {
+        set low  [tcl::mathfunc::min {*}$xs]
+        set high [tcl::mathfunc::max {*}$xs]
+        set strays {}
+        dict for {other others} $spans {
+            if {$other == $chain} continue
+            foreach x $others { if {$x > $low && $x < $high} { lappend strays $other } }
+        }
+        judge pin/chain$chain/together [expr {![llength $strays]}] \
+            "bits of chains [lsort -unique $strays] lie among those of chain $chain"
+    }
+
+    set gain_low inf
+    set status_high -inf
+    set east_low inf
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        lassign [pin_centre $bterm] x y
+        if {[string match gain_* $name]} { set gain_low [expr {min($gain_low, $y)}] }
+        if {[string match sts_* $name]}  { set status_high [expr {max($status_high, $y)}] }
+        if {[string match gain_* $name] || [string match sts_* $name]} { set east_low [expr {min($east_low, $y)}] }
+        if {$name in {ring_in ring_out clk_ring rst_ring_n} || [string match ring_* $name]} {
+            judge pin/$name/middle [expr {abs($x - $die_mid_x) <= 25.0 * $dbu}] [format "%.1f um from the north edge's middle" [um [expr {abs($x - $die_mid_x)}]]]
+        }
+        if {$name in {clk_core rst_core_n}} {
+            judge pin/$name/middle [expr {abs($y - $die_mid) <= 10.0 * $dbu}] [format "%.1f um from the west edge's middle" [um [expr {abs($y - $die_mid)}]]]
+        }
+    }
+    judge pin/gain_north_of_status [expr {$gain_low > $status_high}] \
+        [format "lowest gain pin at %.1f um, highest status pin at %.1f um" [um $gain_low] [um $status_high]]
+    judge pin/east_northern_two_thirds [expr {$east_low >= [$die yMin] + [$die dy] / 3.0}] \
+        [format "an east pin at %.1f um, below the northern two thirds" [um $east_low]]
+
+    set close {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set pin [$bterm getBBox]
+        foreach inst $macros {
+            set box [$inst getBBox]
+            set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+            set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+            set gap [um [expr {hypot($dx, $dy)}]]
+            if {$gap < 5.0} { lappend close [format "%s %.1f um from %s" [$bterm getName] $gap [$inst getName]] }
+        }
+    }
+    judge pin/macro_clearance [expr {![llength $close]}] "[llength $close] pins within 5 um of a macro: [join [lrange $close 0 4] {, }]"
 }
 
 # ----------------------------------------------------------------------

@@ -31,13 +31,13 @@ proc read_text {path} {
     return $text
 }
 
-foreach name {VIEWS_NETLIST VIEWS_DEF VIEWS_LEF VIEWS_LIBS VIEWS_SDC} {
+foreach name {VIEWS_NETLIST VIEWS_DEF VIEWS_LEF VIEWS_LIBS VIEWS_SDC FLOORPLAN_PLAN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         judge inputs 0 "$name is not given"
         finish
     }
 }
-foreach path [concat $::env(VIEWS_NETLIST) $::env(VIEWS_DEF) $::env(VIEWS_LEF) $::env(VIEWS_LIBS) $::env(VIEWS_SDC)] {
+foreach path [concat $::env(VIEWS_NETLIST) $::env(VIEWS_DEF) $::env(VIEWS_LEF) $::env(VIEWS_LIBS) $::env(VIEWS_SDC) $::env(FLOORPLAN_PLAN)] {
     if {![file isfile $path] || [file size $path] == 0} {
         judge inputs 0 "$path is missing or empty"
         finish
@@ -230,17 +230,9 @@ proc def_shapes {name} {
     lsort $shapes
 }
 
-set sides {
-    smp_*      west
-    gain_*     east
-    sts_*      east
-    ring_*     north
-    clk_ring   north
-    rst_ring_n north
-    clk_core   south
-    rst_core_n south
-    scan_*     south
-}
+# The pin edges of the build's plan
+source $::env(FLOORPLAN_PLAN)
+set sides $plan_pin_sides
 proc edge_of {box} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -2,7 +2,8 @@
 # duitama_agc.toml    Sign-off configuration of duitama_agc
 # ----------------------------------------------------------------------
 
-include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
+include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml",
+           "signoff/duitama_agc.feed_wide.toml"]
 design  = "design.json"
 
 [vars]

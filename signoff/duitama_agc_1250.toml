@@ -2,7 +2,8 @@
 # duitama_agc_1250.toml    Sign-off of the 1.25 GHz grade
 # ----------------------------------------------------------------------
 
-include = ["signoff/duitama_agc_1250.limits.toml", "signoff/duitama_agc.common.toml"]
+include = ["signoff/duitama_agc_1250.limits.toml", "signoff/duitama_agc.common.toml",
+           "signoff/duitama_agc.feed_wide.toml"]
 
 # The function of release 1.1, from its patched copy, with clk_core at
 # 800 ps (make GRADE=1250 grade-design)

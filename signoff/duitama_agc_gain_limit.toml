@@ -2,7 +2,8 @@
 # duitama_agc_gain_limit.toml    Sign-off of the GAIN limit ECO
 # ----------------------------------------------------------------------
 
-include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
+include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml",
+           "signoff/duitama_agc.feed_wide.toml"]
 
 # The patched copy of the RTL, model, vectors and bench
 design = "build/gain_limit/src/design.json"

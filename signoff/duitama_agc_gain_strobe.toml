@@ -2,7 +2,8 @@
 # duitama_agc_gain_strobe.toml    Sign-off of release 1.5.1 (metal ECO)
 # ----------------------------------------------------------------------
 
-include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
+include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml",
+           "signoff/duitama_agc.feed_wide.toml"]
 
 # Release 1.5's function with the patches of eco/gain_strobe: the strobe
 # on every GAIN write and revision 2, at 889 ps

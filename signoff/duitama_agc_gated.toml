@@ -2,7 +2,8 @@
 # duitama_agc_gated.toml    Sign-off of release 1.4 (RTL clock gates)
 # ----------------------------------------------------------------------
 
-include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
+include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml",
+           "signoff/duitama_agc.feed_wide.toml"]
 
 # The function of release 1.1 with the clock gates of eco/clock_gating,
 # from its patched copy, at 889 ps

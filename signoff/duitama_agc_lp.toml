@@ -2,7 +2,8 @@
 # duitama_agc_lp.toml    Sign-off of the low-power build (release 1.3)
 # ----------------------------------------------------------------------
 
-include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
+include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml",
+           "signoff/duitama_agc.feed_wide.toml"]
 
 # The function of release 1.1, from its patched copy, at 889 ps
 design = "build/gain_limit/src/design.json"

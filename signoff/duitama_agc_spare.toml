@@ -2,7 +2,8 @@
 # duitama_agc_spare.toml    Sign-off of release 1.5 (spare cells)
 # ----------------------------------------------------------------------
 
-include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml"]
+include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml",
+           "signoff/duitama_agc.feed_wide.toml"]
 
 # Release 1.4's function with the revision cells of eco/spare_cells,
 # from its patched copy, at 889 ps

@@ -49,9 +49,9 @@ spare-cells-source: $(SPARE_CELLS_DESIGN)
 # a prerequisite, so that the check never starts a layout.
 REVISION_NETLIST ?= $(FINAL).v
 REVISION_DIR     ?= $(CHECK_DIR)/revision
-REVISION         := 0x1
-REVISION_ID      := 44414701
-REVISION_ID_EDIT := 44414700
+REVISION         ?= 0x1
+REVISION_ID      ?= 44414701
+REVISION_ID_EDIT ?= 44414700
 
 # $(call revision_read,NETLIST,NAME,ID): the ID read of a netlist, with its
 # figure
