@@ -368,8 +368,8 @@ signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
 # Release 1.0 with its ECO, the 1.25 GHz grade, the low-power build,
-# release 1.4, and release 1.5 with its metal ECO go side by side in five
-# jobs, each building its layouts at THREADS and then signing them off.
+# release 1.4, release 1.5 with its metal ECO, and release 2.0 go side by
+# side in six jobs, each building its layouts at THREADS and then signing them off.
 # Within a job the targets run in turn (-j1),
 # because the views take the layout as it stands and do not start it. The
 # sign-off command runs one at a time, since each run takes most of the
@@ -382,10 +382,10 @@ SIGNOFF_SERIAL  = mkdir -p build && flock $(SIGNOFF_LOCK)
 SIDE_BY_SIDE    = --no-print-directory -j1 -o $(GAIN_LIMIT_DESIGN) -o $(CLOCK_GATING_DESIGN) -o $(SPARE_CELLS_DESIGN) \
                   -o $(GAIN_STROBE_DESIGN)
 
-.PHONY: signoff signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare
+.PHONY: signoff signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare signoff-square
 signoff:
 	$(MAKE) --no-print-directory gain-limit-source clock-gating-source spare-cells-source gain-strobe-source
-	$(MAKE) --no-print-directory -j5 -k -Orecurse signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare
+	$(MAKE) --no-print-directory -j6 -k -Orecurse signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare signoff-square
 
 signoff-1125:
 	$(MAKE) $(SIDE_BY_SIDE) signoff-base; base=$$?; \
@@ -406,6 +406,9 @@ signoff-spare:
 	    $(MAKE) $(SIDE_BY_SIDE) GRADE=spare signoff-gain-strobe; gain_strobe=$$?; \
 	    [ $$base -eq 0 ] && [ $$gain_strobe -eq 0 ]
 
+signoff-square:
+	$(MAKE) $(SIDE_BY_SIDE) GRADE=square signoff-base
+
 # ----------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------
@@ -417,6 +420,7 @@ ci-signoff: ci-signoff-gain-limit
 	$(MAKE) --no-print-directory GRADE=lp ci-signoff-grade
 	$(MAKE) --no-print-directory GRADE=gated ci-signoff-gated
 	$(MAKE) --no-print-directory GRADE=spare ci-signoff-gated
+	$(MAKE) --no-print-directory GRADE=square ci-signoff-grade
 
 # A build of release 1.1's function differs from it at most in its design
 # description.

@@ -323,6 +323,92 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------
+# Port registers behind the tree
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean arrival, and the tree bounds only the
+# spread of its leaves, so a port's registers can be clocked well before
+# the mean and lose that time from the port's budget. A build may name
+# input ports (PORT_ALIGN) whose capture registers must be clocked no
+# earlier than PORT_ALIGN_MARGIN ps before the mean: each leaf that
+# clocks such registers earlier feeds them through a buffer of its own.
+proc capture_registers {port} {
+    set block [ord::get_db_block]
+    set queue [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    set registers {}
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+                if {![string match ICG* [$master getName]]} { dict set registers [$inst getName] 1 }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    dict keys $registers
+}
+
+if {[info exists ::env(PORT_ALIGN)] && $::env(PORT_ALIGN) ne ""} {
+    estimate_parasitics -placement
+    # The mean over the clk_core registers: the ring node's run on clk_ring,
+    # and the spare flops' clock pins are tied low.
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        if {![[$inst getMaster] isSequential] || [string match u_ring.* [$inst getName]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e9} { lappend arrivals $arrival }
+    }
+    set mean  [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set limit [expr {$mean - $::env(PORT_ALIGN_MARGIN)}]
+    set leaves {}
+    foreach port $::env(PORT_ALIGN) {
+        set early 0
+        set registers [capture_registers $port]
+        foreach name $registers {
+            set pin [get_pins $name/CLK]
+            if {[get_property $pin arrival_max_rise] >= $limit} continue
+            dict lappend leaves [[[$block findInst $name] findITerm CLK] getNet] $name
+            incr early
+        }
+        puts [format "cts: %s captured by %d registers, %d clocked over %s ps before the mean of %.1f ps" \
+                  $port [llength $registers] $early $::env(PORT_ALIGN_MARGIN) $mean]
+    }
+    set index 0
+    dict for {net names} $leaves {
+        set x 0
+        set y 0
+        foreach name $names {
+            lassign [[$block findInst $name] getLocation] ix iy
+            incr x $ix
+            incr y $iy
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {$x / double([llength $names]) / $dbu}] [expr {$y / double([llength $names]) / $dbu}]]
+        insert_buffer -load_pins [lmap name $names { get_pins $name/CLK }] -buffer_cell BUFx4f_ASAP7_75t_$clock_vt \
+            -location $location -buffer_name port_align_$index -net_name port_align_net_$index
+        set buffer [$block findInst port_align_$index]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        if {$::env(CLOCK_VT_KEEP) ne ""} { $buffer setDoNotTouch 1 }
+        puts "cts: [llength $names] registers of [$net getName] behind port_align_$index"
+        incr index
+    }
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 

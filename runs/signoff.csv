@@ -108,3 +108,19 @@ duitama_agc_spare,std_cell_power_mw,23.1831
 duitama_agc_spare,synth_cells,59186
 duitama_agc_spare,timed_endpoints,44627
 duitama_agc_spare,wire_length_um,331510
+duitama_agc_square,bench_clip_cycles,4
+duitama_agc_square,bench_frame_cycles,48
+duitama_agc_square,cell_area_um2,10404.1
+duitama_agc_square,core_area_um2,22229
+duitama_agc_square,die_area_um2,22877.8
+duitama_agc_square,excepted_endpoints,344
+duitama_agc_square,exceptions,17
+duitama_agc_square,hold_slack_ns,0.005342
+duitama_agc_square,max_delays_ns,0.889
+duitama_agc_square,period_ns,0.889
+duitama_agc_square,power_mw,59.9708
+duitama_agc_square,setup_slack_ns,0.013602
+duitama_agc_square,std_cell_power_mw,23.348
+duitama_agc_square,synth_cells,58887
+duitama_agc_square,timed_endpoints,44627
+duitama_agc_square,wire_length_um,334501

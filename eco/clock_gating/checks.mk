@@ -145,7 +145,10 @@ clock-gating-scan: $(CHECK_DIR)/cells/cells.v
 
 # The check must fail on two netlists: one with the test enable of one
 # clock gate tied low, which stops its clock in shift, and one with that
-# test enable on scan_mode, which opens the gate in capture.
+# test enable on scan_mode, which opens the gate in capture. The stopped
+# registers break their chain, so the capture cycles that follow can also
+# leave other gates never closed (seen on release 2.0's chains); those
+# lines may stand beside the tied gate's own, which must be there.
 SCAN_GATES_CASE_GATE := u_buf_e0.u_cg_data.u_icg
 SCAN_GATES_CASE_DIR  := $(CHECK_DIR)/scan_gates_case
 
@@ -153,7 +156,9 @@ clock-gating-scan-case: $(CHECK_DIR)/cells/cells.v
 	test -f $(CLOCK_GATING_NETLIST) || { echo "FAIL  clock gates: no netlist $(CLOCK_GATING_NETLIST)"; exit 1; }
 	mkdir -p $(SCAN_GATES_CASE_DIR)/tied $(SCAN_GATES_CASE_DIR)/mode
 	python3 tests/cases/clock_gating_scan_tie_se.py $(CLOCK_GATING_NETLIST) $(SCAN_GATES_CASE_DIR)/tied.v --gate $(SCAN_GATES_CASE_GATE)
-	$(call expect_failure,$(MAKE) --no-print-directory clock-gating-scan CLOCK_GATING_NETLIST=$(SCAN_GATES_CASE_DIR)/tied.v SCAN_GATES_DIR=$(SCAN_GATES_CASE_DIR)/tied,$(SCAN_GATES_CASE_DIR)/tied/check.log,^FAIL  $(subst .,\.,$(SCAN_GATES_CASE_GATE)): not high ,1)
+	$(call expect_failure,$(MAKE) --no-print-directory clock-gating-scan CLOCK_GATING_NETLIST=$(SCAN_GATES_CASE_DIR)/tied.v SCAN_GATES_DIR=$(SCAN_GATES_CASE_DIR)/tied,$(SCAN_GATES_CASE_DIR)/tied/check.log,^FAIL  ($(subst .,\.,$(SCAN_GATES_CASE_GATE)): not high |[^ ]+: enable never low in [0-9]+ capture cycles),1)
+	grep -q '^FAIL  $(subst .,\.,$(SCAN_GATES_CASE_GATE)): not high ' $(SCAN_GATES_CASE_DIR)/tied/check.log || \
+	    { echo "$@: the tied gate itself did not fail"; exit 1; }
 	python3 tests/cases/clock_gating_scan_tie_se.py $(CLOCK_GATING_NETLIST) $(SCAN_GATES_CASE_DIR)/mode.v --gate $(SCAN_GATES_CASE_GATE) --net scan_mode
 	$(call expect_failure,$(MAKE) --no-print-directory clock-gating-scan CLOCK_GATING_NETLIST=$(SCAN_GATES_CASE_DIR)/mode.v SCAN_GATES_DIR=$(SCAN_GATES_CASE_DIR)/mode,$(SCAN_GATES_CASE_DIR)/mode/check.log,^FAIL  $(subst .,\.,$(SCAN_GATES_CASE_GATE)): passed the clock ,1)
 
