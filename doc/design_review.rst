@@ -17,8 +17,9 @@ at its first sign-off added V1 to V5. A review of release 1.0 added V6 to
 V8, a review of release 1.1 added V9 and V10, and a review of the plan
 of release 1.4 (clock gates in the RTL) added G1 to G5. A review of the
 plan of releases 1.5 and 1.5.1 (spare cells and a metal-only ECO) added
-the findings of section 3. Every finding was worked through on a
-concrete case.
+the findings of section 3, and a review of the plan of release 2.0 (the
+square outline) added those of section 4. Every finding was worked
+through on a concrete case.
 
 2 Findings
 ==========
@@ -465,3 +466,104 @@ run that covers each, release 1.5.1's runs included.
        ``[[rebuilt]]`` as well (run gs_record), beside its own digests,
        whose layers below ``M1`` equal release 1.5's. Whole clean run of
        seven configurations: run whole_12.
+
+4 Review of release 2.0
+=======================
+
+The plan of release 2.0, which lays release 1.5.1's function out again on
+a square outline with new pin edges, was read, not run, by a reviewer
+outside it, against the plan, the locked limits, the flow and records of
+release 1.5.1 and the kit's macro abstracts. Its findings are numbered Q1
+to Q5 and are listed below with the test or run that covers each.
+
+.. list-table:: Findings of the review of release 2.0
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run and result
+   * - Q1
+     - The first floorplan gave the accumulator band 14 um and the top
+       band 35 um, while an accumulator is 16.8 um tall and the RSSI log
+       42 um, and the bands were not sized from area. With the log flush
+       against the east edge at the top, it closed M1 to M4 over 47 um
+       of the 99 um planned for the gain and status pins.
+     - serious
+     - Band heights come from area at the target density and are raised
+       where a macro or channel needs it. The accumulators and the log
+       straddle bands, and the log stands 25 um in from the east edge
+       with its top at the top band (specification 16.2, 16.5).
+     - Floorplan trial to global routing (run floorplan_square): A
+       (log at the north edge) 210 congestion violations over the log,
+       98 gcell edges over capacity, setup +9.8 ps; B (north-west
+       corner) stopped at the tree, insertion 361.3 ps; C (chosen) 10
+       violations, 1 edge over, setup +6.8 ps. ``make GRADE=square
+       check-floorplan``: PASS, every pin at least 5 um clear of every
+       macro.
+   * - Q2
+     - Release 1.5's settings take the pin positions from release 1.1's
+       abstract, and the floorplan script fixed the core at 3,383 sites
+       by 451 rows and the macro places. A square build on those
+       settings puts the pins off a 151 um die, and editing the script
+       for the square moves the older builds.
+     - serious
+     - The outline, macro places, pin spans and edge bands stand in a
+       plan file for each outline, whose default holds the former values
+       exactly. The square build names no earlier abstract
+       (specification 16.7).
+     - Run plan_check: release 1.5's global placement DEF and netlist
+       rebuilt byte-identical after the move. Whole clean run of release
+       2.0, every older configuration with its ``[[rebuilt]]`` views and
+       digests equal to those committed: not run yet. Release 1.0's
+       global placement also rebuilt byte-identical (``make
+       check-floorplan`` on the default build).
+   * - Q3
+     - Every configuration included the common sign-off settings, whose
+       M9 feed points belong to the 184.8 um die. On the square, VSS
+       points lie off the die and none lies north of 107 um, and an
+       included file cannot override another.
+     - serious
+     - The bump array keeps its pitch and registration to the die
+       origin, and the feed points move into one file per outline,
+       each older configuration keeping its points unchanged
+       (specification 16.4).
+     - ``signoff/duitama_agc.feed_square.toml`` (225 VSS and 144 VDD
+       points) and ``signoff/duitama_agc.feed_wide.toml``. Floorplan
+       drop of the square: 0.85% on VDD, 0.78% on VSS (``make
+       GRADE=square ir-drop IR_STAGE=2_power``). Static drop per rail
+       in sign-off (run square_record): 1.87% on VDD, 1.13% on VSS,
+       PASS. The older configurations' drop in a whole clean run: not
+       run yet.
+   * - Q4
+     - Release 1.5's revision trial expects ``0x44414701`` and
+       ``0x44414700``, but the square carries release 1.5.1's RTL, which
+       reads ``0x44414702`` with bit 0 already on its low tie cell, so
+       the check fails or its edit changes nothing. Later metal changes
+       on two bases could also both read ``0x44414703`` for different
+       functions.
+     - serious
+     - A revision number names one function on every base, from one
+       table in the interface behaviour (section 2). Release 2.0 reads
+       ``0x44414702``, and its trial expects ``0x44414703`` with bit 0
+       moved. The lockstep comparison of releases 1.4 and 1.5 does not
+       run (specification 16.6).
+     - Revision table of the interface behaviour, section 2. Revision
+       trial of release 2.0 (``make GRADE=square revision-trial``) and
+       its constant case on the routed netlist: ``ID`` reads
+       ``0x44414702``, and ``0x44414703`` with bit 0 moved, PASS; the
+       constant case fails on bit 0 as it should.
+   * - Q5
+     - The first floorplan held the register file and ring node below
+       the north edge, at least 52 um from the coefficient bank that
+       takes commits from the register file. The same hold on release
+       1.0 pulled the bank off its midline and took setup at SS to
+       -57.1 ps (run placement_1).
+     - serious
+     - The register file and the ring node are left free to place, as
+       on release 1.1 (specification 16.2).
+     - Path class coefficient bank to lanes at global routing (run
+       floorplan_square): +15.9 ps in trial C, +9.9 ps in trial A, the
+       bank on the midline in both.

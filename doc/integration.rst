@@ -285,7 +285,8 @@ straps, which run the height of the die in groups under every column of
 their net's bump sites. The abstract LEF gives their shapes. The grid expects the chip's bump
 array above it, as listed below. The feed points that sign-off uses, where
 the M9 straps under each pad cross the M8 straps, are listed in
-``signoff/duitama_agc.toml`` under ``[power]``.
+``signoff/duitama_agc.feed_wide.toml`` under ``[power]``, which every
+sign-off configuration of releases 1.0 to 1.5.1 includes.
 
 .. table:: Bump array expected over the block
 
@@ -719,3 +720,123 @@ differ from release 1.5's by at most 0.13 ps (``gain_strobe``,
 ``gain_code`` and ``sts_valid`` clock to output, 0.05 to 0.13 ps later at
 SS), so a chip that timed release 1.5 by its models keeps its margins to
 that amount.
+
+18 Release 2.0
+==============
+
+Release 2.0 is release 1.5.1's function on a square die, for a chip that
+takes the block into a square slot at the corner of its receive area.
+Its ports, register map, reset rule and port budgets are those of
+release 1.5.1, and every port sees the values and cycles of release 1.5.1.
+``ID`` reads ``0x44414702`` (Duitama-AGC interface behaviour, section 2).
+The nine scan chains keep their ports and domains but are stitched anew
+by placement. The abstract, die and pin map are new, so release 2.0 drops
+in for no release 1.x, and a chip must place and route to it afresh. Its
+size is given below (Duitama-AGC block specification, section 16.1).
+
+.. table:: Size of release 2.0
+
+   ======================== ===================================
+   Figure                   Value
+   ======================== ===================================
+   Die                      151.308 x 151.200 um (22,877.8 um2)
+   Core                     149.148 x 149.040 um (22,228.9 um2)
+   Margin, die to core      1.08 um on every side
+   ======================== ===================================
+
+The samples now enter on the south edge, the gain and status ports leave
+from the northern half of the east edge, the ring ports stay on the north
+edge, and the core clock, reset and test ports move to the west edge. The
+pins lie on M4 on the west and east edges and on M5 on the south and
+north edges, at least two tracks apart, at least 5 um from each corner
+and at least 5 um clear of every macro. The RSSI log stands 25 um in from
+the east edge, so no east pin lies beside it. The abstract closes M1 to
+M9 over the whole die apart from the pins, as for release 1.x, and its
+pin shapes are the exact positions. The pin centres of the routed layout
+are listed below by edge, in um from the block's die origin.
+
+.. table:: Pin map of release 2.0 (um from the die origin)
+
+   ====== ===== ========================================================= ======================
+   Edge   Layer Ports                                                     Pin centres
+   ====== ===== ========================================================= ======================
+   south  M5    chain 0: ``smp_i[11:0]``, ``smp_q[11:0]``, ``smp_ovl[0]`` x 34.044 to 36.348
+   south  M5    chain 1: ``smp_i[23:12]``, ``smp_q[23:12]``,              x 71.292 to 73.596
+                ``smp_ovl[1]``
+   south  M5    ``smp_valid``                                             x 76.572
+   south  M5    chain 2: ``smp_i[35:24]``, ``smp_q[35:24]``,              x 108.636 to 110.940
+                ``smp_ovl[2]``
+   south  M5    chain 3: ``smp_i[47:36]``, ``smp_q[47:36]``,              x 128.124 to 130.428
+                ``smp_ovl[3]``
+   east   M4    ``sts_rssi``                                              y 81.276 to 92.028
+   east   M4    ``sts_ready``                                             y 91.932
+   east   M4    ``sts_valid``                                             y 92.124
+   east   M4    ``sts_subch``                                             y 92.316 to 92.988
+   east   M4    ``sts_occupancy``                                         y 95.676 to 103.164
+   east   M4    ``gain_code``                                             y 122.172 to 124.860
+   east   M4    ``gain_strobe``                                           y 124.380
+   north  M5    ``rst_ring_n``                                            x 93.948
+   north  M5    ``ring_out``                                              x 94.044 to 94.716
+   north  M5    ``ring_in``                                               x 94.812 to 95.580
+   north  M5    ``clk_ring``                                              x 95.100
+   west   M4    ``clk_core``                                              y 77.724
+   west   M4    ``rst_core_n``                                            y 79.068
+   west   M4    ``scan_out``                                              y 81.372 to 82.428
+   west   M4    ``scan_mode``                                             y 81.948
+   west   M4    ``scan_in``                                               y 82.044 to 146.076
+   west   M4    ``scan_en``                                               y 98.940
+   ====== ===== ========================================================= ======================
+
+Where the ranges of two ports overlap, their pins are interleaved, and
+the abstract gives each bit's place. The port budgets of section 5 hold unchanged. The east-edge pins
+of the gain and status ports no longer split by lane, so the rule of
+section 5 on the halves of the edges applies to the sample pins alone,
+whose chains 0 and 1 lie in the west half of the south edge and chains 2
+and 3 in the east half.
+
+The chip's bump array keeps release 1.1's pitch and its registration to
+the block's die origin, as listed below. The block must be placed with
+its origin on the bump grid, with a VSS site 25 um up and right of it.
+
+.. table:: Bump array expected over release 2.0
+
+   ================== ==================================================================
+   Item               Value
+   ================== ==================================================================
+   Pitch              one site per rail every 50 um in x and in y
+   VSS sites          at (25 + 50 i, 25 + 50 j) um from the block's origin
+   VDD sites          at (50 + 50 i, 50 + 50 j) um, 25 um from the VSS sites on both axes
+   Pad                16 um square on M9, centred on the site
+   Sites over the die 9 for VSS, at 25, 75 and 125 um on both axes, and 9 for VDD, at
+                      50, 100 and 150 um, of which the five with an axis at 150 um lie
+                      only partly over the core
+   ================== ==================================================================
+
+The feed points that sign-off uses on this die stand in
+``signoff/duitama_agc.feed_square.toml`` under ``[power]``: 225 for VSS
+and 144 for VDD, each where an M9 strap of the pad's net crosses an M8
+strap of it under the pad and inside the core. The drop limit of section
+6 applies unchanged. With the specification's macro powers and no cells
+placed, the floorplan's analysis gave 0.85% on VDD and 0.78% on VSS.
+
+The views of release 2.0 are built by ``make GRADE=square views`` as in
+section 2, and those listed below are committed in ``views/square/``
+(``make GRADE=square views-abstracts``).
+
+.. table:: Committed views of release 2.0
+
+   ====================================== =============================================================
+   File                                   Content
+   ====================================== =============================================================
+   ``views/square/duitama_agc.lef``       abstract: die of 151.308 x 151.200 um, the pins above, VDD
+                                          and VSS on M9, obstructions over the whole die
+   ``views/square/duitama_agc_SS.lib``    timing model at SS (``PVT_0P63V_100C``)
+   ``views/square/duitama_agc_TT.lib``    timing model at TT (``PVT_0P7V_25C``)
+   ``views/square/duitama_agc_FF.lib``    timing model at FF (``PVT_0P77V_0C``)
+   ``views/square/base_layers.txt``       digests of the GDS layers up to ``M1``, against which a later
+                                          metal-only change of release 2.0 is held
+   ====================================== =============================================================
+
+The figures of release 2.0's timing and power, the mean clock arrivals
+that its port budgets count from, the timing models' arcs and the static
+drop with the workload follow in the release notes with its sign-off.

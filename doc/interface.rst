@@ -28,6 +28,10 @@ Release 1.5.1 is a metal revision of release 1.5 (specification section
 15). It changes the rule of ``gain_strobe`` (section 1.2) and reads
 revision 2 in ``ID`` (section 2), and nothing else.
 
+Release 2.0 is release 1.5.1's function laid out on a square outline
+(specification section 16). Its ports see the values and cycles of
+release 1.5.1, and it reads revision 2 as well.
+
 1.1 Samples
 -----------
 
@@ -118,9 +122,9 @@ outstanding request. A second request that arrives before the first is
 answered is discarded without a response. Register fields and reset values
 are in specification 5.11.
 
-``ID`` (address ``0x000``) identifies the block and its metal revision.
-Software should compare bits 31 to 4 with ``0x4441470`` to find the block,
-and read bits 3 to 0 as the revision of the metal layers.
+``ID`` (address ``0x000``) identifies the block and the function it
+carries. Software should compare bits 31 to 4 with ``0x4441470`` to find
+the block, and read bits 3 to 0 as its revision.
 
 .. table:: Fields of ID
 
@@ -128,16 +132,32 @@ and read bits 3 to 0 as the revision of the metal layers.
    Bits    Field          Value
    ======= ============== ==========================================================
    31:4    block          ``0x4441470`` in every release
-   3:0     revision       1 in releases 1.0 to 1.5, 2 in release 1.5.1; set by the
-                          metal layers from release 1.5, and changed only by a
-                          metal revision
+   3:0     revision       the function that the block carries, from the table
+                          of revisions below
    ======= ============== ==========================================================
 
 In releases 1.0 to 1.4 the revision is a constant of the RTL. From
 release 1.5 each bit comes from its own tie cell, so a metal-only change
-moves it without a new base layer, and a chip with the same ``ID`` in
-bits 31 to 4 and another revision carries a metal-only change of function
-that its release notes describe.
+moves it without a new base layer. A revision number names one function
+on every base, and the revisions are listed below.
+
+.. table:: Revisions of ID
+
+   ======== ============== ================== ========== ==================================================
+   Revision ID             Base               Releases   Function
+   ======== ============== ================== ========== ==================================================
+   1        ``0x44414701`` 1.5:1 die of       1.0 to 1.5 ``gain_strobe`` only after an edge at which a code
+                           releases 1.0 to               changed (section 1.2), and GAIN writes limited to
+                           1.5                           LIMIT from release 1.1
+   2        ``0x44414702`` 1.5:1 die of       1.5.1      ``gain_strobe`` also after every GAIN write
+                           releases 1.0 to               (section 1.2), made in the metal layers of
+                           1.5                           release 1.5
+   2        ``0x44414702`` square die of      2.0        the function of release 1.5.1, on its own base
+                           release 2.0
+   ======== ============== ================== ========== ==================================================
+
+A later metal-only change of function on either base takes the next free
+number, 3 (``0x44414703``), and its release notes describe it.
 
 3 Requests that meet
 ====================

@@ -965,3 +965,58 @@ The limitations of release 1.5 (section 11.5) apply. In addition:
 * Sign-off's frozen check cannot hold ``M1`` for a change that reconnects
   pins on ``M1``. The per-mask comparison of the GDS files, a project
   check, stands in for that layer.
+
+13 Release 2.0 (in progress)
+============================
+
+13.1 Change
+-----------
+
+Release 2.0 is release 1.5.1's function, with no RTL change, laid out
+again on a square die of 151.308 x 151.200 um for a second access-point
+chip (``make GRADE=square``, specification section 16). Samples enter on
+the south edge, gain and status leave on the east edge, the ring ports
+are on the north edge, and the core clock, reset and scan ports are on
+the west edge. ``ID`` reads ``0x44414702``. The block drops in for no
+release 1.x: its die, LEF and pin map are new (integration notes
+section 18).
+
+13.2 Status
+-----------
+
+Release 2.0 is not released. Its sign-off with the record (run
+square_record, commit ``adf7298``) passed 28 checks and failed one goal,
+listed in ``signoff/pending``: the standard cells draw 23.348 mW against
+the goal of 23.332 mW. The whole clean run of all eight configurations
+and the release bars have not been run on it.
+
+.. table:: Sign-off figures of release 2.0 (run square_record)
+
+   ==================================== ====================== ======================
+   Figure                               Limit or goal          Release 2.0
+   ==================================== ====================== ======================
+   Setup, func, SS / TT / FF            slack >= 0             +13.6 / +169.8 / +238.4 ps
+   Hold, SS / TT / FF                   slack >= 0             +18.9 / +8.7 / +5.3 ps
+   Setup, shift, SS                     slack >= 0             +692.5 ps
+   ``clk_core`` insertion, latest       350 ps                 286 ps (mean 260 ps)
+   Clock skew                                                  42.4 ps
+   SLVT share                           25%                    0%
+   Utilization                          52.8% to 54.8%         53.9%
+   Die area                             22,950 um2             22,877.8 um2
+   Static IR drop, TT, VDD / VSS        3%                     1.87% / 1.13%
+   Power at TT, total                   61.017 mW              59.971 mW
+   Power, standard cells                23.332 mW              23.348 mW (open)
+   Power, macros                        37.685 mW              36.623 mW
+   Power, clock                         4.591 mW               4.318 mW
+   Power, leakage                       0.940 mW               0.930 mW
+   DRC                                  stock block's classes  0 violations
+   LVS                                  clean                  clean
+   Spare clusters, reach                12 um                  121 clusters, 8.39 um
+   ==================================== ====================== ======================
+
+The project's checks of release 1.5 passed on the routed layout (scan
+shift through the nine chains, four-state reset of RTL and netlist,
+gated clocks in shift, gate figures, insertion, clock flavour,
+utilization, spares and the revision trial), and each failed on its bad
+input. The run record "Floorplan of the square outline" gives the
+floorplan trial, the power miss and the status input budget.

@@ -2217,3 +2217,326 @@ figures of ``make compare-views`` (the clock-to-output times of
 ``gain_strobe``, ``gain_code`` and ``sts_valid``, 0.05 to 0.13 ps later).
 The digests of the layers below ``M1`` equal release 1.5's, and that of
 ``M1`` counts two more shapes, the V1 enclosures.
+
+16 Release 2.0: the square outline
+==================================
+
+Release 2.0 lays release 1.5.1's function out again for a second chip,
+which takes the block into a square slot at the corner of its receive
+area. The decimators lie to the south, the baseband receiver and the RF
+controller to the east, the register ring to the north, and the clock and
+test distribution to the west. The RTL is release 1.5.1's patched copy in
+``build/gain_strobe/src`` with no change, so every port sees the values
+and cycles of release 1.5.1 and ``ID`` reads ``0x44414702``. The outline,
+pin edges, macro places, feed points, spare grid and base-layer digests
+are the release's own, so that it can take a metal-only change as release
+1.5 does. Its abstract and pin map are new, and it drops in for no
+release 1.x (Duitama-AGC integration notes, section 18).
+
+In this section, band and region coordinates are in um from the core's
+south-west corner, and macro places and pin centres in um from the die's
+origin, which lies 1.08 um further out on both axes.
+
+16.1 Outline and die
+--------------------
+
+The core is a square of release 1.1's core area (section 8.1,
+182.682 x 121.770 um, 22,245.2 um2), so
+
+    side = sqrt(22,245.2 um2) = 149.15 um
+
+which gives 2,762 sites (149.148 um) by 552 rows (149.040 um) on the
+placement grid, 22,228.9 um2. Width and height differ by 0.108 um, within
+one row (0.270 um) plus one site (0.054 um), as the outline check
+requires. With the 1.08 um margin the die is 151.308 x 151.200 um
+(22,877.8 um2), within the 22,950 um2 of the locked limits. The core is
+0.07% smaller than release 1.1's, and the 121 spare clusters of section
+16.6 take four more than release 1.5's 117, which together move the
+utilization by 0.03 points. The build therefore keeps release 1.5's band
+of 52.8% to 54.8% (section 14.4).
+
+16.2 Bands and macros
+---------------------
+
+Data flows from south to north and turns east at the top. Lane 0 (chains
+0 and 1) takes the west half of the core and lane 1 (chains 2 and 3) the
+east half, mirrored about the vertical midline. Each band is as tall as
+its units' cells and macros need at the target density over the full
+width, using the areas by which section 8.2 cut the regions of the
+1.5:1 core:
+
+    height = area / (0.54 x 149.148 um)
+
+and is then raised where a macro or a channel needs it. The bands are
+listed below from south to north.
+
+.. table:: Bands of the square core
+
+   ========================= =============== =============================== ========== ========== ==========
+   Band                      y (um)          Units                           Area (um2) By area    Height
+                                                                                        (um)       (um)
+   ========================= =============== =============================== ========== ========== ==========
+   input band, trackers      0 to 15.12      ``u_band``, ``u_trk*``,         614.9      7.6        15.12
+                                             ``u_dlc``
+   filter band               15.12 to 71.0   ``u_buf_*``, ``u_lane*``,       4,373.0    54.3       55.88
+                                             ``u_rot*``, ``u_coef``
+   FFTs, register file,      71.0 to 115.0   ``u_fft*``, ``u_regs``,         3,501.1    43.5       44.0
+   ring node                                 ``u_ring``
+   accumulators              115.0 to 128.0  ``u_acc*``                      970.8      12.1       13.0
+   decision, gain, status    128.0 to 149.04 ``u_dec``, ``u_gain``,          1,737.6    21.6       21.04
+                                             ``u_sts``, ``u_clip_relay``
+   ========================= =============== =============================== ========== ========== ==========
+
+The input band is raised to 56 rows, so that the buffers above it leave a
+15 um channel whose rows get taps (section 8.2). The filter band is
+raised to hold each lane's two 28 um buffers stacked, 56.16 um in whole
+rows, and the odd buffers' tops stand at y = 71.2 um, at its north edge.
+The accumulators (16.8 um tall) straddle from their band into the top
+band, and the RSSI log (42 um) stands in the FFT and accumulator bands
+with its top at the top band's south edge.
+
+The kit's macros have every signal pin on one long side, the west side in
+``R0``, and cannot be turned by 90 degrees. Each buffer therefore stands
+with its 28 um side along y against its lane's outer edge and faces the
+lane's multipliers across x. The accumulators stand back to back on the
+vertical midline, each facing its lane's logic, with the decision unit
+north of them. The macro places are listed below.
+
+.. table:: Macro places of release 2.0 (die coordinates)
+
+   ============================ ===================== ============= ====== ===================== =====
+   Instance                     Macro                 Size (um)     Orient Lower-left (um)       Pins
+   ============================ ===================== ============= ====== ===================== =====
+   ``u_buf_e0.u_macro``         ``fakeregfile_64x64`` 8.36 x 28     MY     (1.080, 16.224)       east
+   ``u_buf_o0.u_macro``         ``fakeregfile_64x64`` 8.36 x 28     MY     (1.080, 44.304)       east
+   ``u_buf_e1.u_macro``         ``fakeregfile_64x64`` 8.36 x 28     R0     (141.858, 16.224)     west
+   ``u_buf_o1.u_macro``         ``fakeregfile_64x64`` 8.36 x 28     R0     (141.858, 44.304)     west
+   ``u_acc0.u_mem.u_macro``     ``fakeregfile_32x46`` 6.08 x 16.8   R0     (69.552, 115.872)     west
+   ``u_acc1.u_mem.u_macro``     ``fakeregfile_32x46`` 6.08 x 16.8   MY     (75.654, 115.872)     east
+   ``u_sts.u_log.u_macro``      ``fakeram7_256x32``   8.36 x 42     MY     (116.856, 86.976)     east
+   ============================ ===================== ============= ====== ===================== =====
+
+The log stands 25 um in from the east edge of the core, with its pins
+facing east into the 25 um strip of the gain and status registers. It
+closes M1 to M4 over its 42 um, so standing clear of the edge keeps the
+east pins clear of it, and with its top at the top band the decision
+unit's wires to the strip pass north of it (section 16.5). The
+coefficient bank, the register file and the ring node are left free to
+place, as on release 1.1, because held to the north edge they drew the
+coefficient bank off its midline (section 8.2). Placement keeps the bank
+on the vertical midline between the two multiplier arrays. Macro channels are at least
+15 um wide or closed, as in section 8.2.
+
+Each edge band holds its units' registers and the logic of their input
+cones, as listed below. The decision unit is left free to place: held to
+the top band over the core's width, it spread thin along the band, and
+the layout drew 23.649 mW of standard-cell power against the goal of
+23.332 mW (run signoff_square1). Free, it stands between the accumulators
+and the gain and status strip, and global placement's wire length fell
+from 262,653 to 245,204 um.
+
+.. table:: Edge bands of release 2.0
+
+   ============== ==================================== ==================== ==================
+   Band           Units                                x (um)               y (um)
+   ============== ==================================== ==================== ==================
+   input band     ``u_band``, ``u_trk*``, ``u_dlc``    0 to 149.148         0 to 15.12
+   output band    ``u_gain``, ``u_sts``                124.148 to 149.148   71.0 to 149.04
+   ============== ==================================== ==================== ==================
+
+The supply grid keeps the rules of section 8.4. The M7 straps run north
+to south and cannot end at the filter band, which now spans the core's
+width, so their second set, which halves the pitch to 5.4 um, is laid
+over the whole core width.
+
+16.3 Pins
+---------
+
+The pins move by interface to the neighbours of the new chip. As in
+section 8.2 they lie on M4 on the west and east edges and on M5 on the
+south and north edges, at least two tracks apart and at least 5 um from
+each corner. The layout tool places each group inside a span that the
+plan derives from the core. Each chain's sample bits take a quarter of
+the core width (37.29 um) less 2 um at each end, chains 0 and 1 in the
+west half, and ``smp_valid`` lies within 1 um of the midline. The gain
+and status pins run from 5 um above the odd buffers' tops (y = 72.30 um)
+to 5 um below the die's north corner (y = 146.20 um), and status takes
+the lower part in proportion to its 54 pins against the 29 of gain:
+
+    split = 77.30 + (146.20 - 77.30) x 54 / 83 = 122.13 um
+
+The ring ports lie within 20 um of the middle of the north edge. The core
+clock and reset take the 4 um above 77.30 um on the west edge, near its
+middle, and the scan ports the rest of the edge above them. Every pin
+stands at least 5 um clear of every macro, which the outline check holds
+(``make GRADE=square check-floorplan``). The spans and the pin centres of
+the routed layout (``build/square/flow/11_recover.def``) are listed below
+in die coordinates.
+
+.. table:: Pin map of release 2.0 (die coordinates, um)
+
+   ============ ================================ ===== ================== ====================
+   Interface    Ports                            Edge  Span               Pin centres
+   ============ ================================ ===== ================== ====================
+   Samples      chain 0: ``smp_i[11:0]``,        south x 3.08 to 36.37    x 34.044 to 36.348
+                ``smp_q[11:0]``, ``smp_ovl[0]``
+   Samples      chain 1: ``smp_i[23:12]``,       south x 40.37 to 73.65   x 71.292 to 73.596
+                ``smp_q[23:12]``, ``smp_ovl[1]``
+   Samples      ``smp_valid``                    south x 74.65 to 76.65   x 76.572
+   Samples      chain 2: ``smp_i[35:24]``,       south x 77.65 to 110.94  x 108.636 to 110.940
+                ``smp_q[35:24]``, ``smp_ovl[2]``
+   Samples      chain 3: ``smp_i[47:36]``,       south x 114.94 to 148.23 x 128.124 to 130.428
+                ``smp_q[47:36]``, ``smp_ovl[3]``
+   Status       ``sts_rssi``, ``sts_ready``,     east  y 77.30 to 122.13  y 81.276 to 103.164
+                ``sts_valid``, ``sts_subch``,
+                ``sts_occupancy``
+   Gain         ``gain_code``, ``gain_strobe``   east  y 122.13 to 146.20 y 122.172 to 124.860
+   Ring         ``ring_in``, ``ring_out``,       north x 55.65 to 95.65   x 93.948 to 95.580
+                ``clk_ring``, ``rst_ring_n``
+   Clock, reset ``clk_core``, ``rst_core_n``     west  y 77.30 to 81.30   y 77.724 and 79.068
+   Scan         ``scan_in``, ``scan_out``,       west  y 81.30 to 146.20  y 81.372 to 146.076
+                ``scan_en``, ``scan_mode``
+   ============ ================================ ===== ================== ====================
+
+The port budgets (samples 355 ps, gain 445 ps, status 355 ps, ring
+1.8 ns) hold unchanged, because the neighbours' delays and the wires to
+them are the same on the new chip. The sample, gain and status port
+registers keep to their edge bands, and ``sts_ready`` still drives the
+load enable of the status output registers. ``clk_core`` enters on the
+west edge, and its insertion delay must stay within 350 ps at SS with the
+LVT tree of section 8.3 (289.1 ps at global routing, section 16.5).
+
+16.4 Supply feed points and drop
+--------------------------------
+
+The new chip's bump array keeps release 1.1's pitch and its registration
+to the block's die origin (section 8.4). There is one site per rail every
+50 um on both axes, the VSS sites at 25 um from the origin and the VDD
+sites 25 um further. Each site is a 16 um pad over five 2 um straps of
+its net on M9 and five on M8, at a 3.5 um step. A feed point lies where
+an M9 strap of the pad's net crosses an M8 strap of it, both wholly under
+the pad and inside the core. The sites on the square die give the points
+listed below.
+
+.. table:: Feed points of the square die
+
+   ====== ============================ ======= =======
+   Rail   Site centres, x and y (um)   Sites   Points
+   ====== ============================ ======= =======
+   VSS    25, 75, 125                  9       225
+   VDD    50, 100, 150                 9       144
+   ====== ============================ ======= =======
+
+Every VSS pad lies over the core and gives 25 points. The core ends at
+150.228 um in x and 150.120 um in y, so under a pad centred at 150 um
+only the straps at 143.0 and 146.5 um lie wholly inside it. The four VDD
+sites at 50 and 100 um give 25 points each, the four with one axis at
+150 um give 10 each, and the corner site gives 4, which is 144 in all.
+
+The flow's drop script writes the points, and ``make GRADE=square ir-drop
+IR_STAGE=2_power feed-points`` commits them to
+``signoff/duitama_agc.feed_square.toml``. Releases 1.0 to 1.5.1 keep their
+points in ``signoff/duitama_agc.feed_wide.toml``, moved unchanged out of
+the common sign-off settings, because included files cannot override one
+another. The static drop on the floorplan database of the square, with
+the macro powers of section 8.4 and no cells yet placed, is 0.85% on VDD
+and 0.78% on VSS against the 3% limit (``make GRADE=square ir-drop
+IR_STAGE=2_power``).
+
+16.5 Floorplan trial and choice
+-------------------------------
+
+The place of the RSSI log was chosen by a trial of three floorplans on
+release 1.5.1's synthesis and the square outline, each to be taken to
+global routing and timed at SS after the clock tree with the
+global-routing wires (run record "Floorplan of the square outline"). The
+buffers, accumulators, pin spans and edge bands were those of sections
+16.2 and 16.3, except that trial B had an input band of 15.0 um and an
+output strip of 28 um, and that all three held the decision unit in the
+top band, which the layout later left free (section 16.2). The figures
+are listed below.
+
+.. table:: Floorplan trial of release 2.0 (run floorplan_square)
+
+   ================================== ================== ================== ==================
+   Figure                             A (north_east)     B (north_west)     C (east)
+   ================================== ================== ================== ==================
+   Log, lower-left (um)               (116.856, 108.000) (21.060, 108.000)  (116.856, 86.976)
+   Log, orientation and pins          R0, west           MY, east           MY, east
+   Last stage                         global routing     clock tree         global routing
+   Congestion report, violations      210                not routed         10
+   Gcell edges over capacity          98, by 99 tracks   not routed         1, by 1 track
+   Setup at SS (ps)                   +9.8               not reached        +6.8
+   Hold at SS / FF (ps)               +17.8 / +5.6       not reached        +24.4 / +8.1
+   Coefficient bank to lanes (ps)     +9.9               not reached        +15.9
+   ``clk_core`` insertion, max (ps)   293.3              361.3              289.1
+   ================================== ================== ================== ==================
+
+In A the log stood against the north edge, 25 um in from the east edge.
+The decision unit's wires to the gain and status strip crossed it, where
+the macro closes M1 to M4 and only M6 runs east to west. All 210
+violations of the congestion report were horizontal and lay over the log
+(x = 110 to 130 um, y = 110 to 150 um of the die). In
+B the log stood in the north-west corner, 20 um in from the west edge.
+Its clock gate was placed by the status unit 100 um east of it, which
+took the log's clock pin to 361.3 ps against the limit of 350 ps, and the
+log address from the status unit missed setup by 38.3 ps in repair. C
+is taken, for routability, since the timing of A and C is within a few ps
+at global routing. The endpoints of C's control units under 50 ps
+(``u_gain`` 30, ``u_dec`` 9, ``u_sts`` 14) are lifted by the 50 ps unit
+margin of the ECO and recovery stages (section 14.3). The placements of A
+and C are drawn in ``doc/layout_square_trial_north_east.png`` and
+``doc/layout_square_trial_east.png``, with the cells coloured by unit.
+
+16.6 Spare grid and revision
+----------------------------
+
+The spare clusters of section 14.2 stand on a grid of 11 columns and 11
+rows anchored at the core edges, a pitch of 13.56 x 13.55 um. The 121
+clusters hold 1,815 cells and 206.4 um2. Fourteen clusters whose points
+fell in a macro halo are moved off it, by 1.45 to 5.21 um. At global
+routing the farthest standard-cell row site lies 9.92 um from the middle
+of a complete cluster, within the 12 um of the spare check. The four
+revision pairs stand side by side.
+
+``ID`` reads ``0x44414702``, as in release 1.5.1, because a revision
+number names one function on every base (Duitama-AGC interface
+behaviour, section 2). Bit 0 comes from its ``u_low`` cell and bit 1 from
+its ``u_high`` cell. A later metal change on either base takes the next
+free number, 3. The revision trial (``make GRADE=square revision-trial``)
+expects ``0x44414702`` from the final netlist and ``0x44414703`` with bit
+0 moved to its other tie cell, and its bad case, with bit 0 taken off its
+tie cells onto a constant, must fail. The lockstep comparison of releases
+1.4 and 1.5 does not run on release 2.0, because its RTL is release
+1.5.1's copy, whose strobe and ``ID`` differ from release 1.4's by
+design.
+
+16.7 Build and sign-off
+-----------------------
+
+Release 2.0 is built by ``make GRADE=square`` with the settings of
+release 1.5 (section 14): LVT clock gates and tree, a 50 ps setup margin
+at SS on the control units in the ECO and recovery stages, the spare and
+revision cells, and the power recovery as the last stage. The outline,
+macro places, pin spans, edge bands and the extent of the second M7
+straps stand in ``flow/plan_square.tcl``, which the build names as its
+plan. The build names no earlier abstract for its pin positions.
+
+The configuration ``signoff/duitama_agc_square.toml`` includes the
+locked limits, the common settings and the square's feed points, takes
+release 1.5.1's RTL copy as its design, and carries release 1.4's five
+power goals unchanged (section 13.5). Every limit of the 1.125 GHz grade
+must hold, and sign-off proves the final netlist equal to release
+1.5.1's RTL. The abstract and the SS, TT and FF timing models under
+``views/square`` and the base-layer digests
+``views/square/base_layers.txt`` are compared with those of the rebuilt
+layout under ``[[rebuilt]]``. The project's checks of release 1.5 run on
+it, apart from the lockstep comparison, with the outline check reading
+the square and its pin edges.
+
+The flow settings of releases 1.0 to 1.5.1 are unchanged.
+``flow/plan_wide.tcl`` holds exactly their former outline, macro places,
+pin spans and edge bands and is the default plan, and release 1.5's
+global placement DEF and netlist were rebuilt byte-identical after the
+move (run plan_check). The results of release 2.0's sign-off will be
+given in the release notes.

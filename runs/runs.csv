@@ -155,3 +155,9 @@ whole_12,signoff,,,,,,,,"make signoff of a clean checkout of ce38e5f with an emp
 lock_10,signoff,,,,,,,,"signoff run --only lock for all seven configurations on the project's checkout: PASS each; signoff lock: LOCK PASS"
 release_strobe,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run signoff/duitama_agc_gain_strobe.toml --release on the project's build of the ECO's layout (the same DEF as whole_12): SIGNOFF PASS, 31 passed (rebuilt 6/6 with both digest files, lock 2/2, frozen 9/9, record 18/18, goals 9/9), 14.5 min"
 ci_9a864ee,ci,,,,,,,,".ci/run on a clean clone of 9a864ee with an empty HOME on an idle machine: exit 0 in 13.8 min"
+plan_check,4_global,SS,,,,,,,"make GRADE=spare with the plan files (FLOORPLAN_PLAN = flow/plan_wide.tcl) through global placement in a scratch folder: 4_global.def and 4_global.v byte-identical to release 1.5's; release 1.0's 4_global.def also identical (make check-floorplan)"
+square_trial_north_east,8_global_route,SS,9.8,0.0,5.6,98 edges,,,"square floorplan trial A, log against the north edge facing west: 210 congestion violations over the log, 98 gcell edges over by 99 tracks; u_gain 22, u_dec 13, u_sts 16 endpoints under 50 ps (decision unit held to the top band)"
+square_b,7_cts,SS,2.1,0.0,6.0,,,,"square floorplan trial B, log in the north-west corner: stopped at the clock tree, insertion 361.3 ps at the log's clock pin (limit 350)"
+square_trial_east,8_global_route,SS,6.8,0.0,8.1,1 edge,,,"square floorplan trial C (chosen), log 25 um in from the east edge below the top band facing east: 10 congestion violations, 1 gcell edge over by 1 track (decision unit held to the top band)"
+signoff_square1,signoff,SS,13.9,0.0,7.7,0,0,10394,"first sign-off of the square: SIGNOFF FAIL, placement (875 cells outside their overlapping regions) and std_cell_power_mw 23.649 against 23.332; wire 359,931 um"
+square_record,signoff,SS,13.6,0.0,5.3,0,0,10404,"signoff run --record of the square with the decision unit free: 28 passed, std_cell_power_mw 23.348 against 23.332 (pending), total 59.971 mW, IR 1.87%/1.13%, wire 334,501 um; control units >= 50.1 ps in the flow's extracted timing"
