@@ -211,8 +211,17 @@ layout carries 2,960 hold buffers and 3,865 repair buffers against
 repair behind the clock tree met a total of -4,192 ps against release
 1.5's -2,532 ps, at the accumulators' write data and at scan inputs, and
 inserted 2,068 buffers against 1,368. The power recovery could remove
-none of them, since hold at FF stood at +5.8 ps in the flow. The cause of
-the larger hold deficit has not been found yet.
+none of them. A trial of the recovery alone with its hold margin at 5
+ps instead of 10 (``RECOVER_HOLD_MARGIN=5`` on the command line, run
+square_recover2) kept none of 5,053 candidate removals either, one by
+one, so the hold margin is not what refuses them; the trial was stopped
+before its size and flavor steps and its layout was not kept.
+
+Of the hold buffers' loads, 1,758 are scan inputs (1,169 in release
+1.5), 390 data inputs (158) and 79 macro inputs (8). The scan inputs
+see the skew between neighbours of a chain in the shift mode, and the
+coefficient bank's data inputs take 283 of the 390 (54 in release 1.5).
+The cause of the larger hold deficit has not been found yet.
 
 6 Status input budget
 =====================
