@@ -162,3 +162,4 @@ square_trial_east,8_global_route,SS,6.8,0.0,8.1,1 edge,,,"square floorplan trial
 signoff_square1,signoff,SS,13.9,0.0,7.7,0,0,10394,"first sign-off of the square: SIGNOFF FAIL, placement (875 cells outside their overlapping regions) and std_cell_power_mw 23.649 against 23.332; wire 359,931 um"
 square_record,signoff,SS,13.6,0.0,5.3,0,0,10404,"signoff run --record of the square with the decision unit free: 28 passed, std_cell_power_mw 23.348 against 23.332 (pending), total 59.971 mW, IR 1.87%/1.13%, wire 334,501 um; control units >= 50.1 ps in the flow's extracted timing"
 square_recover2,11_recover,SS,,,,,,,"recovery stage of the square alone with RECOVER_HOLD_MARGIN=5: 0 of 5,053 buffer removals kept, as with 10; stopped before the size and flavor steps, layout not kept"
+ci_adf7298,ci,,,,,,,,".ci/run on a clean clone of adf7298 with an empty HOME, beside a recovery trial of the square: exit 0 in 14.2 min"
