@@ -373,11 +373,10 @@ The block finishes one frame of 16 samples a chain every 48 ``clk_core``
 cycles, which is 375 Msps against 320 Msps in service. When a frame slot
 ends and no new frame is complete, the engine runs one bubble slot of 48
 cycles, and a frame that completes during it waits for its end. A bubble
-slot therefore costs a frame of slack. A stream at exactly 375 Msps never
-wins that frame back, so it must start one frame ahead. The first frame of
-a stream from idle is sent faster (the testbench sends it at one sample a
-cycle), so that the next frame is always complete when a slot ends. At
-320 Msps the engine is faster than the stream and wins a lost frame back.
+slot therefore costs a frame of slack. A stream at exactly one sample
+every C cycles (375 Msps at TAPS = 6) keeps up from idle. One that has
+lost a frame to a bubble slot never wins it back. At 320 Msps the engine
+is faster than the stream and wins a lost frame back.
 The overrun rule is given in the specification, section 5.3.
 
 10 Macro timing

@@ -225,8 +225,10 @@ given in the table below, or the order is stated to be free.
        that would overwrite a slot still being read is dropped.
    * - Register handshake
      - request in flight when the core resets
-     - Answered CORE_RESET. The access was applied before the reset, and
-       then cleared by it, or not applied; it is never applied after.
+     - Answered CORE_RESET, or OK when the core finished the access before
+       the reset. A GAIN write finished in the cycle before the reset then
+       has no effect. The access was applied before the reset, and then
+       cleared by it, or not applied; it is never applied after.
    * - Register handshake
      - request in flight when the ring resets
      - The core completes the access with its own copy of address and data,
