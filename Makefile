@@ -380,11 +380,11 @@ signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 SIGNOFF_LOCK   := build/signoff.lock
 SIGNOFF_SERIAL  = mkdir -p build && flock $(SIGNOFF_LOCK)
 SIDE_BY_SIDE    = --no-print-directory -j1 -o $(GAIN_LIMIT_DESIGN) -o $(CLOCK_GATING_DESIGN) -o $(SPARE_CELLS_DESIGN) \
-                  -o $(GAIN_STROBE_DESIGN)
+                  -o $(GAIN_STROBE_DESIGN) -o $(RESET_STROBE_DESIGN)
 
 .PHONY: signoff signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare signoff-square
 signoff:
-	$(MAKE) --no-print-directory gain-limit-source clock-gating-source spare-cells-source gain-strobe-source
+	$(MAKE) --no-print-directory gain-limit-source clock-gating-source spare-cells-source gain-strobe-source reset-strobe-source
 	$(MAKE) --no-print-directory -j6 -k -Orecurse signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare signoff-square
 
 signoff-1125:
@@ -932,6 +932,7 @@ include eco/spare_cells/checks.mk
 include eco/gain_strobe/gain_strobe.mk
 include eco/gain_strobe/picture.mk
 include eco/gain_strobe/masks.mk
+include eco/reset_strobe/reset_strobe.mk
 
 # Releases 1.5 and 2.0 also hand off the digests of their base layers.
 ifneq ($(filter spare square,$(GRADE)),)
