@@ -10,6 +10,23 @@ open_stage 6_detail
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# Legalization keeps every cell that is not of a band's group out of the
+# band. Once the bands have placed their units, a build may release them
+# (CTS_RELEASE_BANDS), so that the tree's buffers and later repairs can
+# stand by their loads. On the square outline the buffers of the tree
+# stood on the edges of both bands, and a gated subtree of the status
+# unit crossed the RSSI log twice.
+if {[info exists ::env(CTS_RELEASE_BANDS)] && $::env(CTS_RELEASE_BANDS) ne ""} {
+    set released {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        lappend released [format "%s (%d cells)" [$group getName] [llength [$group getInsts]]]
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+    }
+    puts "cts: bands released: [join $released {, }]"
+}
+
 # ----------------------------------------------------------------------
 # Clock cells
 # ----------------------------------------------------------------------
@@ -178,6 +195,7 @@ if {[info exists ::env(CTS_CLUSTER_SPAN)] && $::env(CTS_CLUSTER_SPAN) ne ""} {
 }
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffers -max_skew 30 {*}$cluster_args
 report_cts -out_file $flow_dir/7_cts.rpt
+
 
 # Each macro gets a leaf buffer of its own, of the root's size, driven
 # from the parent of the register leaf of its clock nearest to its pins,

@@ -2,10 +2,10 @@
 # square.mk    Settings of release 2.0: the square outline
 # ----------------------------------------------------------------------
 
-# Release 1.5.1's function (the patched copy of eco/gain_strobe, with its
-# revision cells), laid out again from synthesis on a square outline
+# Revision 3 of the function (the patched copy of eco/reset_strobe, with
+# its revision cells), laid out again from synthesis on a square outline
 # with the 1.125 GHz constraints as they are.
-RTL_FILES := $(addprefix build/gain_strobe/src/,$(SOURCE_RTL))
+RTL_FILES := $(addprefix build/reset_strobe/src/,$(SOURCE_RTL))
 
 SDC_FUNC  := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
@@ -38,7 +38,7 @@ PICTURE_ROUTED    := doc/layout_square_routed.png
 
 # Sign-off configuration and the design description of the patched copy
 SIGNOFF_CONFIG := signoff/duitama_agc_square.toml
-GRADE_DESIGN   := build/gain_strobe/src/design.json
+GRADE_DESIGN   := build/reset_strobe/src/design.json
 
 # The revision cells stay through synthesis as the RTL places them.
 export SYNTH_DONT_TOUCH := u_regs.g_revision[*].u_high u_regs.g_revision[*].u_low
@@ -51,21 +51,20 @@ UTILIZATION_MAX := 54.8
 
 # The four-state reset runs on the build's RTL, and its bad case takes
 # the gain code's reset out where this RTL has it.
-RESET_RTL        := build/gain_strobe/src/rtl
+RESET_RTL        := build/reset_strobe/src/rtl
 RESET_CASE_PATCH := tests/cases/reset_lost_gain_code_gated.patch
 
 # Release 1.5's checks of the gates, spare and revision cells and
 # base-layer digests. The lockstep comparison of releases 1.4 and 1.5
-# does not apply, since the RTL is release 1.5.1's copy, whose strobe and
-# ID differ from release 1.4's by design.
+# does not apply, since the RTL is revision 3's copy, whose strobe and ID
+# differ from release 1.4's by design.
 GRADE_CHECKS       := clock-gating-scan gate-figures revision-trial check-spares
 GRADE_CHECKS_CASES := clock-gating-scan-case gate-figures-case revision-trial-case check-spares-case base-layers-case
 
-# The revision of release 1.5.1's function on every base: the trial
-# expects revision 2, and its edit of bit 0 gives revision 3.
-REVISION         := 0x2
-REVISION_ID      := 44414702
-REVISION_ID_EDIT := 44414703
+# The trial expects revision 3, and its edit of bit 0 gives revision 2.
+REVISION         := 0x3
+REVISION_ID      := 44414703
+REVISION_ID_EDIT := 44414702
 
 # The spare clusters are placed by a script of their own.
 GRADE_LAYOUT_INPUTS := flow/spare_cells.tcl
@@ -97,6 +96,13 @@ export PLACE_DENSITY_MARGIN := 0.40
 export CTS_BUFFERS      := BUFx4f BUFx6f BUFx8 BUFx12
 export CTS_CLUSTER_SIZE := 32
 export CTS_CLUSTER_SPAN := 60
+
+# The bands are released before the tree, so that its buffers can stand
+# among the registers of a band (revision 3's first layout: a gated
+# subtree of the status unit drawn around the RSSI log, 353.6 ps of
+# insertion, and the coefficient bank clocked through buffers on the
+# input band's edge, -6.6 ps to the lanes).
+export CTS_RELEASE_BANDS := 1
 export CLOCK_GATE_PLACE := 1
 
 export ECO_SETUP_MARGIN := 16

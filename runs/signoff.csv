@@ -92,6 +92,22 @@ duitama_agc_lp,std_cell_power_mw,24.0794
 duitama_agc_lp,synth_cells,58675
 duitama_agc_lp,timed_endpoints,44515
 duitama_agc_lp,wire_length_um,338105
+duitama_agc_reset_strobe,bench_clip_cycles,4
+duitama_agc_reset_strobe,bench_frame_cycles,48
+duitama_agc_reset_strobe,cell_area_um2,10216.7
+duitama_agc_reset_strobe,core_area_um2,22245.2
+duitama_agc_reset_strobe,die_area_um2,22907.5
+duitama_agc_reset_strobe,excepted_endpoints,344
+duitama_agc_reset_strobe,exceptions,17
+duitama_agc_reset_strobe,hold_slack_ns,0.004041
+duitama_agc_reset_strobe,max_delays_ns,0.889
+duitama_agc_reset_strobe,period_ns,0.889
+duitama_agc_reset_strobe,power_mw,59.8084
+duitama_agc_reset_strobe,setup_slack_ns,0.013785
+duitama_agc_reset_strobe,std_cell_power_mw,23.1832
+duitama_agc_reset_strobe,synth_cells,58760
+duitama_agc_reset_strobe,timed_endpoints,44627
+duitama_agc_reset_strobe,wire_length_um,331595
 duitama_agc_spare,bench_clip_cycles,4
 duitama_agc_spare,bench_frame_cycles,48
 duitama_agc_spare,cell_area_um2,10216.7
@@ -110,17 +126,17 @@ duitama_agc_spare,timed_endpoints,44627
 duitama_agc_spare,wire_length_um,331510
 duitama_agc_square,bench_clip_cycles,4
 duitama_agc_square,bench_frame_cycles,48
-duitama_agc_square,cell_area_um2,10404.1
+duitama_agc_square,cell_area_um2,10312.4
 duitama_agc_square,core_area_um2,22229
 duitama_agc_square,die_area_um2,22877.8
 duitama_agc_square,excepted_endpoints,344
 duitama_agc_square,exceptions,17
-duitama_agc_square,hold_slack_ns,0.005342
+duitama_agc_square,hold_slack_ns,0.004212
 duitama_agc_square,max_delays_ns,0.889
 duitama_agc_square,period_ns,0.889
-duitama_agc_square,power_mw,59.9708
-duitama_agc_square,setup_slack_ns,0.013602
-duitama_agc_square,std_cell_power_mw,23.348
-duitama_agc_square,synth_cells,58887
+duitama_agc_square,power_mw,59.576
+duitama_agc_square,setup_slack_ns,0.013994
+duitama_agc_square,std_cell_power_mw,22.9554
+duitama_agc_square,synth_cells,58760
 duitama_agc_square,timed_endpoints,44627
-duitama_agc_square,wire_length_um,334501
+duitama_agc_square,wire_length_um,309385

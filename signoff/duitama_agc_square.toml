@@ -5,9 +5,9 @@
 include = ["signoff/duitama_agc.limits.toml", "signoff/duitama_agc.common.toml",
            "signoff/duitama_agc.feed_square.toml"]
 
-# Release 1.5.1's function, from its patched copy, at 889 ps on the
+# Revision 3 of the function, from its patched copy, at 889 ps on the
 # square outline
-design = "build/gain_strobe/src/design.json"
+design = "build/reset_strobe/src/design.json"
 
 [vars]
 constraints = "constraints"

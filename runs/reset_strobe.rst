@@ -1,0 +1,137 @@
+.. ----------------------------------------------------------------------
+.. reset_strobe.rst    Run record of revision 3: strobe after a core reset
+.. ----------------------------------------------------------------------
+
+====================================================
+Revision 3, strobe after a core reset, runs
+====================================================
+
+1 Fault and mend
+================
+
+A core reset alone set every gain code to 64 without ``gain_strobe``, so
+the RF front end kept the codes it held before the reset, while gain
+control computed every later backoff and window update from 64. On
+release 1.5.1's RTL, with chain 0 at code 20 before a 20-cycle core reset
+and an overload on the first sample after it (core edge 3), the backoff
+at core edge 6 moved the front end from 20 to 52, +16 dB where the
+overload asked for -6 dB. The strobe register's next state had no term
+for the change that the reset makes.
+
+The mend ORs the decode ``u_regs.reset_hold == 5'b11111`` (all ones in
+reset and in the first cycle after it alone) into the strobe's next state
+behind the reset (``eco/reset_strobe/rtl.patch``). The bench's RF
+controller and the directed case of the ``core_reset`` run are described
+in the specification, section 17.1. Bench figures, from ``make
+reset-strobe-bench`` and ``make reset-strobe-bench-case``, are listed
+below.
+
+.. table:: Bench runs of revision 3
+
+   ======================================= ==============================================
+   Run                                     Result
+   ======================================= ==============================================
+   Patched bench on revision 3's RTL       12 of 12 runs pass
+   Patched bench on release 1.5.1's RTL    all 12 runs fail, 98 FAIL lines, each a
+                                           missing strobe after a reset (32 at the first
+                                           edge out of reset, 20 expected strobes that
+                                           never came, 43 moves from a code that the RF
+                                           controller did not hold) or the ID (3)
+   Directed case alone on release 1.5.1    not reached in the case above, because the
+                                           ``core_reset`` run stops at the bench's error
+                                           limit first; with the limit raised in a
+                                           scratch copy it failed with ``chain 0 moved
+                                           from 64 to 52 while the RF controller held 20``
+                                           (and 30, 90, 100 on chains 1 to 3)
+   Strobe one edge late (scratch RTL)      all 12 runs fail
+   ======================================= ==============================================
+
+2 Release 2.0 on revision 3
+===========================
+
+Release 2.0 was laid out again from synthesis of revision 3's RTL with
+the square's plan and settings as they were. The netlist differs from
+release 1.5.1's by the decode and one OR term, but global placement came
+out differently (231,497 um of placement wire against 245,204 um), and
+the clock tree stopped on the insertion limit::
+
+   insertion: clk_core at slow, 10627 pins, mean 289.6, max 353.6 at u_sts.g_prefetch[1].stored[21]$_SDFF_PP0_/CLK, spread 86.7
+   Error: cts.tcl, 432 check: insertion delay of clk_core is 353.6, over 350
+
+The tree to that register ran from a branch buffer north of the RSSI log
+to a leaf south of it (50 um), east to the gate of ``u_sts.g_prefetch[1]``
+at (145.9, 106.7) um, back west to its subtree's buffer at (122.3, 84.5)
+um and east again to the register at (148.4, 108.3) um. The registers of
+that gate stand at x = 140.8 to 148.7 um, inside the output band, and the
+buffers stood on the band's west edge and around the log. Legalization
+keeps every cell that is not of a band's group out of the band, so the
+tree's buffers could not stand among the registers they clock. The
+comment of the placement script, that the inclusive regions let repair
+buffers use their rows, holds for global placement alone.
+
+A first fix let the tree's buffers whose loads all lie in one band join
+that band (49 buffers). The tree's latest arrival fell to 331.4 ps, but
+buffers with loads inside and outside a band still stood on its edge. The
+coefficient bank was clocked through three buffers stacked at y = 16.2
+um, the input band's top, 44 ps after the lane registers that it feeds,
+and the routed layout missed setup at SS::
+
+   Startpoint: u_coef.lane0_coef_odd[10]$_SDFF_PP0_   267.7 clock network delay
+   Endpoint:   u_lane0.part_high[3][20]$_SDFF_PP0_    223.4 clock network delay
+   -6.6   slack (VIOLATED)
+
+In that run the ECO stage also stopped with an error, because its second
+round changed no cell, routed again the 254 nets whose wires the repair
+had taken off, and counted 96 endpoints under its 16 ps margin against
+94. The stage now stops such a round without the error, since its counts
+move by extraction alone (``flow/eco.tcl``).
+
+The fix kept releases the bands before the tree (``CTS_RELEASE_BANDS``
+in ``grades/square.mk``): the bands have placed their units by then, and
+the tree, the repairs and the later legalization may use every row. The
+figures of the three layouts are listed below, in ps where no unit is
+given, from the flow's own timing at SS.
+
+.. table:: Layouts of release 2.0 on revision 3
+
+   ================================ ================= ================= =================
+   Figure                           Tree as before    Band buffers      Bands released
+   ================================ ================= ================= =================
+   Tree latency, min to max         262.2 to 331.1    262.2 to 331.1    254.5 to 271.4
+   Tree skew                        69.0              69.0              16.8
+   Insertion after the tree, max    353.6 (stop)      331.4             301.6
+   Setup at SS after the tree       +0.7              -2.0              +17.1
+   Setup at SS, final               not reached       -6.6              +10.0
+   Hold at FF, final                not reached       +4.1              +4.4
+   Insertion, final, mean / max     not reached       268.9 / 302.8     265.5 / 284.4
+   Control units, worst, final      not reached       not read          50.2
+   ================================ ================= ================= =================
+
+Sign-off of the third layout (run rs_square_record, ``signoff run
+signoff/duitama_agc_square.toml --record``) passed 28 checks and failed
+only the goals check, on the pending row of release 2.0's standard-cell
+power, which the layout now meets::
+
+   fail pending/std_cell_power_mw: nothing fails under the pending row duitama_agc_square:goals:std_cell_power_mw: remove the row
+
+The row was removed. The figures against release 2.0's first sign-off on
+release 1.5.1's function (run square_record) are listed below.
+
+.. table:: Sign-off of release 2.0, before and after (TT power on the workload)
+
+   =============================== ================== ==================
+   Figure                          square_record      rs_square_record
+   =============================== ================== ==================
+   Setup at SS / TT / FF (ps)      13.6 / 169.8 /     14.0 / 178.6 /
+                                   238.4              250.7
+   Hold at SS / TT / FF (ps)       18.9 / 8.7 / 5.3   21.0 / 12.8 / 4.2
+   Shift setup at SS (ps)          692.5              674.0
+   Total power (mW)                59.971             59.576
+   Standard cells (mW)             23.348             22.955 (goal 23.332)
+   Clock (mW)                      4.318              4.111
+   Leakage (mW)                    0.930              0.929
+   Clock skew (ps)                 42.4               29.6
+   Static drop, VDD                1.87%              1.81%
+   Cell area (um2)                 10,404             10,312
+   Wire (um)                       334,501            309,385
+   =============================== ================== ==================
