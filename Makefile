@@ -368,23 +368,25 @@ signoff-base: $(GRADE_DESIGN) $(NETLIST) $(FINAL).def $(GDS) picture views
 	    [ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
 # Release 1.0 with its ECO, the 1.25 GHz grade, the low-power build,
-# release 1.4, release 1.5 with its metal ECO, and release 2.0 go side by
+# release 1.4, release 1.5 with its two metal ECOs, and release 2.0 go side by
 # side in six jobs, each building its layouts at THREADS and then signing them off.
 # Within a job the targets run in turn (-j1),
 # because the views take the layout as it stands and do not start it. The
 # sign-off command runs one at a time, since each run takes most of the
 # memory (SIGNOFF_SERIAL holds a lock), while the other jobs go on
-# building or checking. The patched copies that the builds read are
-# made first, so that no two jobs write one at once. Every
+# building or checking. The patched copies that the builds read, and
+# release 1.1's netlist that the gate figures read, are made first, so
+# that no two jobs write one at once. Every
 # configuration is signed off whatever the verdict of another.
 SIGNOFF_LOCK   := build/signoff.lock
 SIGNOFF_SERIAL  = mkdir -p build && flock $(SIGNOFF_LOCK)
 SIDE_BY_SIDE    = --no-print-directory -j1 -o $(GAIN_LIMIT_DESIGN) -o $(CLOCK_GATING_DESIGN) -o $(SPARE_CELLS_DESIGN) \
-                  -o $(GAIN_STROBE_DESIGN) -o $(RESET_STROBE_DESIGN)
+                  -o $(GAIN_STROBE_DESIGN) -o $(RESET_STROBE_DESIGN) -o $(GAIN_LIMIT_NETLIST)
 
 .PHONY: signoff signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare signoff-square
 signoff:
-	$(MAKE) --no-print-directory gain-limit-source clock-gating-source spare-cells-source gain-strobe-source reset-strobe-source
+	$(MAKE) --no-print-directory gain-limit-source clock-gating-source spare-cells-source gain-strobe-source reset-strobe-source \
+	    $(GAIN_LIMIT_NETLIST)
 	$(MAKE) --no-print-directory -j6 -k -Orecurse signoff-1125 signoff-1250 signoff-lp signoff-gated signoff-spare signoff-square
 
 signoff-1125:
@@ -404,7 +406,8 @@ signoff-gated:
 signoff-spare:
 	$(MAKE) $(SIDE_BY_SIDE) GRADE=spare signoff-base; base=$$?; \
 	    $(MAKE) $(SIDE_BY_SIDE) GRADE=spare signoff-gain-strobe; gain_strobe=$$?; \
-	    [ $$base -eq 0 ] && [ $$gain_strobe -eq 0 ]
+	    $(MAKE) $(SIDE_BY_SIDE) GRADE=spare signoff-reset-strobe; reset_strobe=$$?; \
+	    [ $$base -eq 0 ] && [ $$gain_strobe -eq 0 ] && [ $$reset_strobe -eq 0 ]
 
 signoff-square:
 	$(MAKE) $(SIDE_BY_SIDE) GRADE=square signoff-base
@@ -421,6 +424,7 @@ ci-signoff: ci-signoff-gain-limit
 	$(MAKE) --no-print-directory GRADE=gated ci-signoff-gated
 	$(MAKE) --no-print-directory GRADE=spare ci-signoff-gated
 	$(MAKE) --no-print-directory GRADE=square ci-signoff-grade
+	$(MAKE) --no-print-directory GRADE=spare ci-signoff-reset-strobe
 
 # A build of release 1.1's function differs from it at most in its design
 # description.
@@ -438,7 +442,7 @@ ci-signoff-gated: $(GRADE_DESIGN)
 ci-flow: $(FLOW_DIR)/4_global.odb
 
 ci: ci-signoff ci-invariants ci-flow equiv early check-floorplan check-floorplan-case ci-checks clock-gating-checks \
-    gain-strobe-checks
+    gain-strobe-checks reset-strobe-checks
 
 # The invariants on the RTL of releases 1.0, 1.1 and 1.4, and their bad
 # cases on that of release 1.0
@@ -933,6 +937,11 @@ include eco/gain_strobe/gain_strobe.mk
 include eco/gain_strobe/picture.mk
 include eco/gain_strobe/masks.mk
 include eco/reset_strobe/reset_strobe.mk
+include eco/reset_strobe/metal.mk
+
+# The gate figures compare with release 1.1's netlist, whose name the
+# includes above give.
+gate-figures gate-figures-case: $(GATES_REFERENCE)
 
 # Releases 1.5 and 2.0 also hand off the digests of their base layers.
 ifneq ($(filter spare square,$(GRADE)),)
