@@ -546,15 +546,16 @@ to Q5 and are listed below with the test or run that covers each.
        functions.
      - serious
      - A revision number names one function on every base, from one
-       table in the interface behaviour (section 2). Release 2.0 reads
-       ``0x44414702``, and its trial expects ``0x44414703`` with bit 0
-       moved. The lockstep comparison of releases 1.4 and 1.5 does not
-       run (specification 16.6).
+       table in the interface behaviour (section 2). Release 2.0 now
+       carries revision 3 and reads ``0x44414703``, as release 1.5.2
+       does, and its trial expects ``0x44414702`` with bit 0 moved. The
+       lockstep comparison of releases 1.4 and 1.5 does not run
+       (specification 16.6).
      - Revision table of the interface behaviour, section 2. Revision
        trial of release 2.0 (``make GRADE=square revision-trial``) and
-       its constant case on the routed netlist: ``ID`` reads
-       ``0x44414702``, and ``0x44414703`` with bit 0 moved, PASS; the
-       constant case fails on bit 0 as it should.
+       its constant case on the routed netlist of revision 3: ``ID``
+       reads ``0x44414703``, and ``0x44414702`` with bit 0 moved, PASS;
+       the constant case fails on bit 0 as it should.
    * - Q5
      - The first floorplan held the register file and ring node below
        the north edge, at least 52 um from the coefficient bank that

@@ -723,11 +723,12 @@ that amount.
 18 Release 2.0
 ==============
 
-Release 2.0 is release 1.5.1's function on a square die, for a chip that
-takes the block into a square slot at the corner of its receive area.
-Its ports, register map, reset rule and port budgets are those of
-release 1.5.1, and every port sees the values and cycles of release 1.5.1.
-``ID`` reads ``0x44414702`` (Duitama-AGC interface behaviour, section 2).
+Release 2.0 is revision 3 of the function on a square die, for a chip
+that takes the block into a square slot at the corner of its receive
+area. Its ports, register map, reset rule and port budgets are those of
+release 1.5.2, and every port sees the values and cycles of release 1.5.2
+(section 19). ``ID`` reads ``0x44414703`` (Duitama-AGC interface
+behaviour, section 2).
 The nine scan chains keep their ports and domains but are stitched anew
 by placement. The abstract, die and pin map are new, so release 2.0 drops
 in for no release 1.x, and a chip must place and route to it afresh. Its
@@ -760,30 +761,30 @@ are listed below by edge, in um from the block's die origin.
    Edge   Layer Ports                                                     Pin centres
    ====== ===== ========================================================= ======================
    south  M5    chain 0: ``smp_i[11:0]``, ``smp_q[11:0]``, ``smp_ovl[0]`` x 34.044 to 36.348
-   south  M5    chain 1: ``smp_i[23:12]``, ``smp_q[23:12]``,              x 71.292 to 73.596
+   south  M5    chain 1: ``smp_i[23:12]``, ``smp_q[23:12]``,              x 71.004 to 73.308
                 ``smp_ovl[1]``
    south  M5    ``smp_valid``                                             x 76.572
    south  M5    chain 2: ``smp_i[35:24]``, ``smp_q[35:24]``,              x 108.636 to 110.940
                 ``smp_ovl[2]``
-   south  M5    chain 3: ``smp_i[47:36]``, ``smp_q[47:36]``,              x 128.124 to 130.428
+   south  M5    chain 3: ``smp_i[47:36]``, ``smp_q[47:36]``,              x 132.348 to 134.652
                 ``smp_ovl[3]``
-   east   M4    ``sts_rssi``                                              y 81.276 to 92.028
-   east   M4    ``sts_ready``                                             y 91.932
-   east   M4    ``sts_valid``                                             y 92.124
-   east   M4    ``sts_subch``                                             y 92.316 to 92.988
-   east   M4    ``sts_occupancy``                                         y 95.676 to 103.164
-   east   M4    ``gain_code``                                             y 122.172 to 124.860
-   east   M4    ``gain_strobe``                                           y 124.380
+   east   M4    ``sts_rssi``                                              y 77.340 to 93.180
+   east   M4    ``sts_valid``                                             y 120.060
+   east   M4    ``sts_subch``                                             y 120.156 to 120.444
+   east   M4    ``sts_ready``                                             y 120.540
+   east   M4    ``sts_occupancy``                                         y 120.636 to 122.076
+   east   M4    ``gain_code``                                             y 122.172 to 124.764
+   east   M4    ``gain_strobe``                                           y 124.860
    north  M5    ``rst_ring_n``                                            x 93.948
-   north  M5    ``ring_out``                                              x 94.044 to 94.716
-   north  M5    ``ring_in``                                               x 94.812 to 95.580
-   north  M5    ``clk_ring``                                              x 95.100
-   west   M4    ``clk_core``                                              y 77.724
-   west   M4    ``rst_core_n``                                            y 79.068
-   west   M4    ``scan_out``                                              y 81.372 to 82.428
-   west   M4    ``scan_mode``                                             y 81.948
-   west   M4    ``scan_in``                                               y 82.044 to 146.076
-   west   M4    ``scan_en``                                               y 98.940
+   north  M5    ``ring_out``                                              x 94.044 to 94.812
+   north  M5    ``clk_ring``                                              x 94.428
+   north  M5    ``ring_in``                                               x 94.908 to 95.580
+   west   M4    ``clk_core``                                              y 78.684
+   west   M4    ``rst_core_n``                                            y 81.276
+   west   M4    ``scan_out``                                              y 81.372 to 82.332
+   west   M4    ``scan_in``                                               y 81.948 to 146.076
+   west   M4    ``scan_mode``                                             y 84.636
+   west   M4    ``scan_en``                                               y 132.540
    ====== ===== ========================================================= ======================
 
 Where the ranges of two ports overlap, their pins are interleaved, and
@@ -839,3 +840,28 @@ section 2, and those listed below are committed in ``views/square/``
 The figures of release 2.0's timing and power, the mean clock arrivals
 that its port budgets count from, the timing models' arcs and the static
 drop with the workload follow in the release notes with its sign-off.
+
+19 Release 1.5.2
+================
+
+Release 1.5.2 is release 1.5.1 changed in the metal layers alone. Its
+ports, pins, outline, macro places, grid, scan chains, register map and
+port budgets are those of release 1.5.1, and its abstract
+(``views/reset_strobe/duitama_agc.lef``) equals release 1.5.1's but for
+its comment line, so it drops in for releases 1.1, 1.3, 1.4, 1.5 and
+1.5.1 without a change to the chip's floorplan or routing. Its masks
+differ from release 1.5.1's on ``V1`` to ``M7`` alone (release notes,
+section 14.3). What changes for the chip is given below, from run
+rs_metal_record.
+
+The RF controller sees one more ``gain_strobe`` after every core reset,
+in the cycle after core edge 3, with 64 on every chain (interface notes,
+section 1.2). A controller that applies the codes on the strobe needs no
+change, and then holds what gain control holds after a reset of
+``rst_core_n`` alone. Up to revision 2, software that resets the core
+alone must reset the RF front end's codes to 64 itself, and cannot do so
+before an overload arrives. Release 2.0 carries the same function.
+
+Software reads revision 3 in ``ID`` bits 3 to 0 (``0x44414703``). Power
+at TT on the workload is that of release 1.5.1, 59.81 mW, and the static
+drop, insertion delay and clock skew are unchanged.

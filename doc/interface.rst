@@ -28,9 +28,11 @@ Release 1.5.1 is a metal revision of release 1.5 (specification section
 15). It changes the rule of ``gain_strobe`` (section 1.2) and reads
 revision 2 in ``ID`` (section 2), and nothing else.
 
-Release 2.0 is release 1.5.1's function laid out on a square outline
-(specification section 16). Its ports see the values and cycles of
-release 1.5.1, and it reads revision 2 as well.
+Revision 3 of the function adds one strobe after each core reset
+(section 1.2). Release 1.5.2 makes it in the metal layers of release
+1.5.1, and release 2.0 lays it out on a square outline (specification
+sections 16 and 17). Both read revision 3, and their ports see the values
+and cycles of release 1.5.1 at every other edge.
 
 1.1 Samples
 -----------
@@ -49,8 +51,9 @@ are ignored while the core is in reset.
 
 ``gain_code`` holds the four codes at all times. ``gain_strobe`` is high
 for exactly one cycle after each edge at which at least one code changed,
-and from release 1.5.1 also after each edge at which a GAIN write was
-taken. The codes on ``gain_code`` in that cycle are the ones to apply. A sample with
+from release 1.5.1 also after each edge at which a GAIN write was taken,
+and from revision 3 also after core edge 3 of each core reset. The codes
+on ``gain_code`` in that cycle are the ones to apply. A sample with
 its ``smp_ovl`` bit set, or above the over-range threshold, driven before
 edge n changes that chain's code at edge n + 3, so it is seen on the pins
 four cycles after the sample was on the pins.
@@ -70,25 +73,39 @@ chain, which holds the chain's window updates until a clean window
 read returns the codes as held. The ports and the timing of ``gain_code``
 and ``gain_strobe`` are the same in every release.
 
-The strobe of a GAIN write depends on the release, as listed below.
+The strobe of a GAIN write and of a core reset depends on the revision,
+as listed below. Core edge 1 is the first ``clk_core`` edge after
+``rst_core_n`` rises.
 
-.. table:: ``gain_strobe`` after a GAIN write
+.. table:: ``gain_strobe`` after a GAIN write or a core reset
 
-   ======================================== ================ ==============
-   Write                                    Up to 1.5        From 1.5.1
-   ======================================== ================ ==============
-   Moves the chain's code                   strobe           strobe
-   Loads the code already held              no strobe        strobe
-   Loses to a backoff at the same edge      only if the      strobe
-                                            backoff moves a
-                                            code
-   Taken at an edge inside a core reset     no strobe        no strobe
-   ======================================== ================ ==============
+   ==================================== ============== ============== ==============
+   Event                                Revision 1     Revision 2     Revision 3
+                                        (1.0 to 1.5)   (1.5.1)        (1.5.2, 2.0)
+   ==================================== ============== ============== ==============
+   GAIN write that moves the code       strobe         strobe         strobe
+   GAIN write of the code already held  no strobe      strobe         strobe
+   GAIN write that loses to a backoff   only if the    strobe         strobe
+   at the same edge                     backoff moves
+                                        a code
+   GAIN write taken at an edge inside   no strobe      no strobe      no strobe
+   a core reset
+   Core reset, while it lasts           no strobe      no strobe      no strobe
+   Leaving a core reset                 no strobe      no strobe      strobe after
+                                                                      core edge 3,
+                                                                      64 on every
+                                                                      chain
+   ==================================== ============== ============== ==============
 
 From release 1.5.1, software can bring the RF front end back in line
 after resetting it by writing each chain's code again, and each write
-raises the strobe whether or not the code moves. Software that must know
-which behaviour it has reads the revision in ``ID`` (2 or above).
+raises the strobe whether or not the code moves. From revision 3 the
+front end takes the reset codes after every core reset, before the
+earliest backoff (core edge 6), so it holds what gain control computes
+from. Up to revision 2 a core reset alone leaves the front end at the
+codes it held before, and a backoff then moves it from those codes.
+Software that must know which behaviour it has reads the revision in
+``ID``.
 
 1.3 Status
 ----------
@@ -152,12 +169,15 @@ on every base, and the revisions are listed below.
    2        ``0x44414702`` 1.5:1 die of       1.5.1      ``gain_strobe`` also after every GAIN write
                            releases 1.0 to               (section 1.2), made in the metal layers of
                            1.5                           release 1.5
-   2        ``0x44414702`` square die of      2.0        the function of release 1.5.1, on its own base
+   3        ``0x44414703`` 1.5:1 die of       1.5.2      ``gain_strobe`` also after each core reset
+                           releases 1.0 to               (section 1.2), made in the metal layers of
+                           1.5                           release 1.5.1
+   3        ``0x44414703`` square die of      2.0        the function of release 1.5.2, on its own base
                            release 2.0
    ======== ============== ================== ========== ==================================================
 
 A later metal-only change of function on either base takes the next free
-number, 3 (``0x44414703``), and its release notes describe it.
+number, 4 (``0x44414704``), and its release notes describe it.
 
 3 Requests that meet
 ====================

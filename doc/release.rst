@@ -972,51 +972,164 @@ The limitations of release 1.5 (section 11.5) apply. In addition:
 13.1 Change
 -----------
 
-Release 2.0 is release 1.5.1's function, with no RTL change, laid out
-again on a square die of 151.308 x 151.200 um for a second access-point
-chip (``make GRADE=square``, specification section 16). Samples enter on
-the south edge, gain and status leave on the east edge, the ring ports
-are on the north edge, and the core clock, reset and scan ports are on
-the west edge. ``ID`` reads ``0x44414702``. The block drops in for no
-release 1.x: its die, LEF and pin map are new (integration notes
-section 18).
+Release 2.0 is revision 3 of the function (section 14), with no RTL
+change, laid out again on a square die of 151.308 x 151.200 um for a
+second access-point chip (``make GRADE=square``, specification sections
+16 and 17.3). Samples enter on the south edge, gain and status leave on
+the east edge, the ring ports are on the north edge, and the core clock,
+reset and scan ports are on the west edge. ``ID`` reads ``0x44414703``.
+The block drops in for no release 1.x: its die, LEF and pin map are new
+(integration notes section 18).
 
 13.2 Status
 -----------
 
-Release 2.0 is not released. Its sign-off with the record (run
-square_record, commit ``adf7298``) passed 28 checks and failed one goal,
-listed in ``signoff/pending``: the standard cells draw 23.348 mW against
-the goal of 23.332 mW. The whole clean run of all eight configurations
-and the release bars have not been run on it.
+Release 2.0 is not released. Its sign-off with the record on revision
+3's layout (run rs_square_record) passed 28 checks and met every goal,
+and failed only the goals check on the pending row of its standard-cell
+power, which that layout no longer misses (22.955 mW against 23.332 mW).
+The row has been removed from ``signoff/pending``, and no whole sign-off
+has been run since. The whole clean run of all configurations and the
+release bars have not been run on it.
 
-.. table:: Sign-off figures of release 2.0 (run square_record)
+.. table:: Sign-off figures of release 2.0 (run rs_square_record)
 
    ==================================== ====================== ======================
    Figure                               Limit or goal          Release 2.0
    ==================================== ====================== ======================
-   Setup, func, SS / TT / FF            slack >= 0             +13.6 / +169.8 / +238.4 ps
-   Hold, SS / TT / FF                   slack >= 0             +18.9 / +8.7 / +5.3 ps
-   Setup, shift, SS                     slack >= 0             +692.5 ps
-   ``clk_core`` insertion, latest       350 ps                 286 ps (mean 260 ps)
-   Clock skew                                                  42.4 ps
+   Setup, func, SS / TT / FF            slack >= 0             +14.0 / +178.6 / +250.7 ps
+   Hold, SS / TT / FF                   slack >= 0             +21.0 / +12.8 / +4.2 ps
+   Setup, shift, SS                     slack >= 0             +674.0 ps
+   ``clk_core`` insertion, latest       350 ps                 284 ps (mean 266 ps)
+   Clock skew                                                  29.6 ps
    SLVT share                           25%                    0%
-   Utilization                          52.8% to 54.8%         53.9%
+   Utilization                          52.8% to 54.8%         53.5%
    Die area                             22,950 um2             22,877.8 um2
-   Static IR drop, TT, VDD / VSS        3%                     1.87% / 1.13%
-   Power at TT, total                   61.017 mW              59.971 mW
-   Power, standard cells                23.332 mW              23.348 mW (open)
-   Power, macros                        37.685 mW              36.623 mW
-   Power, clock                         4.591 mW               4.318 mW
-   Power, leakage                       0.940 mW               0.930 mW
+   Static IR drop, TT, VDD / VSS        3%                     1.81% / 1.13%
+   Power at TT, total                   61.017 mW              59.576 mW
+   Power, standard cells                23.332 mW              22.955 mW
+   Power, macros                        37.685 mW              36.621 mW
+   Power, clock                         4.591 mW               4.111 mW
+   Power, leakage                       0.940 mW               0.929 mW
    DRC                                  stock block's classes  0 violations
    LVS                                  clean                  clean
-   Spare clusters, reach                12 um                  121 clusters, 8.39 um
+   Spare clusters, reach                12 um                  121 clusters, 8.53 um
    ==================================== ====================== ======================
 
 The project's checks of release 1.5 passed on the routed layout (scan
 shift through the nine chains, four-state reset of RTL and netlist,
 gated clocks in shift, gate figures, insertion, clock flavour,
-utilization, spares and the revision trial), and each failed on its bad
-input. The run record "Floorplan of the square outline" gives the
-floorplan trial, the power miss and the status input budget.
+utilization, spares and the revision trial, which reads ``0x44414703``),
+and each failed on its bad input. The run record "Floorplan of the
+square outline" gives the floorplan trial and the status input budget,
+and the run record "Revision 3, strobe after a core reset" the layouts
+of revision 3, on which the clock tree first stopped on the insertion
+limit until the edge bands were released before it.
+
+14 Release 1.5.2
+================
+
+14.1 Change
+-----------
+
+Release 1.5.2 carries revision 3 of the function, made in the metal
+layers of release 1.5.1's routed layout alone (``make GRADE=spare
+eco-reset-strobe``, specification section 17). After every core reset,
+``gain_strobe`` is now high for the one cycle after core edge 3 with 64
+on every chain, so an RF controller that applies the codes on the strobe
+holds what gain control holds before any backoff or window update is
+computed from it. Up to revision 2 a core reset alone left the front end
+at its old codes: a chain at code 20 before the reset was moved to 52 by
+the first overload after it, +16 dB where -6 dB was asked for. ``ID``
+reads ``0x44414703``. Nothing else changes: codes, gain events, clip
+latency, frame, every other port cycle, pins and outline are those of
+release 1.5.1. The function is the patches under ``eco/reset_strobe``,
+applied after release 1.5.1's.
+
+The change uses four more spare cells, two of cluster ``spare_10_5`` and
+two of ``spare_10_4``, and one existing NOR2 of the reset counter, and
+moves the read pins of revision bit 0 back to its high tie cell. No cell
+is added, removed, resized or moved, and 13 nets change their pins
+(specification section 17.2).
+
+14.2 Build and sign-off
+-----------------------
+
+The ECO stage starts only once release 1.5.1's rebuilt layout has its
+committed base-layer digests. It edits the connections, holds every other
+net as special wiring, routes the 13 changed nets on ``M2`` to ``M7``
+(108 um, 231 vias, no violation) and encodes their wiring into the edited
+database. The configuration ``signoff/duitama_agc_reset_strobe.toml``
+holds release 1.5.1's base with sign-off's frozen check (base layers,
+clock tree, pins, pin order, outline, and ``V7`` to ``M9``), bounds
+``nets_rerouted`` by the 13 changed nets and carries release 1.4's five
+power goals. Its sign-off gave SIGNOFF PASS with 30 checks (run
+rs_metal_record), with the final netlist proved equal to the synthesis
+of revision 3's RTL and to the RTL. Every project check of the ECO's
+layout passed and failed on its bad input: scan shift, four-state reset,
+gated clocks in shift, gate figures, insertion, clock flavour,
+utilization, SLVT, the spare check with the six spares of releases 1.5.1
+and 1.5.2 listed as used, the revision trial (``0x44414703``, and
+``0x44414702`` with bit 0 moved), the base-layer digests, the view checks
+and the per-mask comparison with release 1.5.1. No whole clean run of
+``make signoff`` has been made with it, and the release bars have not
+been run on it.
+
+14.3 Masks
+----------
+
+The GDS files of releases 1.5.1 and 1.5.2 differ on ``M2`` to ``M7`` and
+``V1`` to ``V6`` alone, 12 masks, with no cell instance added, removed or
+moved (``make GRADE=spare reset-strobe-masks``). ``M1``, every layer
+below it and ``V7`` to ``M9`` are unchanged.
+
+14.4 Deliverables
+-----------------
+
+``make GRADE=spare reset-strobe-views`` builds the views of the ECO's
+layout, and the LEF, the Liberty models at SS, TT and FF and the layer
+digests stand in ``views/reset_strobe/``. The LEF equals release 1.5.1's
+but for its comment line, so release 1.5.2 drops in for releases 1.1,
+1.3, 1.4, 1.5 and 1.5.1. The pictures are ``doc/layout_reset_strobe.png``
+and the close view ``doc/layout_reset_strobe_eco.png``.
+
+14.5 Figures
+------------
+
+Each figure is given below for release 1.5.2 (run rs_metal_record) beside
+release 1.5.1 (run gs_record).
+
+.. table:: Targets and results of release 1.5.2
+
+   ==================================== ====================== ===================== =====================
+   Target                               Limit                  Release 1.5.1         Release 1.5.2
+   ==================================== ====================== ===================== =====================
+   ``clk_core`` setup, SS / TT / FF     slack >= 0             +13.8 / +170.7 /      +13.8 / +171.5 /
+                                                               +240.4 ps             +240.4 ps
+   Setup TNS, every corner              0                      0                     0
+   Hold, SS / TT / FF, both modes       slack >= 0             +26.3 / +15.2 /       +26.3 / +14.3 /
+                                                               +4.0 ps               +4.0 ps
+   Shift setup at 100 MHz, SS           slack >= 0             +661.6 ps             +661.6 ps
+   ``gain_strobe`` setup, SS            slack >= 0             22.2 ps               24.9 ps (own timer on
+                                                                                     sign-off's parasitics)
+   Power at TT, workload                61.017 mW              59.808 mW             59.808 mW
+   Standard cells at TT                 23.332 mW              23.183 mW             23.183 mW
+   Macros / clock / leakage at TT       37.685 / 4.591 /       36.625 / 4.432 /      36.625 / 4.432 /
+                                        0.940 mW               0.929 mW              0.929 mW
+   Static IR drop, TT, VDD / VSS        3%                     1.51% / 1.67%         1.51% / 1.67%
+   Cells added / removed / moved        none                   0 / 0 / 0             0 / 0 / 0
+   Nets rerouted                        at most 13             9                     13
+   DRC                                  stock block's classes  0 violations          0 violations
+   LVS                                  clean                  clean                 clean, 70,304 nets
+   Clip to backoff                      7 cycles               4 cycles              4 cycles
+   ==================================== ====================== ===================== =====================
+
+14.6 Known limitations
+----------------------
+
+The limitations of release 1.5.1 (section 12.6) apply. Six spares are
+now used, in clusters ``spare_11_4``, ``spare_10_4`` and ``spare_10_5``.
+The bench's directed case of a GAIN write, a core reset and an overload
+is seen to fail on release 1.5.1's RTL only with the bench's error limit
+raised, because the ``core_reset`` run stops at the limit on the other
+reset-strobe errors first.

@@ -101,7 +101,9 @@ while one domain is in reset is given below.
    clk_core            samples are ignored; ``sts_valid`` and ``gain_strobe``
                        are low; ``gain_code`` holds 64 on every chain; the ring
                        node answers every request with the error response
-                       CORE_RESET without waiting for the core
+                       CORE_RESET without waiting for the core. From revision
+                       3, ``gain_strobe`` is high once after the reset, from
+                       core edge 3 (section 5.9)
    clk_ring            ``ring_out`` carries idle bytes (0x80); ``ring_in`` is
                        ignored; the core side keeps running
    =================== ========================================================
@@ -493,6 +495,19 @@ any code changed. From release 1.5.1 it is also high after every edge at
 which a GAIN write was taken, whether or not the write won against a
 backoff (section 15).
 
+A core reset loads 64 into every code without a strobe. From revision 3
+(releases 1.5.2 and 2.0, section 17), ``gain_strobe`` is also high for the
+one cycle after core edge 3, the first edge out of reset and the first at
+which a sample is taken (core edge 1 is the first edge after
+``rst_core_n`` rises, section 5.13). ``gain_code`` then shows 64 on every
+chain, since no code can move before edge 6 (a backoff of an overloaded
+sample taken at edge 3) and the core takes no request in the first 31
+cycles, so the RF front end holds what gain control holds before any
+code is computed from it. Up to revision 2 no strobe follows a core
+reset, and the front end keeps the codes it held before the reset. With
+``scan_mode`` high the pin drives the reset directly (section 2.3), and
+the strobe follows core edge 1.
+
 5.10 RSSI log and status stream
 -------------------------------
 
@@ -535,9 +550,10 @@ ADDRESS and changes nothing. The registers are listed below.
    ========== ============ ===== =========================================================
    Address    Name         Type  Fields (reset value)
    ========== ============ ===== =========================================================
-   0x000      ID           RO    0x44414701, from release 1.5.1 0x44414702; [3:0] is the
-                                 metal revision (1, then 2), set by the revision cells
-                                 from release 1.5 (sections 14.1 and 15)
+   0x000      ID           RO    0x44414701, from release 1.5.1 0x44414702, from
+                                 releases 1.5.2 and 2.0 0x44414703; [3:0] is the
+                                 revision of the function, set by the revision cells
+                                 from release 1.5 (sections 14.1, 15 and 17)
    0x001      CTRL         RW    [3:0] agc_enable (0xF), [7:4] clip_enable (0xF)
    0x002      STATUS       W1C   [0] overrun, [1] log_drop (write 1 to clear);
                                  [2] commit_pending, [12:8] queued windows (read only).
@@ -2238,13 +2254,14 @@ The digests of the layers below ``M1`` equal release 1.5's, and that of
 16 Release 2.0: the square outline
 ==================================
 
-Release 2.0 lays release 1.5.1's function out again for a second chip,
+Release 2.0 lays revision 3 of the function out again for a second chip,
 which takes the block into a square slot at the corner of its receive
 area. The decimators lie to the south, the baseband receiver and the RF
 controller to the east, the register ring to the north, and the clock and
-test distribution to the west. The RTL is release 1.5.1's patched copy in
-``build/gain_strobe/src`` with no change, so every port sees the values
-and cycles of release 1.5.1 and ``ID`` reads ``0x44414702``. The outline,
+test distribution to the west. The RTL is revision 3's patched copy in
+``build/reset_strobe/src`` (section 17) with no change, so every port
+sees the values and cycles of release 1.5.2 and ``ID`` reads
+``0x44414703``. The outline,
 pin edges, macro places, feed points, spare grid and base-layer digests
 are the release's own, so that it can take a metal-only change as release
 1.5 does. Its abstract and pin map are new, and it drops in for no
@@ -2387,8 +2404,8 @@ clock and reset take the 4 um above 77.30 um on the west edge, near its
 middle, and the scan ports the rest of the edge above them. Every pin
 stands at least 5 um clear of every macro, which the outline check holds
 (``make GRADE=square check-floorplan``). The spans and the pin centres of
-the routed layout (``build/square/flow/11_recover.def``) are listed below
-in die coordinates.
+the routed layout of revision 3 (``build/square/flow/11_recover.def``)
+are listed below in die coordinates.
 
 .. table:: Pin map of release 2.0 (die coordinates, um)
 
@@ -2397,20 +2414,20 @@ in die coordinates.
    ============ ================================ ===== ================== ====================
    Samples      chain 0: ``smp_i[11:0]``,        south x 3.08 to 36.37    x 34.044 to 36.348
                 ``smp_q[11:0]``, ``smp_ovl[0]``
-   Samples      chain 1: ``smp_i[23:12]``,       south x 40.37 to 73.65   x 71.292 to 73.596
+   Samples      chain 1: ``smp_i[23:12]``,       south x 40.37 to 73.65   x 71.004 to 73.308
                 ``smp_q[23:12]``, ``smp_ovl[1]``
    Samples      ``smp_valid``                    south x 74.65 to 76.65   x 76.572
    Samples      chain 2: ``smp_i[35:24]``,       south x 77.65 to 110.94  x 108.636 to 110.940
                 ``smp_q[35:24]``, ``smp_ovl[2]``
-   Samples      chain 3: ``smp_i[47:36]``,       south x 114.94 to 148.23 x 128.124 to 130.428
+   Samples      chain 3: ``smp_i[47:36]``,       south x 114.94 to 148.23 x 132.348 to 134.652
                 ``smp_q[47:36]``, ``smp_ovl[3]``
-   Status       ``sts_rssi``, ``sts_ready``,     east  y 77.30 to 122.13  y 81.276 to 103.164
+   Status       ``sts_rssi``, ``sts_ready``,     east  y 77.30 to 122.13  y 77.340 to 122.076
                 ``sts_valid``, ``sts_subch``,
                 ``sts_occupancy``
    Gain         ``gain_code``, ``gain_strobe``   east  y 122.13 to 146.20 y 122.172 to 124.860
    Ring         ``ring_in``, ``ring_out``,       north x 55.65 to 95.65   x 93.948 to 95.580
                 ``clk_ring``, ``rst_ring_n``
-   Clock, reset ``clk_core``, ``rst_core_n``     west  y 77.30 to 81.30   y 77.724 and 79.068
+   Clock, reset ``clk_core``, ``rst_core_n``     west  y 77.30 to 81.30   y 78.684 and 81.276
    Scan         ``scan_in``, ``scan_out``,       west  y 81.30 to 146.20  y 81.372 to 146.076
                 ``scan_en``, ``scan_mode``
    ============ ================================ ===== ================== ====================
@@ -2421,7 +2438,8 @@ them are the same on the new chip. The sample, gain and status port
 registers keep to their edge bands, and ``sts_ready`` still drives the
 load enable of the status output registers. ``clk_core`` enters on the
 west edge, and its insertion delay must stay within 350 ps at SS with the
-LVT tree of section 8.3 (289.1 ps at global routing, section 16.5).
+LVT tree of section 8.3 (284 ps latest on the routed layout of revision 3,
+section 17.3).
 
 16.4 Supply feed points and drop
 --------------------------------
@@ -2516,17 +2534,16 @@ routing the farthest standard-cell row site lies 9.92 um from the middle
 of a complete cluster, within the 12 um of the spare check. The four
 revision pairs stand side by side.
 
-``ID`` reads ``0x44414702``, as in release 1.5.1, because a revision
+``ID`` reads ``0x44414703``, as in release 1.5.2, because a revision
 number names one function on every base (Duitama-AGC interface
-behaviour, section 2). Bit 0 comes from its ``u_low`` cell and bit 1 from
-its ``u_high`` cell. A later metal change on either base takes the next
-free number, 3. The revision trial (``make GRADE=square revision-trial``)
-expects ``0x44414702`` from the final netlist and ``0x44414703`` with bit
-0 moved to its other tie cell, and its bad case, with bit 0 taken off its
+behaviour, section 2). Bits 0 and 1 come from their ``u_high`` cells. A
+later metal change on either base takes the next free number, 4. The
+revision trial (``make GRADE=square revision-trial``) expects
+``0x44414703`` from the final netlist and ``0x44414702`` with bit 0
+moved to its other tie cell, and its bad case, with bit 0 taken off its
 tie cells onto a constant, must fail. The lockstep comparison of releases
-1.4 and 1.5 does not run on release 2.0, because its RTL is release
-1.5.1's copy, whose strobe and ``ID`` differ from release 1.4's by
-design.
+1.4 and 1.5 does not run on release 2.0, because its RTL is revision 3's
+copy, whose strobe and ``ID`` differ from release 1.4's by design.
 
 16.7 Build and sign-off
 -----------------------
@@ -2541,10 +2558,10 @@ plan. The build names no earlier abstract for its pin positions.
 
 The configuration ``signoff/duitama_agc_square.toml`` includes the
 locked limits, the common settings and the square's feed points, takes
-release 1.5.1's RTL copy as its design, and carries release 1.4's five
+revision 3's RTL copy as its design, and carries release 1.4's five
 power goals unchanged (section 13.5). Every limit of the 1.125 GHz grade
-must hold, and sign-off proves the final netlist equal to release
-1.5.1's RTL. The abstract and the SS, TT and FF timing models under
+must hold, and sign-off proves the final netlist equal to revision
+3's RTL. The abstract and the SS, TT and FF timing models under
 ``views/square`` and the base-layer digests
 ``views/square/base_layers.txt`` are compared with those of the rebuilt
 layout under ``[[rebuilt]]``. The project's checks of release 1.5 run on
@@ -2557,3 +2574,103 @@ pin spans and edge bands and is the default plan, and release 1.5's
 global placement DEF and netlist were rebuilt byte-identical after the
 move (run plan_check). The results of release 2.0's sign-off will be
 given in the release notes.
+
+17 Revision 3: strobe after a core reset
+========================================
+
+Revision 3 of the function adds the strobe that follows a core reset
+(section 5.9). It is made in the metal layers of release 1.5.1 as release
+1.5.2, and laid out on the square outline as release 2.0 (section 16).
+
+17.1 Function
+-------------
+
+The RF controller applies the four codes only on ``gain_strobe``, and a
+core reset alone sets every code to 64 without one. Up to revision 2 the
+front end therefore kept the codes it held before the reset, and every
+backoff and window update after it moved the front end from a code that
+gain control did not hold. A chain at code 20 before the reset was moved
+to 52 by the first backoff, +16 dB where the overload called for -6 dB.
+From revision 3, ``gain_strobe`` is high for the one cycle after core
+edge 3 of every core reset, power-up included, with 64 on every chain.
+The clip latency, the frame, the gain events and every other port cycle
+are those of release 1.5.1, and ``ID`` reads ``0x44414703``.
+
+The change is three patches under ``eco/reset_strobe`` (RTL, model and
+bench), applied after release 1.5.1's patches to a copy in
+``build/reset_strobe/src`` (``make reset-strobe-source``). The register
+file's core reset counter (``u_regs.reset_hold``, section 5.13) is loaded
+with all ones in reset and counts down after it, so it reads all ones in
+reset and in the first cycle after it alone. The RTL patch ORs that
+decode into the next state of the strobe register, whose reset still
+wins, so the strobe rises at the first edge out of reset. No register is
+added, which lets release 1.5.2 make the change from spare gates.
+
+17.2 Release 1.5.2: the change in metal
+---------------------------------------
+
+Release 1.5.2 is made on release 1.5.1's routed layout by changing
+connections in the metal layers alone, with four more spare cells. No
+cell is added, removed, resized or moved, so the base layers of release
+1.5 are kept, and the abstract is that of release 1.5.1.
+
+In release 1.5.1's netlist the A1 input of the strobe's AOI21
+``_111759_`` is driven by the spare INVx2 from the spare NAND2 of
+``_053764_`` (no code changed) and the write pulse's ``QN``
+(``_010484_``). Revision 3 enters on the NAND2's write-pulse input,
+whose setup slack at SS is hundreds of ps, so the strobe's slow input
+keeps its cells and wires. That input now takes the write pulse's ``QN`` AND NOT
+Z, with Z = ``reset_hold == 5'b11111``. Bits 0 and 1 of the counter come
+from the existing NOR2 ``_084905_`` of the counter's ``QN`` outputs (net
+``_033089_``), and four spares make the rest, as listed below.
+
+.. table:: Spares used by release 1.5.2
+
+   ====================== ============= ===================== ===============================================
+   Spare                  Kit cell      Place (um)            Connection
+   ====================== ============= ===================== ===============================================
+   ``spare_10_5_nor2_0``  ``NOR2x1``    (147.636, 75.600)     ``QN`` of bits 2 and 3 (``_010163_``,
+                                                              ``_010164_``), bits 2 and 3 both high
+   ``spare_10_5_nand2_1`` ``NAND2x1``   (147.312, 75.600)     ``_033089_`` and the NOR2, bits 0 to 3 not all
+                                                              high
+   ``spare_10_4_oai21``   ``OAI21x1``   (149.148, 62.640)     A1 the NAND2, A2 ``QN`` of bit 4
+                                                              (``_010165_``), B ``_010484_``: NOT(write
+                                                              pulse's ``QN`` AND NOT Z)
+   ``spare_10_4_inv_0``   ``INVx1``     (148.230, 62.370)     to the A input of ``spare_11_4_nand2_0``
+   ====================== ============= ===================== ===============================================
+
+The revision moves to 3 by moving the A2 and A3 pins of the read gate
+``_103360_`` of bit 0 back from ``u_low`` to ``u_high``. Thirteen nets
+change their pins: ``_010163_``, ``_010164_``, ``_010165_``,
+``_010484_``, ``_020175_``, ``_022987_``, ``_033089_``,
+``spare_10_4_low``, ``spare_10_5_low`` and the four new nets
+``eco_reset_pair_y``, ``eco_reset_four_y``, ``eco_reset_gate_y`` and
+``eco_reset_inv_y``. The ECO runs on release 1.5.1's final database once
+its base-layer digests equal the committed ones (``make GRADE=spare
+eco-reset-strobe``), in the steps of section 15.3, and the router drew
+108 um of wire and 231 vias on ``M2`` to ``M7`` with no violation.
+
+Release 1.5.2 is signed off with ``signoff/duitama_agc_reset_strobe.toml``,
+which holds release 1.5.1's base with sign-off's frozen check (base
+layers, clock tree, pins, pin order, outline, and ``V7`` to ``M9``
+unchanged), bounds ``nets_rerouted`` by the 13 changed nets and carries
+release 1.4's five power goals. Sign-off proves the final netlist equal
+to the synthesis of revision 3's RTL with release 1.5's settings.
+
+Release 1.5.2 is signed off with every check passed (run
+rs_metal_record): ``nets_rerouted`` is 13, no cell is added, removed,
+resized or moved, and the frozen layers are unchanged. The block's
+timing is that of release 1.5.1 at its worst endpoints (setup +13.8 ps
+and hold +4.0 ps, the latter at FF), and power at TT on the workload is
+59.808 mW, of which 23.183 mW in the standard cells. In the layout
+tool's timing the strobe's setup at SS moves from 14.0 to 16.7 ps and
+its hold at FF from 43.9 to 58.6 ps, and every path through the new nets
+keeps 495 ps or more of setup at SS.
+
+17.3 Release 2.0
+----------------
+
+Release 2.0 takes revision 3's RTL copy unchanged (section 16). Its
+layout releases the edge bands before the clock tree, so that tree
+buffers and later repairs may stand among the registers of a band (the
+run record "Revision 3, strobe after a core reset", section 2).

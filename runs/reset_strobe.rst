@@ -135,3 +135,44 @@ release 1.5.1's function (run square_record) are listed below.
    Cell area (um2)                 10,404             10,312
    Wire (um)                       334,501            309,385
    =============================== ================== ==================
+
+3 Release 1.5.2, the change in metal
+====================================
+
+The ECO (``flow/eco_reset_strobe.tcl``) starts from release 1.5.1's final
+database once its layers up to ``M1`` equal the committed digests. The
+smallest network found by hand uses the counter's existing NOR2 of bits
+0 and 1 (``_084905_``) and four spares: a NOR2 of bits 2 and 3, a NAND2
+of the two, an OAI21 that joins bit 4 and the write pulse's ``QN``, and
+an inverter into the A input of release 1.5.1's NAND2. The cells were
+picked by the least estimated wire (77.1 um), and the router drew 108 um
+and 231 vias on ``M2`` to ``M7`` with no violation. The stage gives the
+same DEF on every run (57 s). The paths through the changed nets, from
+the layout tool's timing on both layouts, are listed below in ps.
+
+.. table:: Changed endpoints, release 1.5.1 to 1.5.2 (layout tool's timing, func)
+
+   ================================== ====== =============== =============== ===============
+   Endpoint or path                   Check  SS              TT              FF
+   ================================== ====== =============== =============== ===============
+   ``u_gain.gain_strobe`` D           setup  14.0 to 16.7    283.1 to 284.6  427.6 to 428.4
+   ``u_gain.gain_strobe`` D           hold   106.8 to 124.1  67.2 to 86.5    43.9 to 58.6
+   through ``_010484_``               setup  237.2 to 245.5  450.2 to 455.3  562.2 to 565.2
+   through ``_010484_``               hold   99.5 to 92.5    61.6 to 56.9    39.7 to 36.5
+   through ``_033089_``               setup  642.1 to 495.0  721.6 to 618.8  761.1 to 685.2
+   Block, setup / hold                       10.0 / 26.8     144.8 / 15.0    220.4 / 4.6
+   ================================== ====== =============== =============== ===============
+
+The first whole sign-off (run rs_metal1) passed every check but the
+record, because the configuration had no rows in ``runs/signoff.csv``.
+The run with ``--record`` (run rs_metal_record) gave SIGNOFF PASS with 30
+checks: setup +13.8 / +171.5 / +240.4 ps and hold +26.3 / +14.3 / +4.0
+ps at SS / TT / FF, shift setup +661.6 ps, 59.808 mW at TT (23.183 mW in
+the standard cells), IR drop 1.51% / 1.67%, ``nets_rerouted`` 13, and no
+change on any frozen item.
+
+A trial make of the new rules, with some folders redirected, ran release
+1.5's recovery stage once more while release 1.5 was being rebuilt; the
+database it wrote was byte-identical to the one before, and release
+1.5.1's start check then matched its committed digests. Not run: a whole
+clean ``make signoff`` with release 1.5.2, and its release bars.

@@ -163,3 +163,9 @@ signoff_square1,signoff,SS,13.9,0.0,7.7,0,0,10394,"first sign-off of the square:
 square_record,signoff,SS,13.6,0.0,5.3,0,0,10404,"signoff run --record of the square with the decision unit free: 28 passed, std_cell_power_mw 23.348 against 23.332 (pending), total 59.971 mW, IR 1.87%/1.13%, wire 334,501 um; control units >= 50.1 ps in the flow's extracted timing"
 square_recover2,11_recover,SS,,,,,,,"recovery stage of the square alone with RECOVER_HOLD_MARGIN=5: 0 of 5,053 buffer removals kept, as with 10; stopped before the size and flavor steps, layout not kept"
 ci_adf7298,ci,,,,,,,,".ci/run on a clean clone of adf7298 with an empty HOME, beside a recovery trial of the square: exit 0 in 14.2 min"
+rs_square_tree1,7_cts,SS,0.7,,16.7,,,,"release 2.0 on revision 3's netlist: clock tree stopped at 353.6 ps insertion (u_sts.g_prefetch[1]), tree skew 69.0 ps; tree buffers kept out of the edge bands by legalization"
+rs_square_band_buffers,11_recover,SS,-6.6,,4.1,,,,"tree buffers with band-only loads joined the band (49): 331.4 ps at the tree; coefficient bank clocked 44 ps after the lanes through buffers on the input band's edge; ECO stage stopped on an extraction-only count (96 vs 94), flow/eco.tcl then let such a round end"
+rs_square_bands_released,11_recover,SS,10.0,0.0,4.4,,,,"edge bands released before the tree (CTS_RELEASE_BANDS): tree skew 16.8 ps, latency 254.5-271.4 ps, insertion 284.4 ps final, control units >= 50.2 ps"
+rs_square_record,signoff,SS,14.0,0.0,4.2,0,0,10312,"signoff run --record of release 2.0 on revision 3: 28 passed, goals failed only on the pending std-cell row, now met (22.955 against 23.332 mW; row removed); total 59.576 mW, IR 1.81%/1.13%, wire 309,385 um"
+rs_metal1,signoff,SS,13.8,0.0,4.0,0,0,,"first sign-off of release 1.5.2 (metal ECO): 30 passed, record failed (no rows in runs/signoff.csv)"
+rs_metal_record,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run --record of release 1.5.2: SIGNOFF PASS, 30 checks; nets_rerouted 13, 0 cells added/removed/moved; 59.808 mW; every project check passed and failed on its bad input"
