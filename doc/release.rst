@@ -988,9 +988,10 @@ Release 2.0 is not released. Its sign-off with the record on revision
 3's layout (run rs_square_record) passed 28 checks and met every goal,
 and failed only the goals check on the pending row of its standard-cell
 power, which that layout no longer misses (22.955 mW against 23.332 mW).
-The row has been removed from ``signoff/pending``, and no whole sign-off
-has been run since. The whole clean run of all configurations and the
-release bars have not been run on it.
+The row has been removed from ``signoff/pending``, and the release bars
+on the same layout then passed with nothing open (run square_release, 30
+checks, lock and record included). The whole clean run of all
+configurations has not been run on it.
 
 .. table:: Sign-off figures of release 2.0 (run rs_square_record)
 
@@ -1071,9 +1072,10 @@ gated clocks in shift, gate figures, insertion, clock flavour,
 utilization, SLVT, the spare check with the six spares of releases 1.5.1
 and 1.5.2 listed as used, the revision trial (``0x44414703``, and
 ``0x44414702`` with bit 0 moved), the base-layer digests, the view checks
-and the per-mask comparison with release 1.5.1. No whole clean run of
-``make signoff`` has been made with it, and the release bars have not
-been run on it.
+and the per-mask comparison with release 1.5.1. The release bars then
+passed with nothing open (run rs_metal_release, 31 checks, lock, record
+and frozen included). No whole clean run of ``make signoff`` has been
+made with it.
 
 14.3 Masks
 ----------

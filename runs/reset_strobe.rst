@@ -175,4 +175,7 @@ A trial make of the new rules, with some folders redirected, ran release
 1.5's recovery stage once more while release 1.5 was being rebuilt; the
 database it wrote was byte-identical to the one before, and release
 1.5.1's start check then matched its committed digests. Not run: a whole
-clean ``make signoff`` with release 1.5.2, and its release bars.
+clean ``make signoff`` with release 1.5.2. The release bars on its
+configuration passed with nothing open (run rs_metal_release, 31 checks),
+and those of release 2.0 on the layout of run rs_square_record with the
+pending row removed (run square_release, 30 checks).

@@ -169,3 +169,6 @@ rs_square_bands_released,11_recover,SS,10.0,0.0,4.4,,,,"edge bands released befo
 rs_square_record,signoff,SS,14.0,0.0,4.2,0,0,10312,"signoff run --record of release 2.0 on revision 3: 28 passed, goals failed only on the pending std-cell row, now met (22.955 against 23.332 mW; row removed); total 59.576 mW, IR 1.81%/1.13%, wire 309,385 um"
 rs_metal1,signoff,SS,13.8,0.0,4.0,0,0,,"first sign-off of release 1.5.2 (metal ECO): 30 passed, record failed (no rows in runs/signoff.csv)"
 rs_metal_record,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run --record of release 1.5.2: SIGNOFF PASS, 30 checks; nets_rerouted 13, 0 cells added/removed/moved; 59.808 mW; every project check passed and failed on its bad input"
+rs_metal_release,signoff --release,SS,13.8,0.0,4.0,0,0,10217,"release bars of release 1.5.2 at commit 0ac3cbc: SIGNOFF PASS, 31 checks (lock, record and frozen included)"
+square_release,signoff --release,SS,14.0,0.0,4.2,0,0,10312,"release bars of release 2.0 on revision 3 at commit 0ac3cbc: SIGNOFF PASS, 30 checks (lock and record included)"
+ci_0ac3cbc,ci,,,,,,,,".ci/run on a clean clone of 0ac3cbc with an empty HOME: exit 0 in 27.2 min (revision 3's copy writes every vector file again, about 5.5 min, and two more bench runs)"
