@@ -423,8 +423,6 @@ ci-signoff: ci-signoff-gain-limit
 	$(MAKE) --no-print-directory GRADE=lp ci-signoff-grade
 	$(MAKE) --no-print-directory GRADE=gated ci-signoff-gated
 	$(MAKE) --no-print-directory GRADE=spare ci-signoff-gated
-	$(MAKE) --no-print-directory GRADE=square ci-signoff-grade
-	$(MAKE) --no-print-directory GRADE=spare ci-signoff-reset-strobe
 
 # A build of release 1.1's function differs from it at most in its design
 # description.
@@ -441,8 +439,23 @@ ci-signoff-gated: $(GRADE_DESIGN)
 # constraint that matches nothing, an illegal macro or an open supply.
 ci-flow: $(FLOW_DIR)/4_global.odb
 
-ci: ci-signoff ci-invariants ci-flow equiv early check-floorplan check-floorplan-case ci-checks clock-gating-checks \
-    gain-strobe-checks reset-strobe-checks
+# Revision 3's copy writes every vector file again (about five minutes),
+# so it is made beside the other checks, which run in turn and never
+# touch it, and its checks follow.
+.PHONY: ci-main ci-main-in-turn ci-revision3
+ci:
+	$(MAKE) --no-print-directory -j2 ci-main-in-turn reset-strobe-source
+	$(MAKE) --no-print-directory ci-revision3
+
+ci-main-in-turn:
+	$(MAKE) --no-print-directory -j1 ci-main
+
+ci-main: ci-signoff ci-invariants ci-flow equiv early check-floorplan check-floorplan-case ci-checks clock-gating-checks \
+    gain-strobe-checks
+
+ci-revision3: reset-strobe-checks
+	$(MAKE) --no-print-directory GRADE=square ci-signoff-grade
+	$(MAKE) --no-print-directory GRADE=spare ci-signoff-reset-strobe
 
 # The invariants on the RTL of releases 1.0, 1.1 and 1.4, and their bad
 # cases on that of release 1.0
