@@ -171,6 +171,13 @@ ps at SS / TT / FF, shift setup +661.6 ps, 59.808 mW at TT (23.183 mW in
 the standard cells), IR drop 1.51% / 1.67%, ``nets_rerouted`` 13, and no
 change on any frozen item.
 
+After the two flow edits of section 2, releases 1.5 and 1.5.1 were built
+again: release 1.5's layout matched its committed base-layer digests,
+which the ECO's start check requires, and release 1.5.1's views equalled
+the committed ones (run gs_rebuilt, ``signoff run
+signoff/duitama_agc_gain_strobe.toml --only rebuilt,lock``, 6 of 6
+items). The other older builds were not built again this time.
+
 A trial make of the new rules, with some folders redirected, ran release
 1.5's recovery stage once more while release 1.5 was being rebuilt; the
 database it wrote was byte-identical to the one before, and release

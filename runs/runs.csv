@@ -172,3 +172,5 @@ rs_metal_record,signoff,SS,13.8,0.0,4.0,0,0,10217,"signoff run --record of relea
 rs_metal_release,signoff --release,SS,13.8,0.0,4.0,0,0,10217,"release bars of release 1.5.2 at commit 0ac3cbc: SIGNOFF PASS, 31 checks (lock, record and frozen included)"
 square_release,signoff --release,SS,14.0,0.0,4.2,0,0,10312,"release bars of release 2.0 on revision 3 at commit 0ac3cbc: SIGNOFF PASS, 30 checks (lock and record included)"
 ci_0ac3cbc,ci,,,,,,,,".ci/run on a clean clone of 0ac3cbc with an empty HOME: exit 0 in 27.2 min (revision 3's copy writes every vector file again, about 5.5 min, and two more bench runs)"
+gs_rebuilt,"signoff --only rebuilt,lock",,,,,,,,"release 1.5.1 rebuilt after the flow edits of revision 3 (cts.tcl, eco.tcl): its views equal the committed ones, 6 of 6 rebuilt items"
+ci_3e356d1,ci,,,,,,,,".ci/run on a clean clone of 3e356d1 with an empty HOME: exit 0 in 18.6 min, with revision 3's copy made beside the other checks"
