@@ -2077,8 +2077,9 @@ edge at which any code changed or a GAIN write was taken, whether or not
 the write won against a backoff (section 5.9). The strobe register's
 reset still wins, so a write taken at an edge inside a core reset raises
 no strobe. Revision 3 (releases 1.5.2 and 2.0) also raises the strobe
-once after every core reset, from core edge 3 (sections 5.9 and 17). The codes, the gain events, the clip latency and the frame are
-those of release 1.5. ``ID`` reads ``0x44414702``: revision bit 0 now
+once after every core reset, from core edge 3 (sections 5.9 and 17).
+The codes, the gain events, the clip latency and the frame are those of
+release 1.5. ``ID`` reads ``0x44414702``: revision bit 0 now
 comes from its ``u_low`` cell and bit 1 from its ``u_high`` cell.
 
 The change is three patches under ``eco/gain_strobe`` (RTL, model and
